@@ -1,0 +1,94 @@
+// Kalyke-IFS shared sizes and the AV1 8-tap kernel tables
+package ifs_pkg;
+
+  // lane count; the memories fit only 2 and 4
+  localparam int LANES = 4;
+  localparam bit LANES_SUPPORTED = (LANES == 2) || (LANES == 4);
+
+  // field widths
+  localparam int SAMPLE_W = 10;
+  localparam int INTER_W = 16;
+  localparam int COEF_W = 9;
+  localparam int TAG_W = 16;
+  localparam int PHASE_W = 4;
+  localparam int LAMBDA_W = 16;
+  localparam int RATE_W = 12;
+  localparam int COST_W = 32;
+  localparam int PAIRS = 9;
+
+  // window and block geometry
+  localparam int WINDOW_ROWS = 23;
+  localparam int WINDOW_BEATS = 92;
+  localparam int SOURCE_BEATS = 64;
+  localparam int BLOCK_SIZE = 16;
+
+  // kernel codes
+  localparam logic [1:0] KERNEL_REGULAR = 2'd0;
+  localparam logic [1:0] KERNEL_SMOOTH = 2'd1;
+  localparam logic [1:0] KERNEL_SHARP = 2'd2;
+
+  typedef logic signed [COEF_W-1:0] coef_t;
+  typedef coef_t [0:7] kernel_taps_t;
+
+  // Taps 0 to 7 of one kernel at one phase, as in the Subpel_Filters table of
+  // the AV1 Bitstream and Decoding Process Specification, section 7.11.3.4
+  // (index 0 regular, 1 smooth, 2 sharp). Kernel code 3 is never issued and
+  // returns the phase-0 taps.
+  function automatic kernel_taps_t kernel_taps(input logic [1:0] kernel, input logic [3:0] phase);
+    kernel_taps_t taps;
+    taps = {9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+    case ({kernel, phase})
+      // regular
+      {2'd0, 4'd1}: taps = {9'sd0, 9'sd2, -9'sd6, 9'sd126, 9'sd8, -9'sd2, 9'sd0, 9'sd0};
+      {2'd0, 4'd2}: taps = {9'sd0, 9'sd2, -9'sd10, 9'sd122, 9'sd18, -9'sd4, 9'sd0, 9'sd0};
+      {2'd0, 4'd3}: taps = {9'sd0, 9'sd2, -9'sd12, 9'sd116, 9'sd28, -9'sd8, 9'sd2, 9'sd0};
+      {2'd0, 4'd4}: taps = {9'sd0, 9'sd2, -9'sd14, 9'sd110, 9'sd38, -9'sd10, 9'sd2, 9'sd0};
+      {2'd0, 4'd5}: taps = {9'sd0, 9'sd2, -9'sd14, 9'sd102, 9'sd48, -9'sd12, 9'sd2, 9'sd0};
+      {2'd0, 4'd6}: taps = {9'sd0, 9'sd2, -9'sd16, 9'sd94, 9'sd58, -9'sd12, 9'sd2, 9'sd0};
+      {2'd0, 4'd7}: taps = {9'sd0, 9'sd2, -9'sd14, 9'sd84, 9'sd66, -9'sd12, 9'sd2, 9'sd0};
+      {2'd0, 4'd8}: taps = {9'sd0, 9'sd2, -9'sd14, 9'sd76, 9'sd76, -9'sd14, 9'sd2, 9'sd0};
+      {2'd0, 4'd9}: taps = {9'sd0, 9'sd2, -9'sd12, 9'sd66, 9'sd84, -9'sd14, 9'sd2, 9'sd0};
+      {2'd0, 4'd10}: taps = {9'sd0, 9'sd2, -9'sd12, 9'sd58, 9'sd94, -9'sd16, 9'sd2, 9'sd0};
+      {2'd0, 4'd11}: taps = {9'sd0, 9'sd2, -9'sd12, 9'sd48, 9'sd102, -9'sd14, 9'sd2, 9'sd0};
+      {2'd0, 4'd12}: taps = {9'sd0, 9'sd2, -9'sd10, 9'sd38, 9'sd110, -9'sd14, 9'sd2, 9'sd0};
+      {2'd0, 4'd13}: taps = {9'sd0, 9'sd2, -9'sd8, 9'sd28, 9'sd116, -9'sd12, 9'sd2, 9'sd0};
+      {2'd0, 4'd14}: taps = {9'sd0, 9'sd0, -9'sd4, 9'sd18, 9'sd122, -9'sd10, 9'sd2, 9'sd0};
+      {2'd0, 4'd15}: taps = {9'sd0, 9'sd0, -9'sd2, 9'sd8, 9'sd126, -9'sd6, 9'sd2, 9'sd0};
+      // smooth
+      {2'd1, 4'd1}: taps = {9'sd0, 9'sd2, 9'sd28, 9'sd62, 9'sd34, 9'sd2, 9'sd0, 9'sd0};
+      {2'd1, 4'd2}: taps = {9'sd0, 9'sd0, 9'sd26, 9'sd62, 9'sd36, 9'sd4, 9'sd0, 9'sd0};
+      {2'd1, 4'd3}: taps = {9'sd0, 9'sd0, 9'sd22, 9'sd62, 9'sd40, 9'sd4, 9'sd0, 9'sd0};
+      {2'd1, 4'd4}: taps = {9'sd0, 9'sd0, 9'sd20, 9'sd60, 9'sd42, 9'sd6, 9'sd0, 9'sd0};
+      {2'd1, 4'd5}: taps = {9'sd0, 9'sd0, 9'sd18, 9'sd58, 9'sd44, 9'sd8, 9'sd0, 9'sd0};
+      {2'd1, 4'd6}: taps = {9'sd0, 9'sd0, 9'sd16, 9'sd56, 9'sd46, 9'sd10, 9'sd0, 9'sd0};
+      {2'd1, 4'd7}: taps = {9'sd0, -9'sd2, 9'sd16, 9'sd54, 9'sd48, 9'sd12, 9'sd0, 9'sd0};
+      {2'd1, 4'd8}: taps = {9'sd0, -9'sd2, 9'sd14, 9'sd52, 9'sd52, 9'sd14, -9'sd2, 9'sd0};
+      {2'd1, 4'd9}: taps = {9'sd0, 9'sd0, 9'sd12, 9'sd48, 9'sd54, 9'sd16, -9'sd2, 9'sd0};
+      {2'd1, 4'd10}: taps = {9'sd0, 9'sd0, 9'sd10, 9'sd46, 9'sd56, 9'sd16, 9'sd0, 9'sd0};
+      {2'd1, 4'd11}: taps = {9'sd0, 9'sd0, 9'sd8, 9'sd44, 9'sd58, 9'sd18, 9'sd0, 9'sd0};
+      {2'd1, 4'd12}: taps = {9'sd0, 9'sd0, 9'sd6, 9'sd42, 9'sd60, 9'sd20, 9'sd0, 9'sd0};
+      {2'd1, 4'd13}: taps = {9'sd0, 9'sd0, 9'sd4, 9'sd40, 9'sd62, 9'sd22, 9'sd0, 9'sd0};
+      {2'd1, 4'd14}: taps = {9'sd0, 9'sd0, 9'sd4, 9'sd36, 9'sd62, 9'sd26, 9'sd0, 9'sd0};
+      {2'd1, 4'd15}: taps = {9'sd0, 9'sd0, 9'sd2, 9'sd34, 9'sd62, 9'sd28, 9'sd2, 9'sd0};
+      // sharp
+      {2'd2, 4'd1}: taps = {-9'sd2, 9'sd2, -9'sd6, 9'sd126, 9'sd8, -9'sd2, 9'sd2, 9'sd0};
+      {2'd2, 4'd2}: taps = {-9'sd2, 9'sd6, -9'sd12, 9'sd124, 9'sd16, -9'sd6, 9'sd4, -9'sd2};
+      {2'd2, 4'd3}: taps = {-9'sd2, 9'sd8, -9'sd18, 9'sd120, 9'sd26, -9'sd10, 9'sd6, -9'sd2};
+      {2'd2, 4'd4}: taps = {-9'sd4, 9'sd10, -9'sd22, 9'sd116, 9'sd38, -9'sd14, 9'sd6, -9'sd2};
+      {2'd2, 4'd5}: taps = {-9'sd4, 9'sd10, -9'sd22, 9'sd108, 9'sd48, -9'sd18, 9'sd8, -9'sd2};
+      {2'd2, 4'd6}: taps = {-9'sd4, 9'sd10, -9'sd24, 9'sd100, 9'sd60, -9'sd20, 9'sd8, -9'sd2};
+      {2'd2, 4'd7}: taps = {-9'sd4, 9'sd10, -9'sd24, 9'sd90, 9'sd70, -9'sd22, 9'sd10, -9'sd2};
+      {2'd2, 4'd8}: taps = {-9'sd4, 9'sd12, -9'sd24, 9'sd80, 9'sd80, -9'sd24, 9'sd12, -9'sd4};
+      {2'd2, 4'd9}: taps = {-9'sd2, 9'sd10, -9'sd22, 9'sd70, 9'sd90, -9'sd24, 9'sd10, -9'sd4};
+      {2'd2, 4'd10}: taps = {-9'sd2, 9'sd8, -9'sd20, 9'sd60, 9'sd100, -9'sd24, 9'sd10, -9'sd4};
+      {2'd2, 4'd11}: taps = {-9'sd2, 9'sd8, -9'sd18, 9'sd48, 9'sd108, -9'sd22, 9'sd10, -9'sd4};
+      {2'd2, 4'd12}: taps = {-9'sd2, 9'sd6, -9'sd14, 9'sd38, 9'sd116, -9'sd22, 9'sd10, -9'sd4};
+      {2'd2, 4'd13}: taps = {-9'sd2, 9'sd6, -9'sd10, 9'sd26, 9'sd120, -9'sd18, 9'sd8, -9'sd2};
+      {2'd2, 4'd14}: taps = {-9'sd2, 9'sd4, -9'sd6, 9'sd16, 9'sd124, -9'sd12, 9'sd6, -9'sd2};
+      {2'd2, 4'd15}: taps = {9'sd0, 9'sd2, -9'sd2, 9'sd8, 9'sd126, -9'sd6, 9'sd2, -9'sd2};
+      default: taps = {9'sd0, 9'sd0, 9'sd0, 9'sd128, 9'sd0, 9'sd0, 9'sd0, 9'sd0};
+    endcase
+    return taps;
+  endfunction
+
+endpackage
