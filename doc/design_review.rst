@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below has its failing case, the fix now in the Specification
+and the Interface page, and the test or run that shows the fix. A second review
+of the corrected plan found four more cases (R2-1 to R2-4), and all four held against it.
+
+The review also recomputed, and found correct, the arithmetic widths, the
+phase-0 paths, the beat formats and addresses, the absence of single-port
+conflicts, the macro area and stacks, the pin counts per edge, the ``ref_``
+port margins, the intermediate read through the 6:1 select, the logic per
+stage, the latency table and the steady-state interval.
+
+Bench runs marked "(name to be filled)" are named by purpose until the
+testbench's run list is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Two windows back to back on an idle engine. The second window's
+       ``H(0)`` on its incoming beats delayed the first block's ``H(1)``,
+       and the first result came 586 cycles after its last beat.
+     - The horizontal array serves the oldest block first. ``H(0)`` runs on
+       incoming beats only when no older block has a horizontal pass left.
+     - bench latency run with a second window right behind the first, sources
+       at full and half rate (name to be filled)
+   * - DR-2
+     - serious
+     - Reference buffers freed after ``H(2)`` let windows 2 and 3 in while
+       block 0 was in its vertical passes. Block 0's stage 2 used block 2's
+       ``phase_y`` and returned tag 2.
+     - Two window slots own the reference SRAM, intermediate set and
+       descriptor from the first beat until the result enters the FIFO. At
+       most two blocks are in flight.
+     - bench workload with distinct tags and phases in every block, checked
+       in order against the model (name to be filled)
+   * - DR-3
+     - serious
+     - A snapshot on every configuration write refused back-to-back writes
+       and could cost a block with a new lambda and old rates.
+     - LAMBDA and RATE always take writes. COMMIT copies all of them as one
+       set, and only a COMMIT while one is pending gets PSLVERR.
+     - bench runs with ten writes then COMMIT in traffic, COMMIT while
+       pending, and writes and COMMIT while the core is in reset (name to be
+       filled)
+   * - DR-4
+     - serious
+     - With ``res_ready`` registered at the pin, a result was sent twice when
+       ``res_ready`` rose.
+     - ``res_ready`` drives the result register's load enable unregistered.
+     - bench run with random ``res_ready`` stalls, one and many cycles,
+       checking every tag exactly once and in order (name to be filled)
+   * - DR-5
+     - serious
+     - A core reset during beat 40 of a window left every later window framed
+       49 beats off.
+     - Framing by ``ref_last`` and ``src_last``. A block of the wrong length
+       is answered in order as malformed and sets a sticky bit. Ready and
+       valid outputs are 0 while their logic is in reset.
+     - bench runs with a core reset mid-window and mid-source, with and
+       without the tail, early, late and missing ``last``, and an access in
+       the first cycle after reset (name to be filled)
+   * - DR-6
+     - serious
+     - A reset of one domain alone left a toggle pair out of step. After a
+       core reset the APB side saw a false framing error, and after a short
+       APB reset the core kept the old lambda.
+     - The sticky-bit receiver loads its last-seen copies while it sees the
+       core in reset and for 3 cycles after either reset. The APB side sends
+       the configuration again after either reset, and the core takes no
+       beat until it has a copy.
+     - bench runs with an APB reset alone, short and long, in traffic, and a
+       core reset alone in traffic, each followed by a register read and a
+       checked block (name to be filled)
+   * - DR-7
+     - serious
+     - At 8 lanes every pass still reads one word a cycle, so a block takes
+       472 cycles against 250. 3, 5, 6 and 7 lanes miss as well.
+     - The figures hold at 2 and 4 lanes only, and ``ifs_pkg`` accepts
+       only those.
+     - trial synthesis record with the cell count and lane count, and the
+       bench workload printing ``lanes``
+   * - DR-8
+     - serious
+     - In ``shift`` no edge passes a clock gate whose test enable is held at
+       1, so no scan hop was hold-repaired. A hop across two gated branches
+       30 ps apart fails by up to 16 ps at the fast corner.
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so hold
+       repair after stitching sees the shift paths.
+     - sign-off timing in ``shift`` at the fast corner and the scan shift
+       simulation of all 8 chains on the final netlist, with the full flow
+       (not run yet)
+   * - DR-9
+     - minor
+     - With one result FIFO entry the next block waited for the previous
+       result to leave, about 486 cycles a block against 480.
+     - The result FIFO has two entries.
+     - bench workload, ``block_interval_cycles`` within the limit (name to be
+       filled)
+   * - R2-1
+     - serious
+     - The sign-off ``shift`` mode held the clock gates' test enables at 1,
+       so every flop behind a gate had no clock and its scan-in setup and
+       hold went unchecked. A hold fault left after repair would pass.
+     - In ``shift`` the case value goes on the scan flops' SE pins only, the
+       gates' test enables stay free, and the run fails if a scan flop is
+       unclocked.
+     - sign-off timing in ``shift`` at both corners, with the full flow (not
+       run yet)
+   * - R2-2
+     - serious
+     - After a core reset mid-source, the source tail paired with the next
+       window, and every later window paired with the wrong source with
+       ``error`` = 0. One lost ``src_last`` did the same.
+     - The block's tag rides on the first source beat. Windows and sources
+       pair by tag in serial-number order, and both streams realign at the
+       next tag they have in common.
+     - bench runs with a core reset mid-source with the tail sent, and with a
+       lost ``src_last`` and ``ref_last`` (name to be filled)
+   * - R2-3
+     - serious
+     - After an APB reset alone, realigning the request toggle read as a
+       commit, and the handshake settled with request 0 and acknowledge 1.
+       Every later COMMIT got PSLVERR.
+     - The handshake uses four-phase levels. The core copies while the
+       synchronized request is 1 and its acknowledge is 0, so any reset
+       converges.
+     - bench run with an APB reset alone while idle and in traffic, then a
+       COMMIT that must be accepted (name to be filled)
+   * - R2-4
+     - serious
+     - A core reset shorter than a ``pclk`` period was never seen by the APB
+       side, so no configuration was resent and the ports stayed not ready.
+     - The core's reset is stretched to 128 ``clk`` cycles after ``rst_n``
+       rises, and the minimum ``rst_n`` width is 3 ``clk`` cycles.
+     - bench run with a core reset of 3 ``clk`` cycles at several ``pclk``
+       phases (name to be filled)

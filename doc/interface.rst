@@ -1,0 +1,652 @@
+Interface
+=========
+
+Kalyke-IFS takes a reference window of 23 rows by 24 samples and a 16x16
+source block, costs five of the nine AV1 kernel pairs, and answers each window
+with one 64-bit result. Three streams on ``clk`` carry the windows, the source
+blocks and the results. An APB slave on ``pclk`` holds lambda and the rate
+table. This page gives everything that is seen at the pins, cycle by cycle,
+and is the reference for the testbench. The arithmetic behind ``pair`` and
+``cost`` is in the Specification.
+
+Ports
+-----
+
+Every output is driven from a flop. Every input except ``res_ready`` lands in a
+flop beside its pin. ``res_ready`` drives the load enable of the result output
+register directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 7 8 10 45
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clk
+     - core clock, 0.889 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - none
+     - core reset, active low, asynchronous
+   * - ``pclk``
+     - in
+     - 1
+     - south
+     - pclk
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - south
+     - none
+     - APB reset, active low, asynchronous
+   * - ``ref_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - reference beat valid
+   * - ``ref_ready``
+     - out
+     - 1
+     - west
+     - clk
+     - reference beat accepted
+   * - ``ref_data``
+     - in
+     - 64
+     - west
+     - clk
+     - six window samples
+   * - ``ref_desc``
+     - in
+     - 24
+     - west
+     - clk
+     - tag and phases, read with a window's first beat
+   * - ``ref_last``
+     - in
+     - 1
+     - west
+     - clk
+     - last beat of a window
+   * - ``src_valid``
+     - in
+     - 1
+     - north
+     - clk
+     - source beat valid
+   * - ``src_ready``
+     - out
+     - 1
+     - north
+     - clk
+     - source beat accepted
+   * - ``src_data``
+     - in
+     - 64
+     - north
+     - clk
+     - four source samples, tag on a block's first beat
+   * - ``src_last``
+     - in
+     - 1
+     - north
+     - clk
+     - last beat of a source block
+   * - ``res_valid``
+     - out
+     - 1
+     - east
+     - clk
+     - result valid
+   * - ``res_ready``
+     - in
+     - 1
+     - east
+     - clk
+     - result taken (used unregistered)
+   * - ``res_data``
+     - out
+     - 64
+     - east
+     - clk
+     - result
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - south
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - south
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - south
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - south
+     - pclk
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - south
+     - pclk
+     - transfer error
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - none
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - none
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - clk, pclk
+     - chain inputs, unconnected in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - clk, pclk
+     - chain outputs, 0 in the RTL, stitched in the layout
+
+Streams
+-------
+
+A beat transfers on a rising edge of ``clk`` at which both valid and ready are
+high. The upstream may raise or drop ``ref_valid`` and ``src_valid`` in any
+cycle, and may change the data while valid is low. The block may drop
+``ref_ready`` or ``src_ready`` in any cycle, for example when both window slots
+are taken. A ready that is high in a cycle means that the beat presented in
+that cycle is taken.
+
+On the result port, once ``res_valid`` is high it stays high, with
+``res_data`` unchanged, until the result transfers. The only exception is a
+core reset, which drops the result. The next result can be presented in the
+cycle after a transfer.
+
+Reference windows
+-----------------
+
+Beats of a window are numbered from 0. Beat ``n = 4r + w`` carries row ``r``
+(0 to 22) and columns ``6w`` to ``6w+5`` (``w`` = 0 to 3), so a row takes four
+beats and a window 92 beats. The samples are unsigned 10-bit values. Column 23
+arrives with the last beat of each row but is never read.
+
+.. list-table:: ``ref_data``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - contents
+   * - ``10i+9:10i``, i = 0 to 5
+     - window sample at row ``r``, column ``6w+i``
+   * - 63:60
+     - ignored
+
+.. list-table:: ``ref_desc``, read with beat 0 only
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - contents
+   * - 23:8
+     - ``tag``, the block's identity
+   * - 7:4
+     - ``phase_y``, vertical phase in sixteenths, 0 to 15
+   * - 3:0
+     - ``phase_x``, horizontal phase in sixteenths, 0 to 15
+
+A window is every beat up to and including the beat with ``ref_last`` high.
+Exactly 92 beats make a well-formed window, and any other count makes it
+malformed. Only the first 92 beats are stored. Later beats are still accepted
+and then dropped, so that the window ends at its ``ref_last``. The descriptor
+is the one presented with beat 0, and ``ref_desc`` is ignored on every other
+beat.
+
+Source blocks
+-------------
+
+Beat ``n = 4r + g`` of a source block carries row ``r`` (0 to 15) and columns
+``4g`` to ``4g+3``. Each 16-bit field holds one sample in its low 10 bits. On
+beat 0 the upper six bits of fields 0 to 2 carry the block's tag.
+
+.. list-table:: ``src_data``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - contents
+   * - ``16j+9:16j``, j = 0 to 3
+     - source sample at row ``r``, column ``4g+j``
+   * - 15:10
+     - ``tag[5:0]`` on beat 0, ignored on other beats
+   * - 31:26
+     - ``tag[11:6]`` on beat 0, ignored on other beats
+   * - 45:42
+     - ``tag[15:12]`` on beat 0, ignored on other beats
+   * - 47:46, 63:58
+     - ignored
+
+For example, beat 0 of a block with tag 0x1234 and all four samples 0 is
+``src_data`` = 0x0000_0400_2000_D000.
+
+A source block is every beat up to and including the beat with ``src_last``
+high. Exactly 64 beats make a well-formed block, and any other count makes it
+malformed. Only the first 64 beats are stored and later ones are dropped. The
+tag is the one carried on beat 0.
+
+The upstream can drive the tag bits on every beat of a source block and hold
+``ref_desc`` for the whole window. The block ignores them there, but a tail left
+over from a core reset then carries its own tag, and the pairing rules below
+discard or answer it without disturbing the next blocks.
+
+Pairing by tag
+--------------
+
+Windows and source blocks are queued separately and may arrive in any order
+relative to each other. The block holds at most two windows and at most two
+complete or partial source blocks. The oldest unanswered window is paired with
+the oldest complete source block. With ``d = (window tag - source tag) mod
+2^16`` the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - ``d``
+     - outcome
+     - result
+     - sticky bit
+   * - 0
+     - Both are consumed. If both are well formed the block is searched.
+       Otherwise it is answered as malformed.
+     - normal, or malformed
+     - ``ref_frame_error`` or ``src_frame_error`` as framed
+   * - 1 to 32767
+     - The source block is older. It is discarded without a result, and the
+       window waits for the next source block.
+     - none for the source block
+     - ``tag_mismatch``
+   * - 32768 to 65535
+     - The source block is newer. The window is answered as malformed and the
+       source block stays for the next window.
+     - malformed, window's tag
+     - ``tag_mismatch``
+
+The upstream sends tags in serial-number order modulo 2^16 (each tag within
+32767 of the last), and gives a window and its source block the same tag. After
+a slip both streams realign at the next tag they share. For example, if
+``src_last`` of block 7 is lost, source blocks 7 and 8 merge into one malformed
+block tagged 7. Window 7 is answered as malformed, window 8 meets source block
+9 (``d`` = 65535) and is answered as malformed, and window 9 pairs with source
+block 9 as usual.
+
+A window is answered only after its last beat has been accepted. Framing events
+set their sticky bit whatever the pairing does with the block, for example a
+malformed source block that is then discarded sets both ``src_frame_error`` and
+``tag_mismatch``.
+
+Results
+-------
+
+.. list-table:: ``res_data``
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - contents
+   * - 63:48
+     - ``tag``
+     - the window's tag
+   * - 47
+     - ``error``
+     - 1 for a malformed or mismatched block
+   * - 46:36
+     -
+     - 0
+   * - 35:32
+     - ``pair``
+     - winning pair, 0 to 8 (0 when ``error`` is 1)
+   * - 31:0
+     - ``cost``
+     - winning cost, below 2^29 (0xFFFF_FFFF when ``error`` is 1)
+
+The pair index is three times the vertical kernel plus the horizontal kernel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - vertical kernel
+     - horizontal kernel
+   * - 0, 1, 2
+     - regular
+     - regular, smooth, sharp
+   * - 3, 4, 5
+     - smooth
+     - regular, smooth, sharp
+   * - 6, 7, 8
+     - sharp
+     - regular, smooth, sharp
+
+Every window gets exactly one result, and results leave in window order. The
+result FIFO holds two results. When ``res_ready`` stays low, the next result
+waits in the FIFO, and a block does not start its vertical passes until it
+holds a FIFO entry, so the engine stops between blocks and never loses or
+reorders a result. Malformed and mismatched blocks also take a FIFO entry in
+order, but cost no vertical passes.
+
+Throughput and latency
+----------------------
+
+At four lanes the block must meet these figures. In general they are
+1840/LANES + 20 and 1840/LANES + 60 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - figure
+     - limit
+     - condition
+   * - block interval
+     - 480 cycles
+     - mean cycles between results once full, both streams always valid,
+       ``res_ready`` high
+   * - result latency
+     - 520 cycles
+     - from the later of a block's ``ref_last`` and ``src_last`` beats to its
+       ``res_valid``, when the engine was idle at the block's first beat and
+       ``res_ready`` is high
+
+The latency limit also holds for the first of two windows sent back to back
+on an idle engine, with the source blocks at full or half rate.
+
+APB registers
+-------------
+
+Transfers follow APB with zero wait states. Writes take effect on the ``pclk``
+edge that ends the access phase. ``apb_paddr[1:0]`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 16 48
+
+   * - offset
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B49_0104
+     - 0x4B49_0100 + LANES
+   * - 0x004
+     - STATUS
+     - RO, W1C
+     - see below
+     - state and sticky bits
+   * - 0x008
+     - COMMIT
+     - WO
+     -
+     - a write of any value requests a configuration copy, reads 0
+   * - 0x00C
+     - LAMBDA
+     - RW
+     - 0
+     - bits 15:0 ``lambda``, unsigned
+   * - 0x010 + 4n, n = 0 to 8
+     - RATE0 to RATE8
+     - RW
+     - 0
+     - bits 11:0 ``rate[n]`` of pair n, unsigned
+   * - any other
+     -
+     -
+     -
+     - reads 0, writes ignored, no error
+
+Bits not listed read 0 and ignore writes.
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - ``commit_pending``
+     - RO
+     - a configuration copy is on its way to the core or has not yet
+       been acknowledged back, or a resend after a reset is due
+   * - 1
+     - ``core_in_reset``
+     - RO
+     - the core's reset, as seen in ``pclk``
+   * - 2
+     - ``busy``
+     - RO
+     - the core holds an accepted beat of a window whose result has not
+       transferred, or of a source block not yet paired or discarded
+   * - 8
+     - ``ref_frame_error``
+     - W1C
+     - a malformed window was framed
+   * - 9
+     - ``src_frame_error``
+     - W1C
+     - a malformed source block was framed
+   * - 10
+     - ``tag_mismatch``
+     - W1C
+     - a pairing found ``d`` other than 0
+
+Bits 0 to 2 come through two-flop synchronizers and lag the core by two to
+three ``pclk`` cycles. A sticky bit is set within 64 ``clk`` cycles plus four
+``pclk`` cycles of its event, and the event comes no later than the result of
+the window concerned. Writing 1 to a sticky bit clears it, and writing 0 leaves
+it. If a clear and a new event of that bit fall in the same ``pclk`` cycle, the
+bit stays set.
+
+``apb_pslverr`` is 1 only in the access phase of a COMMIT write that finds
+``commit_pending`` at 1, and that write has no effect. No other transfer ever
+errors. The decision is taken in the cycle before the access phase completes,
+so a COMMIT whose setup phase sees ``commit_pending`` at 0 is accepted.
+
+Configuration
+~~~~~~~~~~~~~
+
+LAMBDA and RATE0 to RATE8 always take writes, but the core never sees them
+directly. An accepted COMMIT copies all ten registers, as they stand, into a
+holding register and sends the set to the core, which adopts it between two
+blocks. Every block therefore uses one lambda and one rate table for all five
+costs. A copy that lands while a block is being costed waits for the end of
+that block's costs and is used from the next block on. Once a block has used a
+new configuration, every later block uses it or a newer one.
+
+Software writes the registers, writes COMMIT, and polls ``commit_pending``
+until it reads 0 before the next COMMIT. With the core idle, the copy reaches
+the core within about four ``pclk`` cycles of the COMMIT.
+
+Outputs in every cycle
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - output
+     - value
+   * - ``ref_ready``, ``src_ready``
+     - 0 in every cycle in which the core is in reset, and after a core reset
+       until the core holds a configuration copied after it. Otherwise 1 when
+       the port can take a beat.
+   * - ``res_valid``
+     - 0 in every cycle in which the core is in reset, 1 while a result is
+       presented.
+   * - ``res_data``
+     - the presented result while ``res_valid`` is 1, all zeros in every cycle
+       in which ``res_valid`` is 0.
+   * - ``apb_pready``
+     - 0 in every cycle in which the APB logic is in reset, 1 in every other
+       cycle.
+   * - ``apb_prdata``
+     - in every access-phase cycle of a read (``apb_psel``, ``apb_penable``
+       high, ``apb_pwrite`` low), the addressed register as it stood in the
+       cycle before, and 0 in every other cycle.
+   * - ``apb_pslverr``
+     - 1 only in the completing access phase of a refused COMMIT, 0 in every
+       other cycle.
+   * - ``scan_out``
+     - 0 in the RTL. In the layout, the last flop of each chain.
+
+Resets
+------
+
+Each reset is synchronized in its own domain and resets the control registers
+synchronously, so its clock must run while it is low. ``rst_n`` must stay low
+for at least 3 ``clk`` cycles and ``presetn`` for at least 3 ``pclk`` cycles.
+A shorter pulse may or may not be taken. At power-up both are asserted, and no
+software write is needed before traffic, because the APB side sends the reset
+configuration to the core by itself.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core's reset starts within 5 ``clk`` cycles of ``rst_n`` falling. It is
+stretched inside the block and ends between 128 and 136 ``clk`` cycles after
+``rst_n`` rises, however short the pulse was, so the APB side always sees it.
+It drops every window, source block and result in flight and empties the
+queues and the result FIFO. The core's configuration copy is dropped too. The
+APB registers, the sticky bits and the holding register keep their values.
+
+During the core reset ``ref_ready``, ``src_ready`` and ``res_valid`` are 0 and
+``res_data`` is all zeros. The APB port carries on as usual, with
+``core_in_reset`` and ``commit_pending`` reading 1 once the reset is seen. Beats accepted in the cycles between ``rst_n``
+falling and the start of the reset are dropped with their blocks. A result
+that transferred before the reset started counts as delivered.
+
+When the reset has ended, the APB side sends the last accepted configuration again (the
+reset values if there was no COMMIT since the last APB reset). ``ref_ready``
+and ``src_ready`` rise once the core holds that copy. With the APB logic out of
+reset this is no later than 6 ``pclk`` cycles plus 12 ``clk`` cycles after the
+core's reset ends. A beat presented in the first cycle after the reset ends
+waits until ready rises.
+
+The upstream is expected to restart both streams at a block boundary. A
+partial window or source block that still arrives is framed by its last beat
+and then answered or discarded by the pairing rules. No sticky bit is set by
+the reset itself.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+The APB logic's reset starts within 4 ``pclk`` cycles of ``presetn`` falling
+and ends within 4 ``pclk`` cycles of it rising. LAMBDA, the rates and the sticky
+bits return to 0. ``apb_pready`` is 0 during the reset, so a transfer whose
+access phase falls in it is held, and completes in the first cycle after the
+reset ends against the registers' reset values. A transfer presented in the
+first cycle after the reset ends completes with zero wait states. During the
+reset ``apb_pslverr`` is 0, and ``apb_prdata`` shows the addressed register's
+reset value in a held read and 0 otherwise. The core's ports are not affected.
+
+The core keeps running with its current configuration. The APB side then
+sends the reset values (lambda 0, every rate 0) to the core, which adopts them
+at its next block boundary. Until that copy has completed, ``commit_pending``
+reads 1, so a COMMIT right after an APB reset is refused. A framing or tag event
+that occurs during the APB reset or within 3 ``pclk`` cycles after it may be
+lost, and no event is reported falsely.
+
+Test mode
+~~~~~~~~~
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1
+each internal reset follows its pin directly, with no synchronizer and no
+stretch, so the tester controls reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - COMMIT while ``commit_pending`` is 1
+     - PSLVERR, no effect. The registers, the holding register and the copy
+       in flight are unchanged.
+   * - LAMBDA or RATE write while the core is in reset
+     - taken, with no effect on the core until a later COMMIT.
+   * - COMMIT while the core is in reset
+     - Once the APB side sees the reset, ``commit_pending`` is 1 and the
+       COMMIT is refused. A COMMIT accepted before the APB side saw the reset
+       is delivered after it, and its values become the core's first copy.
+   * - COMMIT in the same cycle as an automatic resend
+     - cannot be accepted, because a due resend holds ``commit_pending`` at 1.
+       The COMMIT is refused and the resend sends the previous set.
+   * - APB reset while a copy is in flight
+     - The core may or may not take the copy in flight (the order is free).
+       It then adopts the reset values. Blocks move from the old set to the
+       copy in flight to the reset values, skipping any, never back.
+   * - LAMBDA written while a block is being costed
+     - no effect on that block or any later one until a COMMIT.
+   * - a copy reaches the core during a block's costs
+     - applied after that block's last cost, before the next block's first.
+   * - window and source block with different tags
+     - by the pairing table, with ``tag_mismatch`` set.
+   * - result stalled while the next completes
+     - the next result waits in the FIFO. With both entries full, no further
+       block starts its vertical passes.
+   * - core reset while a result is presented
+     - the result is dropped and ``res_valid`` falls.
+   * - W1C clear and an event of the same bit in one ``pclk`` cycle
+     - the bit stays set.
+   * - STATUS read while an event is crossing
+     - free whether this read sees it. A read 4 ``pclk`` cycles later does.
+   * - window beat 0 while both window slots are taken
+     - The window waits for the older window's result to enter the FIFO,
+       which frees its slot. The skid buffer may take up to two beats before
+       ``ref_ready`` falls.
+   * - both resets at once
+     - each domain behaves as above. Once both have ended, the APB side sends
+       the reset values.

@@ -1,0 +1,553 @@
+Specification
+=============
+
+Kalyke-IFS picks the AV1 interpolation filters for one 16x16 luma block at a
+fractional motion vector. For each block it receives a 23x24 reference window
+and the source block, and chooses separate horizontal and vertical kernels
+(regular, smooth or sharp) by a two-stage greedy search. The first stage costs
+the three horizontal kernels under a regular vertical pass. The second stage
+keeps the winning horizontal kernel and costs smooth and sharp vertical
+passes. That is five of the nine pairs, and every vertical candidate reuses
+the horizontal rows already stored.
+
+The block is hardened flat on ASAP7 at 1.125 GHz (0.889 ns), with nine SRAM
+macros and about 50,000 cells at four filter lanes. Ports, registers and their
+cycle-level behaviour are in the Interface page.
+
+Arithmetic
+----------
+
+The window sample at row ``r`` and column ``c`` is ``x[r][c]``, and the source
+sample is ``s[y][x]``. Output row ``y`` and column ``x`` (both 0 to 15) use
+window rows ``y`` to ``y+7`` and columns ``x`` to ``x+7``::
+
+    h[r][x] = (sum over t of fh[t] * x[r][x+t] + 4) >>> 3                 r = 0..22
+    p[y][x] = clip((sum over t of fv[t] * h[y+t][x] + 1024) >>> 11, 0, 1023)
+    cost    = sum over y, x of (p[y][x] - s[y][x])^2 + lambda * rate[pair]
+
+``>>>`` is an arithmetic shift, which rounds towards minus infinity. ``fh`` is
+the horizontal kernel at ``phase_x`` and ``fv`` the vertical kernel at
+``phase_y``. The taps are those of the Subpel_Filters table in the AV1
+Bitstream and Decoding Process Specification, section 7.11.3.4 (index 0
+regular, 1 smooth, 2 sharp), typed into ``ifs_pkg`` with tap 0 first. Every
+row sums to 128. At phase 0 the only tap is 128 at tap 3, so ``p[y][x]`` is
+exactly ``x[y+3][x+3]``, and the upstream places the window's origin three
+samples above and left of the block's integer position. Every phase from 0 to
+15 is accepted on both axes.
+
+The widths follow from the tables. The sharp kernel at phase 8 has the
+largest sum of positive taps (184) and of negative taps (-56).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - quantity
+     - range
+     - width
+   * - coefficient
+     - -24 to 128
+     - 9 bits signed (128 does not fit in 8)
+   * - horizontal sum
+     - -57,288 to 188,232
+     - 19 bits signed
+   * - intermediate ``h``
+     - -7,161 to 23,529
+     - 16 bits signed
+   * - vertical sum
+     - -2,635,248 to 4,730,352
+     - 24 bits signed
+   * - sum of squared differences
+     - up to 256 x 1023^2 = 267,911,424
+     - below 2^28
+   * - ``lambda * rate``
+     - up to 65,535 x 4,095 = 268,365,825
+     - below 2^28
+   * - cost
+     - up to 536,277,249
+     - below 2^29, sent in 32 bits
+
+The pair index is ``3 * vertical kernel + horizontal kernel``. Stage 1 costs
+pairs 0, 1 and 2 and keeps the cheapest horizontal kernel ``h*``. Stage 2
+costs pairs ``3 + h*`` and then ``6 + h*``. The winner is the cheapest of
+``h*``, ``3 + h*`` and ``6 + h*``. Ties go to the lower pair index in both
+stages, so a later candidate replaces the best so far only when it is strictly
+cheaper. A flat window with equal rates, for example, returns pair 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - unit
+     - module
+     - contents
+   * - reference window fetch
+     - ``ifs_ref_fetch``
+     - west port flops and skid buffer, descriptor capture, the two
+       reference SRAMs, the row stream into the horizontal array
+   * - horizontal filter array
+     - ``ifs_hfilter_array``, LANES x ``ifs_hfilter_lane``
+     - row staging, coefficient lookup and lane copies, 8-tap lanes,
+       intermediate writes
+   * - vertical filter array
+     - ``ifs_vfilter_array``, LANES x ``ifs_vfilter_lane``
+     - registered 6:1 intermediate read select, an 8-deep delay line and a
+       coefficient copy per lane, 8-tap lanes with round and clip
+   * - distortion and cost
+     - ``ifs_cost``, LANES x ``ifs_ssd_lane``
+     - north port flops and skid buffer, tag capture, source SRAM, squared
+       differences, accumulation, lambda times rate, stage compare
+   * - search control
+     - ``ifs_search_ctrl``
+     - framing, pairing by tag, pass sequencing, slot ownership,
+       configuration copy, result FIFO and east port
+   * - APB registers
+     - ``ifs_apb_regs``
+     - registers in ``pclk`` and the crossings to the core
+   * - wrappers
+     - ``ifs_sram_ref``, ``ifs_sram_inter``, ``ifs_sram_src``,
+       ``ifs_clock_gate``, ``ifs_sync``, ``ifs_reset_sync``
+     - kit macros and cells
+
+A pipeline stage holds roughly 700 ps of logic at the slow corner once scan
+flops, OCV and uncertainty are paid (see `Timing budgets`_). A horizontal lane
+has two stages, a vertical lane three, a distortion lane two, and
+accumulation, cost and compare one each. The cuts are chosen within the drain
+figures of the latency table.
+
+The coefficient lookup for a kernel and phase is registered once in each
+array and copied into a register in every lane, so the broadcast to every tap
+has a whole cycle and each multiplier sees a local register. Synthesis would
+merge these equal registers, so they are kept apart and keep their names. A
+pass token switches a lane's copy at the first sample of the new pass.
+
+Schedule
+--------
+
+A pass streams 23 rows by 16 columns (368 samples) through one array at LANES
+samples a cycle, which is 92 cycles at four lanes. A horizontal pass ``H(k)``
+runs in row order. It reads four window words a row and writes four
+intermediate words a row, one for each group of four columns. A vertical pass
+``V(k,v)`` runs group by group, rows 0 to 22 within a group. Each lane shifts
+its own column's intermediate into its delay line and produces one output row
+a cycle from row 7 on, so each word read gives one 16-bit field to each lane
+and nothing is broadcast. The distortion lanes read the matching source word
+for each valid output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - time
+     - horizontal array
+     - vertical array
+   * - while the window arrives
+     - ``H(0)`` on the incoming beats if no older block has a horizontal pass
+       left, else later from the stored window
+     - earlier blocks
+   * - slot 1
+     - ``H(1)``
+     - ``V(0,0)``
+   * - slot 2
+     - ``H(2)``
+     - ``V(1,0)``
+   * - slot 3
+     - next block
+     - ``V(2,0)``, then the stage-1 decision
+   * - slots 4 and 5
+     - next block
+     - ``V(h*,1)``, ``V(h*,2)``, then the result
+
+The horizontal array always serves the oldest block first. ``V(k,0)`` starts
+once ``H(k)`` has written its last word and the paired source block is
+complete. A window takes one of two window slots, by window parity, at its
+first beat. The slot owns the window's reference SRAM, its set of three
+intermediate macros and its descriptor, and is freed when the window's result
+enters the result FIFO. A source block takes one of the two halves of the
+source memory, in arrival order, at its first beat, and frees it when its
+block's result enters the FIFO or when it is discarded. At most two blocks are
+therefore in flight, and every per-block record is two deep. Malformed and
+mismatched blocks get no vertical passes. A block starts its vertical passes
+only when it holds one of the two result FIFO entries, so a stalled
+``res_ready`` stops the engine between blocks.
+
+Latency and interval
+--------------------
+
+The latency from a block's last input beat, on an idle engine with
+``res_ready`` high, is budgeted at four lanes against the 520-cycle limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - port flop, skid and row staging
+     - 3
+   * - ``H(0)`` tail and last intermediate write
+     - 4
+   * - hand-off from ``H(k)`` to ``V(k,0)``, all three
+     - 6
+   * - ``V(0,0)``, ``V(1,0)``, ``V(2,0)``, 3 x 92
+     - 276
+   * - drain to the stage-1 decision
+     - 12
+   * - ``V(h*,1)``, ``V(h*,2)``, 2 x 92
+     - 184
+   * - drain, final compare, result FIFO and port flop
+     - 14
+   * - total
+     - 499
+
+The margin is 21 cycles. When two windows arrive back to back, the oldest
+block keeps the horizontal array, so the second window's ``H(0)`` runs later
+from its stored window and the first block's latency is unchanged.
+
+In steady state the vertical array is busy for five passes (460 cycles) plus
+the stage-1 drain, about 472 cycles a block against the 480-cycle limit. The
+final drain overlaps the next block's ``V(0,0)``. This holds only if the
+horizontal array runs ahead, so a window must be able to arrive a whole block
+early (the second window slot) and the next block's ``H(0)`` to ``H(2)``
+(276 cycles) must finish before the current block's last vertical pass.
+
+Every pass reads one 64-bit word a cycle, and that is what fixes the lane
+counts. At four lanes the words match the lanes exactly. At two lanes each
+word serves two cycles, a pass takes 184 cycles, and the figures become about
+5 x 184 + 12 = 932 cycles a block against 940 and 39 + 5 x 184 = 959 cycles of
+latency against 980. At three lanes a four-field word still takes two cycles,
+so the passes are as slow as at two lanes (932 against 633). From five to
+eight lanes the word rate holds a pass at 92 cycles (472 against 388 at five
+lanes and 250 at eight). Another lane count needs wider words and another
+macro set, so ``ifs_pkg`` accepts only 2 and 4.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 16 20 20
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - contents
+     - address
+   * - reference windows
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - one window each, by window parity
+     - 4 x row + word
+   * - horizontal intermediates
+     - fakeram7_128x64
+     - 6
+     - 16.72 x 21.6
+     - one kernel of one window slot, macro 3 x parity + kernel
+     - 4 x row + group
+   * - source blocks
+     - fakeregfile_128x64
+     - 1
+     - 8.36 x 33.6
+     - two blocks of 64 words, halves in arrival order
+     - 64 x half + 4 x row + group
+
+A reference word is a ``ref_data`` beat as received, and a source word a
+``src_data`` beat, of which only the low 10 bits of each field are read. An
+intermediate word holds columns ``4g`` to ``4g+3`` of one row, column ``4g+j``
+in bits ``16j+15:16j``. Words 92 and up of the reference and intermediate
+macros are never used. The macros take 3,852 um2 together.
+
+Every macro returns read data in the cycle after a read and holds it until the
+next read. The wrappers drive the write mask to all ones and the chip enable
+only on an access. The kit ships no simulation model for fakeram7_128x64 and
+the wrong ports for the register file, so we keep our own models of all three
+with the kit's pin names.
+
+No single-port macro is written and read in one cycle. A reference SRAM is
+written while its window arrives and read only after the window is complete.
+``H(k)`` writes one intermediate macro while ``V`` reads another, and the next
+window writes the other parity. The source memory has separate read and write
+ports, and the next source block is written into one half while the other is
+read.
+
+Configuration handshake
+-----------------------
+
+The APB side holds a request level ``req``, a ``resend`` flag, a ``reload``
+flag and the holding register {lambda, rate0 to rate8}. The core holds an
+acknowledge level ``ack``, its own copy of the configuration and
+``cfg_valid``. Both levels cross through ``ifs_sync``, and ``commit_pending``
+is ``req | ack_sync | resend``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - action
+   * - APB: COMMIT with ``commit_pending`` = 0
+     - holding <= {LAMBDA, RATE0..8}, ``req`` <= 1
+   * - APB: ``req`` = 1 and ``ack_sync`` = 1
+     - ``req`` <= 0
+   * - APB: ``core_in_reset`` seen
+     - ``resend`` <= 1
+   * - APB: ``resend`` = 1, ``req`` = 0, ``ack_sync`` = 0, ``core_in_reset``
+       not seen
+     - holding <= reset values if ``reload`` = 1, then ``req`` <= 1,
+       ``resend`` <= 0, ``reload`` <= 0
+   * - core: ``req_sync`` = 1, ``ack`` = 0, between two blocks' costs
+     - core copy <= holding, ``cfg_valid`` <= 1, ``ack`` <= 1
+   * - core: ``req_sync`` = 0 and ``ack`` = 1
+     - ``ack`` <= 0
+
+The levels run a four-phase handshake, so after any reset they converge
+without an edge to detect. The holding register never changes while ``req`` or
+``ack_sync`` is 1, so a copy always sees a stable value. The core copies only
+between the last cost of one block and the first cost of the next, never
+inside one block's five costs.
+
+Resets
+------
+
+``ifs_reset_sync`` synchronizes each reset in its own domain with two flops.
+ASAP7 scan flops have no asynchronous reset, so control registers are reset
+synchronously and datapath registers are not reset. The core's reset is
+stretched to 128 ``clk`` cycles after ``rst_n`` rises, which is longer than
+the ``pclk`` synchronizer needs to see it (three ``pclk`` cycles are 34
+``clk`` cycles). Its ``reset_late`` output is high only in the later half of
+the stretch. The APB reset has no stretch. The synchronized core reset reaches
+each edge's port logic through its own distribution flop, all on the same
+stage, so every part of the core leaves reset in the same cycle and the port
+gating stays short.
+
+A core reset alone clears ``ack`` and ``cfg_valid`` and drops every block in
+flight. While the APB side sees ``core_in_reset`` it sets ``resend``, so the
+last committed configuration is sent again once the reset is over, and the
+core accepts no beat until it has that copy. An APB reset alone clears
+``req`` and sets ``resend`` and ``reload``. The holding register is not reset,
+so a copy in flight still reads a stable value, and the resend then loads the
+reset values into it and sends them.
+
+The sticky bits are set by events from the core. The core flips a toggle for
+each bit, the toggle crosses through ``ifs_sync``, and the APB side sets the
+bit when the synchronized toggle changes. Two flips within one ``pclk`` period
+would cancel, so the core flips a toggle at most once every 64 ``clk`` cycles
+and holds a later event of the same kind until then. A reset of one domain
+alone must never set a sticky bit. While the APB side sees ``core_in_reset``,
+and for 3 ``pclk`` cycles after, it loads its last-seen copy of each toggle
+instead of comparing. The core resets its toggles only while ``reset_late`` is
+high, so the APB side has already seen the reset. After an APB reset the APB
+side loads its last-seen copies for 3 ``pclk`` cycles before comparing.
+
+Test mode
+---------
+
+Every flop is a scan flop (SDFH, which has only a QN output, so the chains
+invert). There are 8 chains whose lengths differ by at most one. Our own odb
+script swaps and stitches them by location after global placement, because the
+flow's ``scan_replace`` fails on ASAP7. The APB flops form one segment of one
+chain behind a DLLx1 lockup latch, and no chain ends on a synchronizer's first
+stage. The macros are not scanned. In shift the tester drives ``clk`` and
+``pclk`` at 100 MHz in phase.
+
+Every register group with an enable sits behind an ``ifs_clock_gate`` (an ICG
+cell whose test enable is ``scan_en``), including the lanes, the coefficient
+copies, the skid buffers and the configuration. With ``test_mode`` at 1 the
+reset synchronizers pass their pins straight through.
+
+The sign-off modes set the test controls by case analysis. In ``func``,
+``scan_en`` and ``test_mode`` are 0. In ``shift``, ``test_mode`` is 1 and the
+case value 1 is applied at the SE pins of the scan flops only. The clock gates'
+test enables are left free, because OpenSTA passes no edge through a gate
+whose test enable is held at 1, and every flop behind a gate would then have
+no clock and no scan path checked. The shift run fails if any scan flop is
+unclocked. The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, so
+that hold repair after stitching also sees the shift paths.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 1.6:1 at 54% starting
+utilization, counting the synthesized cells plus the macros over the core::
+
+    core area = (cell area + 3,852 um2) / 0.54
+    width     = sqrt(1.6 x core area),  height = width / 1.6
+
+The planning estimate of 7,700 um2 of cells gives about 21,400 um2, or 185 x
+116 um. The outline used is (from the trial synthesis run), and it is fixed at
+RTL freeze. The macro stacks fit the height at the estimate: the two reference
+SRAMs stack to 84.0 um, a column of three intermediate macros to 64.8 um, and
+the source memory is 33.6 um.
+
+Data flows west to east. At the estimated size the columns are as follows,
+with x from the west edge. They scale with the outline from the trial run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - x (um)
+     - contents
+   * - 0 to 10
+     - ``ref_`` port flops, skid buffer and fetch control, beside the pins on
+       the middle of the west edge
+   * - 10 to 27
+     - the two reference SRAMs stacked, MY, pins facing east
+   * - 27 to 70
+     - horizontal array, lanes side by side north to south, stages west to
+       east, bits south to north
+   * - 70 to 115
+     - intermediate SRAMs, parity 0 column MY and parity 1 column R0, three
+       macros each, pins facing an 11 um channel that holds the write fanout,
+       the addresses and the registered 6:1 read select
+   * - 115 to 160
+     - vertical array, lanes in line with the horizontal lanes, delay lines at
+       the west end
+   * - 160 to 172
+     - distortion lanes beside their vertical lanes, the source SRAM (R0) above
+       them at the north edge, ``src_`` port flops along the north edge
+   * - 172 to 185
+     - accumulation, compare, search control, result FIFO, ``res_`` port flops
+       at the east pins
+
+The APB registers sit south of the middle, by their pins. The macros' signal
+pins are all on M4 along one long side (west at R0), so R0 or MY sets which
+way they face, and no other orientation is used. Macros sit on the
+manufacturing grid with halos and channels wide enough for their pin escapes.
+
+Pins are placed by script in bit order. West and east pins use M4 or M6, north
+and south pins M5 or M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``ref_``
+     - 91
+   * - north
+     - ``src_``
+     - 67
+   * - east
+     - ``res_``
+     - 66
+   * - south
+     - ``apb_`` (81), clocks and resets (4), ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out`` (18)
+     - 103
+
+Our own slice script places the horizontal, vertical and distortion lane
+registers in bit-ordered slices, lanes side by side, found by query on their
+names. The global placer puts the other logic around them. In the routed
+database every scripted register lies within 2 um of its assigned site.
+
+Clocking
+--------
+
+``clk`` has one tree from its south pin. The SRAM clock pins join the
+register tree, and the clock gates are the ICG cells of the RTL wrappers.
+After the tree is built the SDC is read again and timing is repaired at the
+slow and fast corners. ``pclk`` has its own tree for the APB registers only.
+The two clocks are asynchronous, and every crossing goes through ``ifs_sync``
+or ``ifs_reset_sync`` with its delay bounded by one core period.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 also over every SRAM's M4
+supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply
+pins. Signals route on M1 to M7 only.
+
+Static IR drop is held to 2% per rail, which is 14 mV on VDD and on VSS at the
+0.7 V typical supply. Each SRAM is counted at 3 mW, an estimate, because the
+abstract models carry no power. The nine macros then draw about 27 mW, or
+39 mA, before the cells' own power (from the placed power analysis). LVT is the
+base flavour, and SLVT is used only by timing repair, on at most 28% of cells.
+
+Timing budgets
+--------------
+
+The figures below use SDFHx1 at the slow corner (setup about 25 ps,
+clock to QN about 75 ps), the 27 ps setup uncertainty, 5% OCV, and port
+registers within 30 ps of the mean clock arrival, which is where the port
+budgets count from. The placed and routed timing replaces them.
+
+A register-to-register stage leaves 889 - 27 - 75 - 25 = 762 ps, and about
+40 ps of derate and slew take it to roughly 700 ps of logic.
+
+.. list-table:: Port paths (ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - term
+     - ``ref_`` input
+     - ``ref_`` output
+     - ``res_ready``
+   * - period less the outside budget
+     - 889 - 578 = 311
+     - 889 - 578 = 311
+     - 889 - 356 = 533
+   * - setup uncertainty
+     - 27
+     - 27
+     - 27
+   * - setup or clock to QN
+     - 25
+     - 75
+     - 25
+   * - port register skew to the mean
+     - 30
+     - 30
+     - 30
+   * - OCV on the clock path
+     - 20
+     - 20
+     - 20
+   * - pin driver or load, route and slew
+     - 50
+     - 45
+     - 10
+   * - left
+     - about 160
+     - about 115
+     - about 420
+
+Nothing but the port flop sits between a west pin and its first register, and
+``ref_ready`` is a flop beside its pin, so these margins are spent only on the
+wire. The ``res_ready`` figure is what is left for the load enable's buffer
+tree across the 64 output flops and their load select.
+
+The intermediate read leaves 889 - 27 - 218 (macro access) - 25 = 619 ps,
+about 590 ps after derate, for the route into the channel and the registered
+6:1 select. This rests on the abstract SRAM model and is an estimate.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - lanes
+     - 4 planned, set nearest to 50,000 cells (from the trial synthesis run)
+   * - standard cells
+     - (from the trial synthesis run)
+   * - cell area
+     - (from the trial synthesis run), 7,700 um2 planned
+   * - macro area
+     - 3,852 um2
+   * - core outline
+     - (from the trial synthesis run), by the formula above
+   * - scan flops and chain length
+     - flops / 8, rounded up (from the trial synthesis run)
+   * - pins
+     - 327
