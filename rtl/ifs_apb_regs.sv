@@ -1,0 +1,341 @@
+// APB registers and the configuration crossing into the core clock.
+// LAMBDA and RATE0..8 take writes at any time. A COMMIT write copies them into a
+// holding register and raises a four-phase request, and the core side copies the
+// holding register at a block boundary and acknowledges. After a reset of either
+// domain the APB side sends the holding register again (the reset values after
+// its own reset), and framing and tag events cross as toggles into sticky bits.
+module ifs_apb_regs
+  import ifs_pkg::*;
+(
+  input  logic                    pclk,
+  input  logic                    apb_reset,
+  input  logic                    apb_psel,
+  input  logic                    apb_penable,
+  input  logic                    apb_pwrite,
+  input  logic [11:0]             apb_paddr,
+  input  logic [31:0]             apb_pwdata,
+  output logic [31:0]             apb_prdata,
+  output logic                    apb_pready,
+  output logic                    apb_pslverr,
+
+  input  logic                    clk,
+  input  logic                    core_reset,
+  input  logic                    core_reset_late,
+  input  logic                    cfg_allow,
+  output logic                    cfg_valid,
+  output logic [LAMBDA_W-1:0]     cfg_lambda,
+  output logic [PAIRS*RATE_W-1:0] cfg_rate,
+  input  logic                    core_busy,
+  input  logic                    ref_frame_event,
+  input  logic                    src_frame_event,
+  input  logic                    tag_mismatch_event
+);
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_LAMBDA = 12'h00C;
+  localparam logic [11:0] ADDR_RATE0 = 12'h010;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B49_0100 + 32'(LANES);
+  localparam logic [LAMBDA_W-1:0] LAMBDA_RESET = '0;
+  localparam logic [RATE_W-1:0] RATE_RESET = '0;
+
+  // spacing of event toggle changes in clk cycles, about three pclk periods
+  localparam int EVENT_SPACING = 32;
+  localparam int SPACING_W = $clog2(EVENT_SPACING);
+
+  typedef logic [PAIRS-1:0][RATE_W-1:0] rate_table_t;
+
+  logic              apb_logic_reset;
+  logic              setup_or_wait;
+  logic              write_access;
+  logic              commit_setup;
+  logic              commit_accept;
+  logic [31:0]       read_value;
+  logic [31:0]       status_word;
+
+  logic [LAMBDA_W-1:0] lambda;
+  rate_table_t         rate;
+  logic [LAMBDA_W-1:0] holding_lambda;
+  rate_table_t         holding_rate;
+
+  logic              request;
+  logic              resend;
+  logic              reload;
+  logic              ack_sync;
+  logic              ack_seen;
+  logic              resend_fire;
+  logic              commit_pending;
+  logic              core_in_reset_seen;
+  logic              busy_seen;
+
+  logic [2:0]        event_toggle_sync;
+  logic [2:0]        event_seen;
+  logic [2:0]        event_set;
+  logic [2:0]        status_sticky;
+  logic [2:0]        sticky_clear;
+  logic [1:0]        settle_count;
+
+  // sources of crossings; kept so that synthesis does not merge them with the engine's reset and busy flops
+  (* keep *) logic   core_in_reset;
+  (* keep *) logic   busy;
+  logic              request_sync;
+  logic              ack;
+  logic              copy_config;
+  logic [2:0]        event_toggle;
+  logic [2:0]        event_arrival;
+  logic [2:0]        event_pending;
+  logic              event_flip;
+  logic [SPACING_W-1:0] spacing_count;
+  logic [LAMBDA_W-1:0] core_lambda;
+  rate_table_t         core_rate;
+
+  // pclk domain
+
+  // reset distribution; apb_pready is its inverse, so it is low exactly while the logic is in reset
+  always_ff @(posedge pclk) begin
+    apb_logic_reset <= apb_reset;
+    apb_pready <= !apb_reset;
+  end
+
+  // transfer phases
+  assign setup_or_wait = apb_psel && (!apb_penable || !apb_pready);
+  assign write_access = apb_psel && apb_penable && apb_pwrite && apb_pready;
+  assign commit_setup = apb_psel && !apb_penable && apb_pwrite && (apb_paddr == ADDR_COMMIT) && !apb_logic_reset;
+  assign commit_accept = write_access && (apb_paddr == ADDR_COMMIT) && !apb_pslverr;
+
+  // configuration registers
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      lambda <= LAMBDA_RESET;
+      rate <= {PAIRS{RATE_RESET}};
+    end else if (write_access) begin
+      if (apb_paddr == ADDR_LAMBDA) begin
+        lambda <= apb_pwdata[LAMBDA_W-1:0];
+      end
+      for (int n = 0; n < PAIRS; n++) begin
+        if (apb_paddr == ADDR_RATE0 + 12'(4 * n)) begin
+          rate[n] <= apb_pwdata[RATE_W-1:0];
+        end
+      end
+    end
+  end
+
+  // read data
+  assign status_word = {21'b0, status_sticky, 5'b0, busy_seen, core_in_reset_seen, commit_pending};
+
+  always_comb begin
+    read_value = '0;
+    case (apb_paddr)
+      ADDR_ID: read_value = ID_VALUE;
+      ADDR_STATUS: read_value = status_word;
+      ADDR_LAMBDA: read_value[LAMBDA_W-1:0] = lambda;
+      default: begin
+        for (int n = 0; n < PAIRS; n++) begin
+          if (apb_paddr == ADDR_RATE0 + 12'(4 * n)) begin
+            read_value[RATE_W-1:0] = rate[n];
+          end
+        end
+      end
+    endcase
+  end
+
+  // Read data and the COMMIT error are decided in the setup phase and held
+  // through the access phase. The handshake state is kept still across that
+  // boundary (see ack_seen and resend), so the error always matches the
+  // commit_pending that software sees in the access phase.
+  always_ff @(posedge pclk) begin
+    if (setup_or_wait && !apb_pwrite) begin
+      apb_prdata <= read_value;
+    end else begin
+      apb_prdata <= '0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    apb_pslverr <= setup_or_wait && apb_pwrite && (apb_paddr == ADDR_COMMIT) && commit_pending;
+  end
+
+  // handshake
+  ifs_sync #(.WIDTH(1)) u_sync_ack (
+    .clk (pclk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  ifs_sync #(.WIDTH(1)) u_sync_core_reset (
+    .clk (pclk),
+    .d   (core_in_reset),
+    .q   (core_in_reset_seen)
+  );
+
+  always_ff @(posedge pclk) begin
+    if (!commit_setup) begin
+      ack_seen <= ack_sync;
+    end
+  end
+
+  // An APB reset drops request at once, and an ack raised just before that can
+  // reach ack_seen up to four cycles later, when a short reset may already have
+  // ended. The resend therefore also waits for the settle window, so that such
+  // a stale ack is never taken as the answer to the resend.
+  assign commit_pending = request || ack_seen || resend;
+  assign resend_fire = resend && !request && !ack_seen && !core_in_reset_seen && !apb_logic_reset && (settle_count == 2'd0);
+
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      request <= 1'b0;
+    end else if (commit_accept || resend_fire) begin
+      request <= 1'b1;
+    end else if (ack_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  // A core reset seen in a COMMIT setup phase sets resend one cycle later, in
+  // the access phase, so commit_pending cannot rise between the two phases.
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      resend <= 1'b1;
+    end else if (core_in_reset_seen && !commit_setup) begin
+      resend <= 1'b1;
+    end else if (resend_fire) begin
+      resend <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      reload <= 1'b1;
+    end else if (resend_fire) begin
+      reload <= 1'b0;
+    end
+  end
+
+  // holding register, stable while request or ack_seen is high; it keeps its value through an APB reset
+  always_ff @(posedge pclk) begin
+    if (commit_accept) begin
+      holding_lambda <= lambda;
+      holding_rate <= rate;
+    end else if (resend_fire && reload) begin
+      holding_lambda <= LAMBDA_RESET;
+      holding_rate <= {PAIRS{RATE_RESET}};
+    end
+  end
+
+  // status from the core
+  ifs_sync #(.WIDTH(1)) u_sync_busy (
+    .clk (pclk),
+    .d   (busy),
+    .q   (busy_seen)
+  );
+
+  ifs_sync #(.WIDTH(3)) u_sync_events (
+    .clk (pclk),
+    .d   (event_toggle),
+    .q   (event_toggle_sync)
+  );
+
+  // Edges are not compared while the core is seen in reset, nor for three
+  // cycles after that or after an APB reset, because the core clears its
+  // toggles during its reset and the synchronizers may still be settling.
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset || core_in_reset_seen) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    event_seen <= event_toggle_sync;
+  end
+
+  assign event_set = (settle_count == 2'd0 && !core_in_reset_seen) ? (event_toggle_sync ^ event_seen) : 3'b000;
+  assign sticky_clear = (write_access && apb_paddr == ADDR_STATUS) ? apb_pwdata[10:8] : 3'b000;
+
+  // sticky bits; an event in the cycle of a clearing write wins
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      status_sticky <= 3'b000;
+    end else begin
+      status_sticky <= (status_sticky & ~sticky_clear) | event_set;
+    end
+  end
+
+  // clk domain
+
+  // sources of the status crossings
+  always_ff @(posedge clk) begin
+    core_in_reset <= core_reset;
+    busy <= core_busy;
+  end
+
+  ifs_sync #(.WIDTH(1)) u_sync_request (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  assign copy_config = request_sync && !ack && cfg_allow;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ack <= 1'b0;
+      cfg_valid <= 1'b0;
+    end else if (copy_config) begin
+      ack <= 1'b1;
+      cfg_valid <= 1'b1;
+    end else if (!request_sync) begin
+      ack <= 1'b0;
+    end
+  end
+
+  // core copy, loaded from the holding register while it is held still by the handshake
+  always_ff @(posedge clk) begin
+    if (copy_config) begin
+      core_lambda <= holding_lambda;
+      core_rate <= holding_rate;
+    end
+  end
+
+  assign cfg_lambda = core_lambda;
+  assign cfg_rate = core_rate;
+
+  // Event toggles, cleared only in the later half of the core reset. A toggle
+  // flips at most once every EVENT_SPACING cycles, with events in between merged
+  // into the next flip, so that the APB side samples every level and two close
+  // events never cancel out. Merging is enough because the status bits are sticky.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_pending <= 3'b000;
+    end else if (event_flip) begin
+      event_pending <= event_arrival;
+    end else begin
+      event_pending <= event_pending | event_arrival;
+    end
+  end
+
+  assign event_arrival = {tag_mismatch_event, src_frame_event, ref_frame_event};
+  assign event_flip = (spacing_count == '0) && (event_pending != 3'b000);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      spacing_count <= '0;
+    end else if (event_flip) begin
+      spacing_count <= SPACING_W'(EVENT_SPACING - 1);
+    end else if (spacing_count != '0) begin
+      spacing_count <= spacing_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset_late) begin
+      event_toggle <= 3'b000;
+    end else if (event_flip) begin
+      event_toggle <= event_toggle ^ event_pending;
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// Simulation model of the kit's fakeram_256x64 single-port macro
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:255];
+
+  // a write stores the word and leaves rd_out unchanged
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
