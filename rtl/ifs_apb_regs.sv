@@ -9,6 +9,7 @@ module ifs_apb_regs
 (
   input  logic                    pclk,
   input  logic                    apb_reset,
+  input  logic                    scan_en,
   input  logic                    apb_psel,
   input  logic                    apb_penable,
   input  logic                    apb_pwrite,
@@ -52,6 +53,9 @@ module ifs_apb_regs
   logic              write_access;
   logic              commit_setup;
   logic              commit_accept;
+  logic              lambda_write;
+  logic [PAIRS-1:0]  rate_write;
+  logic              lambda_clk;
   logic [31:0]       read_value;
   logic [31:0]       status_word;
 
@@ -67,6 +71,8 @@ module ifs_apb_regs
   logic              ack_seen;
   logic              resend_fire;
   logic              commit_pending;
+  logic              holding_load;
+  logic              holding_clk;
   logic              core_in_reset_seen;
   logic              busy_seen;
 
@@ -76,6 +82,8 @@ module ifs_apb_regs
   logic [2:0]        status_sticky;
   logic [2:0]        sticky_clear;
   logic [1:0]        settle_count;
+  logic              settle_load;
+  logic              settle_clk;
 
   // sources of crossings; kept so that synthesis does not merge them with the engine's reset and busy flops
   (* keep *) logic   core_in_reset;
@@ -87,7 +95,12 @@ module ifs_apb_regs
   logic [2:0]        event_arrival;
   logic [2:0]        event_pending;
   logic              event_flip;
+  logic              toggle_load;
+  logic              toggle_clk;
   logic [SPACING_W-1:0] spacing_count;
+  logic              spacing_load;
+  logic              spacing_clk;
+  logic              config_clk;
   logic [LAMBDA_W-1:0] core_lambda;
   rate_table_t         core_rate;
 
@@ -105,19 +118,31 @@ module ifs_apb_regs
   assign commit_setup = apb_psel && !apb_penable && apb_pwrite && (apb_paddr == ADDR_COMMIT) && !apb_logic_reset;
   assign commit_accept = write_access && (apb_paddr == ADDR_COMMIT) && !apb_pslverr;
 
-  // configuration registers
-  always_ff @(posedge pclk) begin
+  // configuration registers, each behind its own clock gate
+  assign lambda_write = write_access && (apb_paddr == ADDR_LAMBDA);
+
+  ifs_clock_gate u_cg_lambda (.clk(pclk), .enable(apb_logic_reset || lambda_write), .test_enable(scan_en), .gclk(lambda_clk));
+
+  always_ff @(posedge lambda_clk) begin
     if (apb_logic_reset) begin
       lambda <= LAMBDA_RESET;
-      rate <= {PAIRS{RATE_RESET}};
-    end else if (write_access) begin
-      if (apb_paddr == ADDR_LAMBDA) begin
-        lambda <= apb_pwdata[LAMBDA_W-1:0];
-      end
-      for (int n = 0; n < PAIRS; n++) begin
-        if (apb_paddr == ADDR_RATE0 + 12'(4 * n)) begin
-          rate[n] <= apb_pwdata[RATE_W-1:0];
-        end
+    end else begin
+      lambda <= apb_pwdata[LAMBDA_W-1:0];
+    end
+  end
+
+  for (genvar n = 0; n < PAIRS; n++) begin : g_rate
+    logic rate_clk;
+
+    assign rate_write[n] = write_access && (apb_paddr == ADDR_RATE0 + 12'(4 * n));
+
+    ifs_clock_gate u_cg_rate (.clk(pclk), .enable(apb_logic_reset || rate_write[n]), .test_enable(scan_en), .gclk(rate_clk));
+
+    always_ff @(posedge rate_clk) begin
+      if (apb_logic_reset) begin
+        rate[n] <= RATE_RESET;
+      end else begin
+        rate[n] <= apb_pwdata[RATE_W-1:0];
       end
     end
   end
@@ -214,11 +239,15 @@ module ifs_apb_regs
   end
 
   // holding register, stable while request or ack_seen is high; it keeps its value through an APB reset
-  always_ff @(posedge pclk) begin
+  assign holding_load = commit_accept || (resend_fire && reload);
+
+  ifs_clock_gate u_cg_holding (.clk(pclk), .enable(holding_load), .test_enable(scan_en), .gclk(holding_clk));
+
+  always_ff @(posedge holding_clk) begin
     if (commit_accept) begin
       holding_lambda <= lambda;
       holding_rate <= rate;
-    end else if (resend_fire && reload) begin
+    end else begin
       holding_lambda <= LAMBDA_RESET;
       holding_rate <= {PAIRS{RATE_RESET}};
     end
@@ -240,10 +269,14 @@ module ifs_apb_regs
   // Edges are not compared while the core is seen in reset, nor for three
   // cycles after that or after an APB reset, because the core clears its
   // toggles during its reset and the synchronizers may still be settling.
-  always_ff @(posedge pclk) begin
+  assign settle_load = apb_logic_reset || core_in_reset_seen || (settle_count != 2'd0);
+
+  ifs_clock_gate u_cg_settle (.clk(pclk), .enable(settle_load), .test_enable(scan_en), .gclk(settle_clk));
+
+  always_ff @(posedge settle_clk) begin
     if (apb_logic_reset || core_in_reset_seen) begin
       settle_count <= 2'd3;
-    end else if (settle_count != 2'd0) begin
+    end else begin
       settle_count <= settle_count - 2'd1;
     end
   end
@@ -293,11 +326,11 @@ module ifs_apb_regs
   end
 
   // core copy, loaded from the holding register while it is held still by the handshake
-  always_ff @(posedge clk) begin
-    if (copy_config) begin
-      core_lambda <= holding_lambda;
-      core_rate <= holding_rate;
-    end
+  ifs_clock_gate u_cg_config (.clk(clk), .enable(copy_config), .test_enable(scan_en), .gclk(config_clk));
+
+  always_ff @(posedge config_clk) begin
+    core_lambda <= holding_lambda;
+    core_rate <= holding_rate;
   end
 
   assign cfg_lambda = core_lambda;
@@ -320,20 +353,28 @@ module ifs_apb_regs
   assign event_arrival = {tag_mismatch_event, src_frame_event, ref_frame_event};
   assign event_flip = (spacing_count == '0) && (event_pending != 3'b000);
 
-  always_ff @(posedge clk) begin
+  assign spacing_load = core_reset || event_flip || (spacing_count != '0);
+
+  ifs_clock_gate u_cg_spacing (.clk(clk), .enable(spacing_load), .test_enable(scan_en), .gclk(spacing_clk));
+
+  always_ff @(posedge spacing_clk) begin
     if (core_reset) begin
       spacing_count <= '0;
     end else if (event_flip) begin
       spacing_count <= SPACING_W'(EVENT_SPACING - 1);
-    end else if (spacing_count != '0) begin
+    end else begin
       spacing_count <= spacing_count - 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign toggle_load = core_reset_late || event_flip;
+
+  ifs_clock_gate u_cg_toggle (.clk(clk), .enable(toggle_load), .test_enable(scan_en), .gclk(toggle_clk));
+
+  always_ff @(posedge toggle_clk) begin
     if (core_reset_late) begin
       event_toggle <= 3'b000;
-    end else if (event_flip) begin
+    end else begin
       event_toggle <= event_toggle ^ event_pending;
     end
   end

@@ -22,6 +22,28 @@ package ifs_pkg;
   localparam int SOURCE_BEATS = 64;
   localparam int BLOCK_SIZE = 16;
 
+  // groups of lanes across a block row
+  localparam int GROUPS = BLOCK_SIZE / LANES;
+  localparam int GROUP_W = (GROUPS > 4) ? 3 : 2;
+
+  // pass information carried along the vertical pipeline: pair, pass
+  // number 0 to 4, source half and window slot
+  localparam int META_W = 9;
+  localparam int META_PAIR = 0;
+  localparam int META_PASS = 4;
+  localparam int META_HALF = 7;
+  localparam int META_SLOT = 8;
+
+  // Every tap of the table is even, taps 3 and 4 are never negative and the
+  // outer taps are small. The filter lanes therefore hold half of each tap in
+  // only the bits it needs. Tap t takes TAP_BITS[4t+3:4t] bits starting at bit
+  // TAP_LSB[6t+5:6t] of a packed coefficient word, in two's complement where
+  // TAP_SIGNED[t] is set. The lists run from tap 7 down to tap 0.
+  localparam logic [31:0] TAP_BITS = {4'd2, 4'd4, 4'd5, 4'd6, 4'd7, 4'd5, 4'd4, 4'd2};
+  localparam logic [47:0] TAP_LSB = {6'd33, 6'd29, 6'd24, 6'd18, 6'd11, 6'd6, 6'd2, 6'd0};
+  localparam logic [7:0] TAP_SIGNED = 8'b1110_0111;
+  localparam int TAPS_W = 35;
+
   // kernel codes
   localparam logic [1:0] KERNEL_REGULAR = 2'd0;
   localparam logic [1:0] KERNEL_SMOOTH = 2'd1;
