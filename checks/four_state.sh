@@ -1,0 +1,13 @@
+#!/usr/bin/env bash
+# Icarus run of the RTL in four states: every valid, ready and APB response output is known after reset.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=${CHECK_OUT:-build/checks/four_state}
+mkdir -p "$out"
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
+  checks/models/ICGx1_ASAP7_75t_L.v sim/macros/*.sv "${rtl[@]}" checks/four_state_tb.sv
+timeout 600 vvp -n "$out/four_state.vvp" | tee "$out/four_state.log"
+grep -q "^FOUR_STATE PASS" "$out/four_state.log"

@@ -1,0 +1,167 @@
+# Kalyke-IFS back end: scan stitching, clock tree, routing, finishing and hand-off views
+#
+# Included at the end of the Makefile, whose stamp, OPENROAD and database names it uses. Each stamp also
+# depends on its upstream database, so that the upstream stage is built before its content is hashed.
+
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+STITCH_DB := build/stitch/$(DESIGN).odb
+CTS_DB := build/cts/$(DESIGN).odb
+GRT_DB := build/route/$(DESIGN)_grt.odb
+ROUTE_DB := build/route/$(DESIGN).odb
+FINAL_DB := build/final/$(DESIGN).odb
+FINAL_GDS := build/final/$(DESIGN).gds
+
+# settings, by stage
+
+# scan: the stitch follows global placement, and placement legalises and repairs what it adds
+SCAN_CHAINS := 8
+SCAN_LOCKUP := DLLx1_ASAP7_75t_L
+STITCH_INPUT ?= $(GPL_DB)
+CTS_INPUT ?= $(PLACE_DB)
+
+# clock tree: LVT buffers, strong enough for 60 ps at the register pins at the typical corner
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_LIBRARY := asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
+export SETUP_MARGIN := 0
+# Hold is repaired 10 ps past the SDC's uncertainty, since the top's flat timing reads a block's hold a few
+# picoseconds worse than the block alone.
+export HOLD_MARGIN := 10
+
+# routing
+export ROUTE_THREADS := 8
+
+# finishing
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
+GDS_FILES := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+
+# views
+VIEW_CORNERS := slow typical fast
+VIEWS_DIR := build/views
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+              $(VIEWS_DIR)/$(DESIGN)_flow.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+
+BACKEND_INPUTS := $(COMMON_INPUTS) flow/backend.mk flow/load.tcl
+
+.PHONY: stitch cts grt route final gds views signoff backend-clean
+
+stitch: $(STITCH_DB)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEW_FILES)
+
+# scan chains by location
+build/stitch/inputs.sha: $(STITCH_INPUT) FORCE
+	$(call stamp,stitch,$(BACKEND_INPUTS) flow/scan_stitch.py $(STITCH_INPUT))
+
+$(STITCH_DB): build/stitch/inputs.sha
+	$(OPENROAD_PY) -exit flow/scan_stitch.py \
+	  --input $(STITCH_INPUT) --output $@ --chains-file build/stitch/chains.tsv \
+	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) > build/stitch/stitch.log 2>&1 \
+	  || { tail -20 build/stitch/stitch.log; exit 1; }
+	@grep "SCAN" build/stitch/stitch.log
+
+# clock trees and repair at both corners
+build/cts/inputs.sha: $(CTS_INPUT) FORCE
+	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_INPUT))
+
+$(CTS_DB): build/cts/inputs.sha
+	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
+	  || { tail -20 build/cts/cts.log; exit 1; }
+	@cat build/cts/summary.rpt
+
+# global routing and repair on its parasitics
+build/route/grt.sha: $(CTS_DB) FORCE
+	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/slice_hold.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_DB))
+
+$(GRT_DB): build/route/grt.sha
+	STAGE_DIR=build/route STAGE_INPUT=$(CTS_DB) $(OPENROAD) -exit flow/global_route.tcl > build/route/global_route.log 2>&1 \
+	  || { tail -20 build/route/global_route.log; exit 1; }
+	@cat build/route/grt_summary.rpt
+
+# detailed routing
+build/route/route.sha: $(GRT_DB) FORCE
+	$(call stamp,route,$(BACKEND_INPUTS) flow/route.tcl $(GRT_DB))
+
+$(ROUTE_DB): build/route/route.sha
+	STAGE_DIR=build/route $(OPENROAD) -exit flow/route.tcl > build/route/route.log 2>&1 \
+	  || { tail -20 build/route/route.log; exit 1; }
+	@cat build/route/route_summary.txt
+
+# fill, final database, netlist, parasitics and figures
+build/final/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,final,$(BACKEND_INPUTS) flow/finish.tcl flow/clock_slew.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(ROUTE_DB))
+
+$(FINAL_DB): build/final/inputs.sha
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=build/final STAGE_INPUT=$(ROUTE_DB) $(OPENROAD) -exit flow/finish.tcl > build/final/finish.log 2>&1 \
+	  || { tail -20 build/final/finish.log; exit 1; }
+	STAGE_DIR=build/final $(OPENROAD) -exit flow/clock_slew.tcl > build/final/clock_slew.log 2>&1 \
+	  || { tail -20 build/final/clock_slew.log; exit 1; }
+	@cat build/final/summary.txt build/final/clock_slew.txt
+
+# GDS from the final DEF
+$(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def build/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty "fake.*" \
+	  --output $@ > build/final/stream_gds.log 2>&1 || { cat build/final/stream_gds.log; exit 1; }
+	@grep INFO build/final/stream_gds.log
+
+# hand-off views
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	STAGE_DIR=$(VIEWS_DIR) $(OPENROAD) -exit flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+# Timing views come from the func mode's SDC without its input driver, which write_timing_model would
+# otherwise count into every arc.
+$(VIEWS_DIR)/$(DESIGN)_views.sdc: constraints/kalyke_ifs_func.sdc constraints/kalyke_ifs_flow.sdc
+	@mkdir -p $(VIEWS_DIR)
+	{ echo "# generated by flow/backend.mk from the func and flow SDCs, without set_driving_cell"; \
+	  grep -v '^\s*set_driving_cell' constraints/kalyke_ifs_flow.sdc; \
+	  grep -v -e '^\s*source .*kalyke_ifs_flow.sdc' constraints/kalyke_ifs_func.sdc; } > $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_views.sdc flow/views.tcl
+	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+# One extraction serves every corner: the kit has a single set of extraction rules.
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB)
+	@mkdir -p $(VIEWS_DIR)
+	cp build/final/$(DESIGN).spef $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DB)
+	@mkdir -p $(VIEWS_DIR)
+	cp build/final/$(DESIGN).v $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the whole block to GDS and views, then sign-off and the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/kalyke_ifs.toml --out build/signoff || status=1; \
+	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(STITCH_DB) --floorplan-db $(FLOORPLAN_DB) \
+	  --settings flow/settings.mk || status=1; \
+	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \
+	bash checks/four_state.sh || status=1; \
+	NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHAINS=build/stitch/chains.tsv bash checks/scan_shift.sh || status=1; \
+	$(OPENROAD_PY) -exit checks/slice_check.py --db $(FINAL_DB) --sites $(SLICE_SITES) || status=1; \
+	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(FINAL_DB) || status=1; \
+	exit $$status
+
+backend-clean:
+	rm -rf build/stitch build/cts build/route build/final build/views build/signoff
