@@ -249,7 +249,7 @@ def trace(chain):
     if out is None:
         return None, f"no port scan_out[{chain}]"
     net = out.getNet()
-    flops, lockups, seen = [], [], set()
+    flops, lockups, feeders, seen = [], [], [], set()
     while True:
         kind, source = driver(net)
         if kind is None:
@@ -257,7 +257,7 @@ def trace(chain):
         if kind == "port":
             if source.getName() != f"scan_in[{chain}]":
                 return None, f"chain {chain} starts at port {source.getName()}"
-            return (flops, lockups), None
+            return (flops, lockups, [flops[index] for index in feeders if index < len(flops)]), None
         inst = source.getInst()
         if inst.getName() in seen:
             return None, f"chain {chain} loops at {inst.getName()}"
@@ -268,6 +268,7 @@ def trace(chain):
             net = inst.findITerm("SI").getNet()
         elif LOCKUP_CELL.match(cell):
             lockups.append(inst.getName())
+            feeders.append(len(flops))
             net = inst.findITerm("D").getNet()
         elif PASS_THROUGH.match(cell):
             inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
@@ -295,22 +296,26 @@ if args.unstitched:
 elif problems or unstitched:
     report(False, "chains", f"{unstitched} tied off; " * bool(unstitched) + "; ".join(problems))
 else:
-    lengths = [len(flops) for flops, _ in chains]
+    lengths = [len(flops) for flops, _, _ in chains]
     report(max(lengths) - min(lengths) <= 1, "chain balance",
            f"{CHAINS} chains of {min(lengths)} to {max(lengths)} scan flops")
-    on_chain = [name for flops, _ in chains for name in flops]
+    on_chain = [name for flops, _, _ in chains for name in flops]
     missing = scan_flops - set(on_chain)
     repeated = len(on_chain) - len(set(on_chain))
     report(not missing and not repeated, "chain coverage",
            f"all {len(scan_flops)} scan flops on exactly one chain" if not missing and not repeated else
            f"{len(missing)} off every chain ({listed(missing)}), {repeated} on more than one")
     latches = {inst.getName() for inst in instances if LOCKUP_CELL.match(inst.getMaster().getName())}
-    on_chain_latches = {name for _, lockups in chains for name in lockups}
+    on_chain_latches = {name for _, lockups, _ in chains for name in lockups}
     report(latches == on_chain_latches and len(latches) <= 1, "lockup latches",
            f"{len(latches)} lockup latch on the chains" if latches == on_chain_latches else
            "latches off the chains: " + listed(latches - on_chain_latches))
-    ends = [flops[0] for flops, _ in chains if flops and SYNC_FIRST_STAGE.search(flops[0])]
+    ends = [flops[0] for flops, _, _ in chains if flops and SYNC_FIRST_STAGE.search(flops[0])]
     report(not ends, "chain ends", "no chain ends on a synchronizer's first stage" if not ends else listed(ends))
+    # A latch's D is a real data input, so a first stage in front of the lockup latch breaks its synchronizer.
+    feeding = [name for _, _, feeders in chains for name in feeders if SYNC_FIRST_STAGE.search(name)]
+    report(not feeding, "lockup input", "no synchronizer's first stage feeds the lockup latch" if not feeding
+           else listed(feeding))
 
 print(f"floorplan_check: {failures} failed")
 sys.exit(1 if failures else 0)

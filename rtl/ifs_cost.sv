@@ -197,7 +197,8 @@ module ifs_cost
 
   // Skid buffer: the head is the oldest entry, or the port flop itself when
   // the buffer is empty. Ready is registered, so it stays high only while the
-  // buffer can take every beat still in flight.
+  // buffer can take every beat still in flight. A full buffer therefore never
+  // has a beat in the port flop behind it.
   assign head_valid = (skid_count_q != 2'd0) || port_valid;
   assign head_beat = (skid_count_q != 2'd0) ? skid0_q : port_beat_q;
   assign head_data = head_beat[63:0];
@@ -229,11 +230,7 @@ module ifs_cost
         if (pop) begin
           skid0_load = 1'b1;
           skid0_d = skid1_q;
-          if (port_valid) begin
-            skid1_load = 1'b1;
-          end else begin
-            skid_count_d = 2'd1;
-          end
+          skid_count_d = 2'd1;
         end
       end
     endcase
@@ -276,7 +273,7 @@ module ifs_cost
       expect_first_q <= 1'b1;
       beat_index_q <= '0;
       write_half_q <= 1'b0;
-    end else if (pop) begin
+    end else begin
       expect_first_q <= head_last;
       beat_index_q <= (beat_index == 7'd64) ? beat_index : beat_index + 7'd1;
       if (head_last) begin

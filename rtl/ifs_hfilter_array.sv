@@ -112,7 +112,7 @@ module ifs_hfilter_array
     if (reset) begin
       word_q <= '0;
       row_q <= '0;
-    end else if (accept) begin
+    end else begin
       word_q <= word_q + 2'd1;
       if (word_q == 2'd3) begin
         row_q <= (row_q == 5'(WINDOW_ROWS - 1)) ? 5'd0 : row_q + 5'd1;
@@ -170,7 +170,7 @@ module ifs_hfilter_array
     end else if (row_load) begin
       issue_active_q <= 1'b1;
       group_q <= '0;
-    end else if (issue_active_q) begin
+    end else begin
       if (group_q == GROUP_W'(GROUPS - 1)) begin
         issue_active_q <= 1'b0;
       end else begin

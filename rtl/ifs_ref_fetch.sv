@@ -151,7 +151,8 @@ module ifs_ref_fetch
 
   // Skid buffer: the head is the oldest entry, or the port flop itself when
   // the buffer is empty. Ready is registered, so it stays high only while the
-  // buffer can take every beat still in flight.
+  // buffer can take every beat still in flight. A full buffer therefore never
+  // has a beat in the port flop behind it.
   assign head_valid = (skid_count_q != 2'd0) || port_valid;
   assign head_beat = (skid_count_q != 2'd0) ? skid0_q : port_beat_q;
 
@@ -181,11 +182,7 @@ module ifs_ref_fetch
         if (pop) begin
           skid0_load = 1'b1;
           skid0_d = skid1_q;
-          if (port_valid) begin
-            skid1_load = 1'b1;
-          end else begin
-            skid_count_d = 2'd1;
-          end
+          skid_count_d = 2'd1;
         end
       end
     endcase
@@ -230,7 +227,7 @@ module ifs_ref_fetch
       expect_first_q <= 1'b1;
       beat_index_q <= '0;
       write_slot_q <= 1'b0;
-    end else if (pop) begin
+    end else begin
       expect_first_q <= head_beat[BEAT_W-1];
       beat_index_q <= (beat_index == 7'(WINDOW_BEATS)) ? beat_index : beat_index + 7'd1;
       if (head_beat[BEAT_W-1]) begin
@@ -365,7 +362,7 @@ module ifs_ref_fetch
       direct_active_q <= 1'b1;
       direct_slot_q <= write_slot_q;
       direct_count_q <= '0;
-    end else if (direct_active_q) begin
+    end else begin
       direct_count_q <= direct_count_q + 7'd1;
       if (direct_count_q == 7'(LAST_BEAT)) begin
         direct_active_q <= 1'b0;

@@ -150,7 +150,7 @@ module ifs_vfilter_array
       for (int m = 0; m < 6; m++) begin
         rd_enable_q[m] <= (start_macro == 3'(m));
       end
-    end else if (active_q) begin
+    end else begin
       if (issue_last) begin
         active_q <= 1'b0;
         rd_enable_q <= '0;

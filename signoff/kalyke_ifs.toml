@@ -58,12 +58,25 @@ scheme = "qualified"
 from = ["u_apb_regs.holding_lambda", "u_apb_regs.holding_rate"]
 reason = "the holding register stands still while the synchronized request that enables the core copy is high"
 
-# The stitcher puts one negative-level latch in front of the APB segment, so that the pclk flops take the
-# core flop's data half a cycle late in shift.
+# The stitcher puts one negative-level latch between the last core flop and the APB segment of a chain, so
+# that skew between the clk and pclk trees cannot race the shift data.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_apb"]
 reason = "lockup latch between the clk and pclk parts of one scan chain"
+
+# Unused bits of the port formats
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+         "ref_data[60]", "ref_data[61]", "ref_data[62]", "ref_data[63]"]
+reason = "no register is wider than 16 bits, and a window beat carries its six samples in bits 59:0"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]",
+         "res_data[36]", "res_data[37]", "res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]"]
+reason = "no readable register sets these read data bits (ID is 0x4B4901xx, the rest are 16 bits wide), and bits 46:36 of a result are zero by its format"
 
 # Own checks, each shown to catch a planted fault
 [[fault]]

@@ -1,10 +1,10 @@
 // Golden model of the Kalyke-IFS filter search for the testbench
+// The functions carry no_inline_task and the loops unroll_disable, so that
+// the simulator builds each function once and keeps its loops as loops.
 package ifs_tb_model;
 
   typedef int window_t [23][24];
   typedef int source_t [16][16];
-  typedef int taps_t [8];
-  typedef int rates_t [9];
 
   typedef struct {
     int lambda;

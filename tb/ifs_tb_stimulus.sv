@@ -6,6 +6,8 @@ package ifs_tb_stimulus;
   localparam int KIND_NATURAL = 1;
   localparam int KIND_FLAT = 2;
   localparam int KIND_EXTREME = 3;
+  localparam int KIND_COLUMNS = 4;
+  localparam int KIND_ROWS = 5;
 
   typedef struct packed {
     logic [63:0] data;
@@ -141,8 +143,8 @@ package ifs_tb_stimulus;
     endfunction
 
     // Natural blocks are a gradient with texture and noise, and the source is
-    // the prediction of a chosen pair plus one step of noise, so that every
-    // pair wins now and then.
+    // the prediction of a chosen pair, exact when pattern is 1 and otherwise
+    // with one step of noise, so that every pair wins now and then.
     function block_c make_block(input int tag, input int kind, input int phase_x,
                                 input int phase_y, input int target_pair = -1,
                                 input int pattern = 0);
@@ -153,6 +155,7 @@ package ifs_tb_stimulus;
       int noise;
       int level;
       int pair;
+      int detail [24];
       source_t pred;
       b = new;
       b.tag = tag & 16'hFFFF;
@@ -175,7 +178,7 @@ package ifs_tb_stimulus;
           base = range(100, 900);
           slope_x = range(-40, 40);
           slope_y = range(-40, 40);
-          noise = range(0, 60);
+          noise = range(0, 200);
           for (int r = 0; r < 23; r++) begin /*verilator unroll_disable*/
             for (int c = 0; c < 24; c++) begin /*verilator unroll_disable*/
               level = base + (slope_x * c) / 2 + (slope_y * r) / 2 + ((((r / 3) + (c / 4)) % 2 == 0) ? 30 : -30);
@@ -186,7 +189,28 @@ package ifs_tb_stimulus;
           predict(b.win, pair, phase_x, phase_y, pred);
           for (int r = 0; r < 16; r++) begin /*verilator unroll_disable*/
             for (int c = 0; c < 16; c++) begin /*verilator unroll_disable*/
-              b.src[r][c] = clip10(pred[r][c] + range(-1, 1));
+              b.src[r][c] = (pattern == 1) ? pred[r][c] : clip10(pred[r][c] + range(-1, 1));
+            end
+          end
+        end
+        KIND_COLUMNS, KIND_ROWS: begin
+          // detail along one axis only, a slow gradient along the other
+          base = range(0, 600);
+          slope_y = range(-8, 8);
+          for (int i = 0; i < 24; i++) begin /*verilator unroll_disable*/
+            detail[i] = range(0, 1023) / 3;
+          end
+          for (int r = 0; r < 23; r++) begin /*verilator unroll_disable*/
+            for (int c = 0; c < 24; c++) begin /*verilator unroll_disable*/
+              if (kind == KIND_COLUMNS) b.win[r][c] = clip10(detail[c] + base + slope_y * r);
+              else b.win[r][c] = clip10(detail[r] + base + slope_y * c);
+            end
+          end
+          pair = (target_pair >= 0) ? target_pair : range(0, 8);
+          predict(b.win, pair, phase_x, phase_y, pred);
+          for (int r = 0; r < 16; r++) begin /*verilator unroll_disable*/
+            for (int c = 0; c < 16; c++) begin /*verilator unroll_disable*/
+              b.src[r][c] = (pattern == 1) ? pred[r][c] : clip10(pred[r][c] + range(-1, 1));
             end
           end
         end

@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of Kalyke-IFS
 `timescale 1ns/1ps
 
+// Loops carry unroll_disable because Verilator would otherwise unroll them
+// into C++ too large to build quickly.
 module kalyke_ifs_tb;
   import ifs_tb_model::*;
   import ifs_tb_stimulus::*;
@@ -90,9 +92,7 @@ module kalyke_ifs_tb;
     .apb_pslverr(apb_pslverr)
   );
 
-  // ---------------------------------------------------------------------------
   // Reporting
-  // ---------------------------------------------------------------------------
   int unsigned cycle;
   int unsigned pcycle;
 
@@ -116,10 +116,7 @@ module kalyke_ifs_tb;
     $finish;
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Blocks and frames
-  // ---------------------------------------------------------------------------
-
+  // frames as they arrive at the ports
   class wframe_c;
     int tag;
     int phase_x;
@@ -152,9 +149,7 @@ module kalyke_ifs_tb;
     bit latency_valid;
   endclass
 
-  // ---------------------------------------------------------------------------
   // Stream drivers
-  // ---------------------------------------------------------------------------
   int ref_valid_pct;
   int src_valid_pct;
   int ref_gap;
@@ -167,9 +162,7 @@ module kalyke_ifs_tb;
   int res_stall_left;
   int res_run_left;
 
-  // ---------------------------------------------------------------------------
   // Checker state
-  // ---------------------------------------------------------------------------
   bit judge_core;
   bit judge_apb;
   int unsigned core_fall_cycle;
@@ -179,10 +172,8 @@ module kalyke_ifs_tb;
   bit ready_rise_pending;
   int unsigned apb_fall_pcycle;
   int unsigned apb_rise_pcycle;
-  int unsigned apb_fall_cycle;
   bit prev_res_hold;
   logic [63:0] prev_res_data;
-  int unsigned res_present_cycle;
   bit res_present;
 
   // model state
@@ -222,9 +213,7 @@ module kalyke_ifs_tb;
   bit commit_seen;
   bit pending_known_clear;
 
-  // ---------------------------------------------------------------------------
   // Clocks
-  // ---------------------------------------------------------------------------
   initial begin
     clk = 1'b0;
     #1.0;
@@ -256,20 +245,12 @@ module kalyke_ifs_tb;
     finish_run();
   end
 
-  // ---------------------------------------------------------------------------
-  // Window and source beat formats
-  // ---------------------------------------------------------------------------
   task automatic push_block(input block_c b);
     gen.push_window(b);
     gen.push_source(b);
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Block content
-  // ---------------------------------------------------------------------------
-  // ---------------------------------------------------------------------------
   // Configuration model
-  // ---------------------------------------------------------------------------
   function automatic void cfg_append(input config_t cfg);
     cfg_list.push_back(cfg);
     cfg_forced.push_back(1'b0);
@@ -286,9 +267,7 @@ module kalyke_ifs_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Pairing model
-  // ---------------------------------------------------------------------------
   function automatic void update_held();
     bit held;
     bit empty;
@@ -469,11 +448,9 @@ module kalyke_ifs_tb;
     pair_histogram[pair]++;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core clock: checks, monitor and drivers
   // Inputs change a quarter period after the edge, so that no clock gate or
   // derived clock inside the design can race them.
-  // ---------------------------------------------------------------------------
   logic next_ref_valid;
   logic [63:0] next_ref_data;
   logic [23:0] next_ref_desc;
@@ -536,7 +513,6 @@ module kalyke_ifs_tb;
     // latency of the result now presented
     if (judge_core && res_valid === 1'b1 && !res_present) begin
       res_present = 1'b1;
-      res_present_cycle = cycle;
       model_resolve();
       if (record_latency && expect_queue.size() != 0 && expect_queue[0].latency_valid &&
           expect_queue[0].idle && !expect_queue[0].malformed) begin
@@ -655,9 +631,7 @@ module kalyke_ifs_tb;
     res_ready = next_res_ready;
   end
 
-  // ---------------------------------------------------------------------------
   // APB clock: checks
-  // ---------------------------------------------------------------------------
   // 0, 1, or -1 where the reset may still be on its way. Like the core's
   // ports, pready may follow presetn through two synchronizer flops, a
   // distribution flop and its own flop.
@@ -693,11 +667,9 @@ module kalyke_ifs_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // APB transfers
   // Every transfer starts and ends a skew after a pclk edge, so transfers
   // issued one after another run back to back.
-  // ---------------------------------------------------------------------------
   localparam int OP_WRITE = 0;
   localparam int OP_READ = 1;
   localparam int OP_READ_CHECK = 2;
@@ -951,9 +923,7 @@ module kalyke_ifs_tb;
     if (wait_done) wait_commit_done();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------------
   task automatic core_reset_assert();
     rst_n = 1'b0;
     core_fall_cycle = cycle;
@@ -979,7 +949,6 @@ module kalyke_ifs_tb;
   task automatic apb_reset_assert();
     presetn = 1'b0;
     apb_fall_pcycle = pcycle;
-    apb_fall_cycle = cycle;
     pending_known_clear = 1'b0;
     reg_model = zero_config();
     sticky_ref = 1'b0;
@@ -993,9 +962,7 @@ module kalyke_ifs_tb;
     apb_rise_pcycle = pcycle;
   endtask
 
-  // ---------------------------------------------------------------------------
   // Waiting
-  // ---------------------------------------------------------------------------
   function automatic bit streams_idle();
     return gen.ref_queue.size() == 0 && gen.src_queue.size() == 0 && !ref_valid && !src_valid;
   endfunction
@@ -1102,9 +1069,7 @@ module kalyke_ifs_tb;
     wait (!service_busy);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Power-up
-  // ---------------------------------------------------------------------------
   task automatic power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -1136,9 +1101,7 @@ module kalyke_ifs_tb;
   endtask
 
 
-  // ---------------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------------
   int next_tag;
 
   function automatic int take_tag();
@@ -1207,7 +1170,7 @@ module kalyke_ifs_tb;
     block_c second;
     commit_config(gen.random_config(40));
     record_latency = 1'b1;
-    for (int variant = 0; variant < 4; variant++) begin /*verilator unroll_disable*/
+    for (int variant = 0; variant < 6; variant++) begin /*verilator unroll_disable*/
       wait_cycles(gen.range(40, 120));
       src_gap = (variant % 2 == 1) ? 1 : 0;
       first = next_block(KIND_NATURAL);
@@ -1219,13 +1182,20 @@ module kalyke_ifs_tb;
         gen.push_window(second);
         gen.push_source(first);
         gen.push_source(second);
-      end else begin
+      end else if (variant < 4) begin
         // windows first, sources a little later
         gen.push_window(first);
         gen.push_window(second);
         wait_cycles(gen.range(10, 60));
         gen.push_source(first);
         gen.push_source(second);
+      end else begin
+        // sources first, windows a little later
+        gen.push_source(first);
+        gen.push_source(second);
+        wait_cycles(gen.range(10, 60));
+        gen.push_window(first);
+        gen.push_window(second);
       end
       wait_drain();
       src_gap = 0;
@@ -1234,28 +1204,52 @@ module kalyke_ifs_tb;
     check_status_quiet();
   endtask
 
+  // new content for a block until the chosen pair wins under cfg
+  function automatic block_c favour_pair(input block_c b, input int target, input config_t cfg);
+    block_c candidate;
+    longint ssd [9];
+    int pair;
+    longint cost;
+    for (int attempt = 0; attempt < 40; attempt++) begin /*verilator unroll_disable*/
+      candidate = gen.make_block(b.tag, (attempt % 3 == 0) ? KIND_NATURAL : (attempt % 3 == 1) ? KIND_COLUMNS : KIND_ROWS,
+                                 b.phase_x, b.phase_y, target, 1);
+      all_distortions(candidate.win, candidate.src, candidate.phase_x, candidate.phase_y, ssd);
+      search(ssd, cfg, pair, cost);
+      if (pair == target) break;
+    end
+    return candidate;
+  endfunction
+
   // random phases on both axes, favouring each pair in turn
   task automatic run_phases();
     block_c b;
-    int phases [4];
-    commit_config(gen.random_config(20));
-    for (int i = 0; i < 18; i++) begin /*verilator unroll_disable*/
+    config_t cfg;
+    // small rates, so that the distortion picks the pair
+    cfg = gen.random_config(2);
+    for (int n = 0; n < 9; n++) begin /*verilator unroll_disable*/
+      cfg.rate[n] = gen.range(0, 20);
+    end
+    commit_config(cfg);
+    for (int i = 0; i < 27; i++) begin /*verilator unroll_disable*/
       b = next_block(KIND_NATURAL, i % 9);
+      // corner phases first
       if (i < 4) begin
-        // corner phases first
-        b = gen.make_block(b.tag, KIND_NATURAL, (i & 1) ? 15 : 0, (i & 2) ? 15 : 0, i % 9);
+        b.phase_x = (i & 1) ? 15 : 0;
+        b.phase_y = (i & 2) ? 15 : 0;
       end
+      b = favour_pair(b, i % 9, cfg);
       push_block(b);
     end
     wait_drain();
     commit_config(gen.random_config(400));
     for (int i = 0; i < 8; i++) begin /*verilator unroll_disable*/
-      b = next_block(KIND_RANDOM);
+      b = next_block((i % 2 == 0) ? KIND_RANDOM : KIND_NATURAL);
       push_block(b);
     end
     wait_drain();
     for (int p = 0; p < 9; p++) begin /*verilator unroll_disable*/
       $display("phases: pair %0d won %0d times", p, pair_histogram[p]);
+      if (pair_histogram[p] == 0) fail($sformatf("phases: pair %0d never won, so its kernels went untested as a winner", p));
     end
     check_status_quiet();
   endtask
@@ -1335,15 +1329,36 @@ module kalyke_ifs_tb;
   // result stalls, sparse valids
   task automatic run_stalls();
     block_c b;
+    block_c blocks [$];
     commit_config(gen.random_config(60));
     for (int phase = 0; phase < 4; phase++) begin /*verilator unroll_disable*/
       res_ready_mode = (phase == 0) ? 1 : (phase == 1) ? 2 : (phase == 2) ? 3 : 2;
       ref_valid_pct = (phase == 3) ? 30 : gen.range(50, 95);
       src_valid_pct = (phase == 3) ? 25 : gen.range(50, 95);
-      for (int i = 0; i < 6; i++) begin /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin /*verilator unroll_disable*/
         b = next_block(KIND_NATURAL);
         push_block(b);
       end
+      wait_drain(60000);
+    end
+    // one stream far ahead of the other, results held back at first
+    for (int ahead = 0; ahead < 2; ahead++) begin /*verilator unroll_disable*/
+      res_ready_mode = 4;
+      ref_valid_pct = 100;
+      src_valid_pct = 100;
+      blocks.delete();
+      for (int i = 0; i < 5; i++) begin /*verilator unroll_disable*/
+        blocks.push_back(next_block(KIND_NATURAL));
+        if (ahead == 0) gen.push_source(blocks[i]);
+        else gen.push_window(blocks[i]);
+      end
+      wait_cycles(gen.range(800, 1500));
+      for (int i = 0; i < 5; i++) begin /*verilator unroll_disable*/
+        if (ahead == 0) gen.push_window(blocks[i]);
+        else gen.push_source(blocks[i]);
+      end
+      wait_cycles(gen.range(1500, 2500));
+      res_ready_mode = 1;
       wait_drain(60000);
     end
     res_ready_mode = 0;
@@ -1447,6 +1462,31 @@ module kalyke_ifs_tb;
     return $sformatf("window beats queued %0d, source beats queued %0d", gen.ref_queue.size(), gen.src_queue.size());
   endfunction
 
+  // Framing and tag events that flip the event toggles, then cleared, so that
+  // a reset that follows must leave the sticky bits clear: 1 short window,
+  // 2 long source, 4 stale source.
+  task automatic raise_events(input int mask, input bit clear = 1);
+    block_c b;
+    if (mask & 1) begin
+      b = next_block(KIND_NATURAL);
+      gen.push_window(b, 50);
+      gen.push_source(b);
+    end
+    if (mask & 2) begin
+      b = next_block(KIND_NATURAL);
+      gen.push_window(b);
+      gen.push_source(b, 70);
+    end
+    if (mask & 4) begin
+      b = gen.make_block((next_tag - 3) & 16'hFFFF, KIND_NATURAL, 1, 2);
+      gen.push_source(b);
+      b = next_block(KIND_NATURAL);
+      push_block(b);
+    end
+    if (clear) check_status_quiet();
+    else wait_drain();
+  endtask
+
   // core reset alone in traffic
   task automatic run_core_reset();
     block_c b;
@@ -1454,6 +1494,7 @@ module kalyke_ifs_tb;
     // tags that a zero upper field (tag 0) precedes in serial order
     next_tag = gen.range(1, 30000);
     commit_config(gen.random_config(50));
+    raise_events(7);
 
     // mid-window, neighbours restart at a block boundary
     start_traffic(3);
@@ -1542,9 +1583,15 @@ module kalyke_ifs_tb;
     real offset;
     commit_config(gen.random_config(50));
     for (int i = 0; i < 6; i++) begin /*verilator unroll_disable*/
+      raise_events(i + 1);
       if (i % 2 == 0) start_traffic(2);
       if (i % 2 == 0) wait_ref_beats(gen.range(10, 150));
       else wait_cycles(gen.range(10, 100));
+      if (i % 3 == 1) begin
+        // a commit still on its way when the reset comes
+        write_config(gen.random_config(100));
+        apb_commit(-1, accepted);
+      end
       @(posedge pclk);
       offset = 10.0 * i / 6.0 + 0.37;
       core_reset_pulse(3, offset);
@@ -1643,7 +1690,7 @@ module kalyke_ifs_tb;
     start_traffic(1);
     wait_drain();
     check_status_quiet();
-    // a window lost: its source waits behind a newer window? no, the source is older and dropped
+    // a window lost: its source is older than the next window and is dropped
     lost = next_block(KIND_NATURAL);
     gen.push_source(lost);
     start_traffic(2);
@@ -1655,6 +1702,14 @@ module kalyke_ifs_tb;
     lost = next_block(KIND_NATURAL);
     gen.push_window(lost);
     start_traffic(2);
+    wait_drain();
+    check_status_quiet();
+    // a lost src_last in sustained traffic
+    start_traffic(1);
+    lost = next_block(KIND_NATURAL);
+    gen.push_window(lost);
+    gen.push_source(lost, 64, 0);
+    start_traffic(3);
     wait_drain();
     check_status_quiet();
     // a mismatch in sustained traffic
@@ -1678,6 +1733,8 @@ module kalyke_ifs_tb;
     int hold [4];
     hold = '{3, 40, 3, 8};
     for (int i = 0; i < 4; i++) begin /*verilator unroll_disable*/
+      // events before the reset, cleared or still flagged
+      raise_events(7 - i, i % 2 == 0);
       cfg = gen.random_config(200);
       cfg.lambda = gen.range(1, 200);
       commit_config(cfg, (i != 2));
@@ -1790,9 +1847,7 @@ module kalyke_ifs_tb;
     vectors_active = 1'b0;
   endtask
 
-  // ---------------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------------
   initial begin
     errors = 0;
     finishing = 1'b0;
@@ -1867,7 +1922,6 @@ module kalyke_ifs_tb;
     commit_accept_pcycle = 0;
     pending_known_clear = 1'b0;
     apb_rise_pcycle = 0;
-    apb_fall_cycle = 0;
     core_rise_cycle = 0;
     next_tag = gen.range(0, 60000);
     last_phase_x = -1;
