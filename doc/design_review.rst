@@ -4,16 +4,16 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below has its failing case, the fix now in the Specification
 and the Interface page, and the test or run that shows the fix. A second review
-of the corrected plan found four more cases (R2-1 to R2-4), and all four held against it.
+of the corrected plan found four more faults (R2-1 to R2-4).
 
 The review also recomputed, and found correct, the arithmetic widths, the
 phase-0 paths, the beat formats and addresses, the absence of single-port
 conflicts, the macro area and stacks, the pin counts per edge, the ``ref_``
 port margins, the intermediate read through the 6:1 select, the logic per
-stage, the latency table and the steady-state interval.
+stage, the latency table and the steady-state interval. The testbench runs
+phases, extremes and vectors cover the arithmetic, the ties and the limits.
 
-Bench runs marked "(name to be filled)" are named by purpose until the
-testbench's run list is fixed.
+Testbench runs are named as in the testbench's run list (``+test=<run>``).
 
 .. list-table::
    :header-rows: 1
@@ -31,34 +31,34 @@ testbench's run list is fixed.
        and the first result came 586 cycles after its last beat.
      - The horizontal array serves the oldest block first. ``H(0)`` runs on
        incoming beats only when no older block has a horizontal pass left.
-     - bench latency run with a second window right behind the first, sources
-       at full and half rate (name to be filled)
+     - run latency: a second window right behind the first, sources at full
+       and half rate, 496 cycles against 520
    * - DR-2
      - serious
      - Reference buffers freed after ``H(2)`` let windows 2 and 3 in while
        block 0 was in its vertical passes. Block 0's stage 2 used block 2's
        ``phase_y`` and returned tag 2.
      - Two window slots own the reference SRAM, intermediate set and
-       descriptor from the first beat until the result enters the FIFO. At
-       most two blocks are in flight.
-     - bench workload with distinct tags and phases in every block, checked
-       in order against the model (name to be filled)
+       descriptor from the first beat until the result has entered the FIFO
+       and the horizontal passes have ended. At most two blocks are in
+       flight.
+     - runs workload (distinct tags and phases in every block, checked in
+       order against the model) and vectors
    * - DR-3
      - serious
      - A snapshot on every configuration write refused back-to-back writes
        and could cost a block with a new lambda and old rates.
      - LAMBDA and RATE always take writes. COMMIT copies all of them as one
        set, and only a COMMIT while one is pending gets PSLVERR.
-     - bench runs with ten writes then COMMIT in traffic, COMMIT while
-       pending, and writes and COMMIT while the core is in reset (name to be
-       filled)
+     - run config: ten writes then COMMIT in traffic, COMMIT while pending,
+       and writes and COMMIT while the core is in reset
    * - DR-4
      - serious
      - With ``res_ready`` registered at the pin, a result was sent twice when
        ``res_ready`` rose.
      - ``res_ready`` drives the result register's load enable unregistered.
-     - bench run with random ``res_ready`` stalls, one and many cycles,
-       checking every tag exactly once and in order (name to be filled)
+     - run stalls: random ``res_ready`` stalls of one and many cycles, every
+       tag exactly once and in order
    * - DR-5
      - serious
      - A core reset during beat 40 of a window left every later window framed
@@ -66,9 +66,9 @@ testbench's run list is fixed.
      - Framing by ``ref_last`` and ``src_last``. A block of the wrong length
        is answered in order as malformed and sets a sticky bit. Ready and
        valid outputs are 0 while their logic is in reset.
-     - bench runs with a core reset mid-window and mid-source, with and
-       without the tail, early, late and missing ``last``, and an access in
-       the first cycle after reset (name to be filled)
+     - runs core_reset (mid-window and mid-source, with and without the
+       tail, beats waiting when ready rises) and framing (early, late and
+       missing ``last``)
    * - DR-6
      - serious
      - A reset of one domain alone left a toggle pair out of step. After a
@@ -76,19 +76,18 @@ testbench's run list is fixed.
        APB reset the core kept the old lambda.
      - The sticky-bit receiver loads its last-seen copies while it sees the
        core in reset and for 3 cycles after either reset. The APB side sends
-       the configuration again after either reset, and the core takes no
-       beat until it has a copy.
-     - bench runs with an APB reset alone, short and long, in traffic, and a
-       core reset alone in traffic, each followed by a register read and a
-       checked block (name to be filled)
+       the configuration again after either reset, once those 3 cycles have
+       passed, and the core takes no beat until it has a copy.
+     - runs apb_reset (3 and 40 ``pclk`` cycles in traffic, first access in
+       the first cycle after), core_reset and short_reset
    * - DR-7
      - serious
      - At 8 lanes every pass still reads one word a cycle, so a block takes
        472 cycles against 250. 3, 5, 6 and 7 lanes miss as well.
-     - The figures hold at 2 and 4 lanes only, and ``ifs_pkg`` accepts
-       only those.
-     - trial synthesis record with the cell count and lane count, and the
-       bench workload printing ``lanes``
+     - The figures hold at 2 and 4 lanes only, and elaboration stops at any
+       other count.
+     - trial synthesis record (41,052 cells at 4 lanes) and run workload,
+       which prints ``lanes``
    * - DR-8
      - serious
      - In ``shift`` no edge passes a clock gate whose test enable is held at
@@ -104,8 +103,7 @@ testbench's run list is fixed.
      - With one result FIFO entry the next block waited for the previous
        result to leave, about 486 cycles a block against 480.
      - The result FIFO has two entries.
-     - bench workload, ``block_interval_cycles`` within the limit (name to be
-       filled)
+     - run workload, ``block_interval_cycles`` 471 against 480
    * - R2-1
      - serious
      - The sign-off ``shift`` mode held the clock gates' test enables at 1,
@@ -124,8 +122,9 @@ testbench's run list is fixed.
      - The block's tag rides on the first source beat. Windows and sources
        pair by tag in serial-number order, and both streams realign at the
        next tag they have in common.
-     - bench runs with a core reset mid-source with the tail sent, and with a
-       lost ``src_last`` and ``ref_last`` (name to be filled)
+     - runs core_reset (source cut at beat 30 with its tail sent, with and
+       without its tag) and slip (lost ``src_last``, lost window, stale
+       source, tags wrapping)
    * - R2-3
      - serious
      - After an APB reset alone, realigning the request toggle read as a
@@ -134,13 +133,14 @@ testbench's run list is fixed.
      - The handshake uses four-phase levels. The core copies while the
        synchronized request is 1 and its acknowledge is 0, so any reset
        converges.
-     - bench run with an APB reset alone while idle and in traffic, then a
-       COMMIT that must be accepted (name to be filled)
+     - run apb_reset: an APB reset alone right after a COMMIT on an idle
+       core and in traffic, then a COMMIT that must be accepted
    * - R2-4
      - serious
      - A core reset shorter than a ``pclk`` period was never seen by the APB
        side, so no configuration was resent and the ports stayed not ready.
-     - The core's reset is stretched to 128 ``clk`` cycles after ``rst_n``
-       rises, and the minimum ``rst_n`` width is 3 ``clk`` cycles.
-     - bench run with a core reset of 3 ``clk`` cycles at several ``pclk``
-       phases (name to be filled)
+     - The core's reset is held for 128 ``clk`` cycles after the
+       synchronized ``rst_n`` rises, and the minimum ``rst_n`` width is 3
+       ``clk`` cycles.
+     - run short_reset: six core resets of 3 ``clk`` cycles at six ``pclk``
+       phases, in traffic and idle

@@ -10,34 +10,46 @@ the Interface page, and the layout in the Specification.
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout and writes them
-to ``build/views/`` (target and folder to be confirmed from the Makefile).
+``make views`` builds the hand-off views from a clean checkout, through every
+stage of the flow, and writes them to ``build/views/``. ``make signoff``
+builds the views and then runs the sign-off and the project's own checks on
+them. The flow has so far been run through placement only, so no view has been
+built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 14 36 50
 
    * - view
      - file
      - contents
    * - GDS
      - ``kalyke_ifs.gds``
-     - layout with the nine macros merged in
+     - layout with the kit's cell layouts merged in. The nine SRAM macros stay
+       empty cells of their own names, because the kit has no layout for them.
    * - LEF
      - ``kalyke_ifs.lef``
-     - abstract with pins, M1 to M7 obstructions and the M9 supply pins
+     - abstract of the routed block with its pins, the supply pins on M9 and
+       obstructions over the occupied layers
    * - Liberty
-     - ``kalyke_ifs_<corner>.lib``
-     - timing model at the slow, typical and fast corners
+     - ``kalyke_ifs_slow.lib``, ``kalyke_ifs_typical.lib``,
+       ``kalyke_ifs_fast.lib``
+     - timing model of the routed block at each corner, in the functional
+       mode
    * - netlist
      - ``kalyke_ifs.v``
-     - final netlist with scan stitched
+     - final netlist with the scan chains stitched, without fill and tap cells
    * - SPEF
-     - ``kalyke_ifs.spef``
-     - extracted parasitics of the routed block
+     - ``kalyke_ifs_slow.spef``, ``kalyke_ifs_typical.spef``,
+       ``kalyke_ifs_fast.spef``
+     - parasitics of the routed block, one extraction under three names,
+       because the kit has one set of extraction rules
    * - SDC
-     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``
-     - constraints of the two modes
+     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``,
+       ``kalyke_ifs_flow.sdc``
+     - constraints of the two modes. The functional SDC reads
+       ``kalyke_ifs_flow.sdc`` from its own folder for the clocks, ports and
+       crossings.
 
 Timing figures that involve the SRAMs rest on their abstract models and are
 estimates.
@@ -66,9 +78,11 @@ Each reset may be asserted alone. A core reset alone drops every block in
 flight but keeps the APB registers, and the block then resends the last
 committed configuration to the core by itself. An APB reset alone returns the
 registers to their reset values while the core keeps running, and the core
-adopts the reset values at its next block boundary. At power-up both resets
-are asserted together, and traffic can start once ``ref_ready`` rises, with
-no register write needed.
+adopts the reset values at its next block boundary. Framing and tag events
+that happen during an APB reset are lost, so software that needs them must
+not reset the APB side alone while traffic runs. At power-up both resets are
+asserted together, and traffic can start once ``ref_ready`` rises, with no
+register write needed. The Interface page gives the reset timing in edges.
 
 Port timing
 -----------
@@ -89,31 +103,31 @@ order on their edge.
      - note
    * - ``ref_``
      - west
-     - M4, M6
+     - M4
      - clk
      - 578 ps
      - middle of the edge
    * - ``src_``
      - north
-     - M5, M7
+     - M5
      - clk
      - 400 ps
      -
    * - ``res_``
      - east
-     - M4, M6
+     - M4
      - clk
      - 356 ps
      - ``res_ready`` is used unregistered
    * - ``apb_``
      - south
-     - M5, M7
+     - M5
      - pclk
      - 4 ns
      -
    * - ``scan_``
      - south
-     - M5, M7
+     - M5
      - clk, pclk
      - 40% of the period
      - both modes

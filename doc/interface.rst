@@ -12,9 +12,12 @@ and is the reference for the testbench. The arithmetic behind ``pair`` and
 Ports
 -----
 
-Every output is driven from a flop. Every input except ``res_ready`` lands in a
-flop beside its pin. ``res_ready`` drives the load enable of the result output
-register directly.
+Every output is driven from a flop. Every stream input except ``res_ready``
+lands in a flop beside its pin, and ``res_ready`` drives the load enable of the
+result output register directly. The APB inputs reach their registers through
+the address decode, which the 4 ns APB budget allows. ``scan_en`` and
+``test_mode`` are static in functional mode and go straight to the clock gates
+and the reset multiplexers.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +136,7 @@ register directly.
      - 12
      - south
      - pclk
-     - byte address, bits 1:0 ignored
+     - byte address, decoded in full
    * - ``apb_pwdata``
      - in
      - 32
@@ -233,9 +236,10 @@ arrives with the last beat of each row but is never read.
 A window is every beat up to and including the beat with ``ref_last`` high.
 Exactly 92 beats make a well-formed window, and any other count makes it
 malformed. Only the first 92 beats are stored. Later beats are still accepted
-and then dropped, so that the window ends at its ``ref_last``. The descriptor
-is the one presented with beat 0, and ``ref_desc`` is ignored on every other
-beat.
+and then dropped, so that the window ends at its ``ref_last``. Beat 0 is the
+first beat accepted after a beat with ``ref_last`` high or after a core reset.
+The descriptor is the one presented with beat 0, and ``ref_desc`` is ignored
+on every other beat.
 
 Source blocks
 -------------
@@ -266,13 +270,16 @@ For example, beat 0 of a block with tag 0x1234 and all four samples 0 is
 
 A source block is every beat up to and including the beat with ``src_last``
 high. Exactly 64 beats make a well-formed block, and any other count makes it
-malformed. Only the first 64 beats are stored and later ones are dropped. The
-tag is the one carried on beat 0.
+malformed. Only the first 64 beats are stored and later ones are dropped. Beat
+0 is the first beat accepted after a beat with ``src_last`` high or after a
+core reset, and the tag is the one carried on beat 0.
 
-The upstream can drive the tag bits on every beat of a source block and hold
-``ref_desc`` for the whole window. The block ignores them there, but a tail left
-over from a core reset then carries its own tag, and the pairing rules below
-discard or answer it without disturbing the next blocks.
+The upstream should drive the tag bits on every beat of a source block and hold
+``ref_desc`` for the whole window. The block reads them on beat 0 only, but
+after a core reset the first beat of a tail that is still arriving counts as
+beat 0, so the tail then carries its own tag. The pairing rules below discard
+or answer it without disturbing the next blocks. A tail sent with its tag bits
+at 0 is paired as a block with tag 0.
 
 Pairing by tag
 --------------
@@ -400,8 +407,10 @@ on an idle engine, with the source blocks at full or half rate.
 APB registers
 -------------
 
-Transfers follow APB with zero wait states. Writes take effect on the ``pclk``
-edge that ends the access phase. ``apb_paddr[1:0]`` are ignored.
+Transfers follow APB with zero wait states outside an APB reset. Writes take
+effect on the ``pclk`` edge that ends the access phase. All 12 bits of
+``apb_paddr`` are decoded, so an address whose bits 1:0 are not 0 (0x005, for
+example) is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +446,7 @@ edge that ends the access phase. ``apb_paddr[1:0]`` are ignored.
      - RW
      - 0
      - bits 11:0 ``rate[n]`` of pair n, unsigned
-   * - any other
+   * - any other, including unaligned
      -
      -
      -
@@ -480,17 +489,26 @@ Bits not listed read 0 and ignore writes.
      - W1C
      - a pairing found ``d`` other than 0
 
-Bits 0 to 2 come through two-flop synchronizers and lag the core by two to
-three ``pclk`` cycles. A sticky bit is set within 64 ``clk`` cycles plus four
-``pclk`` cycles of its event, and the event comes no later than the result of
-the window concerned. Writing 1 to a sticky bit clears it, and writing 0 leaves
-it. If a clear and a new event of that bit fall in the same ``pclk`` cycle, the
-bit stays set.
+``core_in_reset`` and ``busy`` are registered in ``clk`` and then pass a
+two-flop synchronizer, so they lag the core by up to two ``clk`` cycles plus two
+to three ``pclk`` cycles. Writing 1 to a sticky bit clears it, and writing 0
+leaves it. If a clear and a new event of that bit fall in the same ``pclk``
+cycle, the bit stays set.
 
-``apb_pslverr`` is 1 only in the access phase of a COMMIT write that finds
-``commit_pending`` at 1, and that write has no effect. No other transfer ever
-errors. The decision is taken in the cycle before the access phase completes,
-so a COMMIT whose setup phase sees ``commit_pending`` at 0 is accepted.
+The core passes events to the APB side as one toggle per sticky bit. The
+toggles change at most once every 32 ``clk`` cycles, and events that arrive in
+between are merged into the next change, so a sticky bit is set within 32
+``clk`` cycles plus four ``pclk`` cycles of its event. The event comes no later
+than the result of the window concerned. Some events are not recorded at all
+(see `Resets`_).
+
+A COMMIT write is decided in its setup phase. ``apb_pslverr`` is 1 in the
+access phase of a COMMIT write whose setup phase finds ``commit_pending`` at 1,
+and that write has no effect. A COMMIT whose setup phase finds it at 0 is
+accepted, unless an APB reset holds it (see `Resets`_). The APB side holds
+``commit_pending`` steady from the setup phase into the access phase, so
+``apb_pslverr`` always matches ``commit_pending`` as it stands in the access
+phase. No other transfer ever errors.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -504,8 +522,9 @@ that block's costs and is used from the next block on. Once a block has used a
 new configuration, every later block uses it or a newer one.
 
 Software writes the registers, writes COMMIT, and polls ``commit_pending``
-until it reads 0 before the next COMMIT. With the core idle, the copy reaches
-the core within about four ``pclk`` cycles of the COMMIT.
+until it reads 0 before the next COMMIT. With the core between blocks, the copy
+reaches the core within 5 ``clk`` cycles of the COMMIT's access phase, and
+``commit_pending`` reads 0 again about 7 to 10 ``pclk`` cycles after it.
 
 Outputs in every cycle
 ----------------------
@@ -532,10 +551,12 @@ Outputs in every cycle
    * - ``apb_prdata``
      - in every access-phase cycle of a read (``apb_psel``, ``apb_penable``
        high, ``apb_pwrite`` low), the addressed register as it stood in the
-       cycle before, and 0 in every other cycle.
+       cycle before. That cycle is the setup phase, or the previous cycle of
+       an access phase waited by an APB reset. 0 in every other cycle.
    * - ``apb_pslverr``
-     - 1 only in the completing access phase of a refused COMMIT, 0 in every
-       other cycle.
+     - 1 in the access phase of a COMMIT write whose setup phase, or whose
+       previous waited cycle, found ``commit_pending`` at 1. 0 in every other
+       cycle.
    * - ``scan_out``
      - 0 in the RTL. In the layout, the last flop of each chain.
 
@@ -549,52 +570,72 @@ A shorter pulse may or may not be taken. At power-up both are asserted, and no
 software write is needed before traffic, because the APB side sends the reset
 configuration to the core by itself.
 
+Edges below are counted from the change at the pin. Each synchronizer can take
+one edge more when the pin changes close to a clock edge.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core's reset starts within 5 ``clk`` cycles of ``rst_n`` falling. It is
-stretched inside the block and ends between 128 and 136 ``clk`` cycles after
-``rst_n`` rises, however short the pulse was, so the APB side always sees it.
-It drops every window, source block and result in flight and empties the
-queues and the result FIFO. The core's configuration copy is dropped too. The
-APB registers, the sticky bits and the holding register keep their values.
+``ref_ready``, ``src_ready`` and ``res_valid`` fall at the 4th ``clk`` edge
+after ``rst_n`` falls, and the logic behind them is reset from the 5th edge
+on. The reset is held for 128 ``clk`` cycles after the synchronized ``rst_n``
+rises, so it ends at the 131st ``clk`` edge after the pin rises, however short
+the pulse was, and the APB side always sees it. The reset drops every window,
+source block and result in flight and empties the queues and the result FIFO.
+The core's configuration copy is dropped too. The APB registers, the sticky
+bits and the holding register keep their values.
 
 During the core reset ``ref_ready``, ``src_ready`` and ``res_valid`` are 0 and
 ``res_data`` is all zeros. The APB port carries on as usual, with
-``core_in_reset`` and ``commit_pending`` reading 1 once the reset is seen. Beats accepted in the cycles between ``rst_n``
-falling and the start of the reset are dropped with their blocks. A result
-that transferred before the reset started counts as delivered.
+``core_in_reset`` and ``commit_pending`` reading 1 once the reset is seen. A beat
+accepted on or before the 4th ``clk`` edge after ``rst_n`` falls is dropped
+with its block. A result that transferred on or before that edge counts as
+delivered.
 
-When the reset has ended, the APB side sends the last accepted configuration again (the
-reset values if there was no COMMIT since the last APB reset). ``ref_ready``
-and ``src_ready`` rise once the core holds that copy. With the APB logic out of
-reset this is no later than 6 ``pclk`` cycles plus 12 ``clk`` cycles after the
-core's reset ends. A beat presented in the first cycle after the reset ends
-waits until ready rises.
+When the APB side no longer sees the reset, it waits 3 ``pclk`` cycles and then
+sends the last accepted configuration again (the reset values if there was no
+COMMIT since the last APB reset). The request leaves at the 6th to 8th ``pclk``
+edge after the core's reset ends. ``ref_ready`` and ``src_ready`` rise at the
+4th or 5th ``clk`` edge after that, once the core holds the copy. With the APB
+logic out of reset and no COMMIT in flight, this is no later than 138 ``clk``
+cycles plus 7 ``pclk`` cycles after ``rst_n`` rises (about 193 ns). A COMMIT
+accepted before the APB side saw the reset is delivered first, so ready can then
+rise earlier. A beat presented in the first cycle after the reset ends waits
+until ready rises.
 
 The upstream is expected to restart both streams at a block boundary. A
 partial window or source block that still arrives is framed by its last beat
 and then answered or discarded by the pairing rules. No sticky bit is set by
-the reset itself.
+the reset itself. An event in the last 32 ``clk`` cycles before the reset
+starts can be lost, because a toggle change still held back for spacing is
+cleared by the reset, and a change can reach the APB side together with the
+reset.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-The APB logic's reset starts within 4 ``pclk`` cycles of ``presetn`` falling
-and ends within 4 ``pclk`` cycles of it rising. LAMBDA, the rates and the sticky
-bits return to 0. ``apb_pready`` is 0 during the reset, so a transfer whose
-access phase falls in it is held, and completes in the first cycle after the
-reset ends against the registers' reset values. A transfer presented in the
-first cycle after the reset ends completes with zero wait states. During the
-reset ``apb_pslverr`` is 0, and ``apb_prdata`` shows the addressed register's
-reset value in a held read and 0 otherwise. The core's ports are not affected.
+``apb_pready`` falls at the 4th ``pclk`` edge after ``presetn`` falls and rises
+at the 4th ``pclk`` edge after ``presetn`` rises. The APB logic is in reset in
+exactly the cycles in which ``apb_pready`` is 0. The reset returns LAMBDA, the
+rates and the sticky bits to 0. A transfer whose access phase falls in the
+reset is held, and completes in the first cycle with ``apb_pready`` at 1. A
+held read returns the registers' reset values, a held write is applied to
+them, and a held COMMIT is refused with ``apb_pslverr``, because the resend
+after the reset holds ``commit_pending`` at 1. A transfer whose setup phase is
+in the first cycle after the reset ends completes with zero wait states. The
+core's ports are not affected.
 
-The core keeps running with its current configuration. The APB side then
-sends the reset values (lambda 0, every rate 0) to the core, which adopts them
-at its next block boundary. Until that copy has completed, ``commit_pending``
-reads 1, so a COMMIT right after an APB reset is refused. A framing or tag event
-that occurs during the APB reset or within 3 ``pclk`` cycles after it may be
-lost, and no event is reported falsely.
+The core keeps running with its current configuration. Once the reset has
+ended and 3 more ``pclk`` cycles have passed, the APB side sends the reset
+values (lambda 0, every rate 0) to the core, which adopts them at its next
+block boundary. Until that copy has completed, ``commit_pending`` reads 1, so
+a COMMIT right after an APB reset is refused. The wait keeps an acknowledge
+left over from before the reset from being taken as the answer to the resend.
+
+Events that reach the APB side while the APB logic is in reset, or within 3
+``pclk`` cycles after it, are not recorded, so an APB reset loses the events
+that happen during it. The same holds while the APB side sees the core in
+reset and for 3 ``pclk`` cycles after. No event is ever reported falsely.
 
 Test mode
 ~~~~~~~~~
@@ -642,11 +683,18 @@ Requests that meet
    * - W1C clear and an event of the same bit in one ``pclk`` cycle
      - the bit stays set.
    * - STATUS read while an event is crossing
-     - free whether this read sees it. A read 4 ``pclk`` cycles later does.
+     - free whether this read sees it. A read whose setup phase starts 32
+       ``clk`` cycles plus 4 ``pclk`` cycles after the event does, unless the
+       event was not recorded (see `Resets`_).
    * - window beat 0 while both window slots are taken
-     - The window waits for the older window's result to enter the FIFO,
-       which frees its slot. The skid buffer may take up to two beats before
-       ``ref_ready`` falls.
+     - The window waits until the older window in its slot has its result in
+       the FIFO and its horizontal passes done, which frees the slot. The skid
+       buffer may take up to two beats before ``ref_ready`` falls.
+   * - COMMIT held by an APB reset
+     - refused with ``apb_pslverr`` when it completes, with no effect.
+   * - access to an unaligned address (bits 1:0 not 0)
+     - unmapped: reads 0, writes ignored, no error. A write to 0x009 is not a
+       COMMIT.
    * - both resets at once
      - each domain behaves as above. Once both have ended, the APB side sends
        the reset values.

@@ -11,7 +11,7 @@ passes. That is five of the nine pairs, and every vertical candidate reuses
 the horizontal rows already stored.
 
 The block is hardened flat on ASAP7 at 1.125 GHz (0.889 ns), with nine SRAM
-macros and about 50,000 cells at four filter lanes. Ports, registers and their
+macros and about 41,000 standard cells at four filter lanes. Ports, registers and their
 cycle-level behaviour are in the Interface page.
 
 Arithmetic
@@ -86,8 +86,9 @@ Units
      - contents
    * - reference window fetch
      - ``ifs_ref_fetch``
-     - west port flops and skid buffer, descriptor capture, the two
-       reference SRAMs, the row stream into the horizontal array
+     - west port flops and skid buffer, window framing and slots,
+       descriptor capture, the two reference SRAMs, the horizontal pass
+       issue
    * - horizontal filter array
      - ``ifs_hfilter_array``, LANES x ``ifs_hfilter_lane``
      - row staging, coefficient lookup and lane copies, 8-tap lanes,
@@ -98,15 +99,17 @@ Units
        coefficient copy per lane, 8-tap lanes with round and clip
    * - distortion and cost
      - ``ifs_cost``, LANES x ``ifs_ssd_lane``
-     - north port flops and skid buffer, tag capture, source SRAM, squared
-       differences, accumulation, lambda times rate, stage compare
+     - north port flops and skid buffer, source framing and tag capture,
+       source SRAM, squared differences, accumulation, lambda times rate,
+       stage compare
    * - search control
      - ``ifs_search_ctrl``
-     - framing, pairing by tag, pass sequencing, slot ownership,
-       configuration copy, result FIFO and east port
+     - pairing by tag, vertical pass sequencing, slot release, the
+       configuration copy window, result FIFO and east port
    * - APB registers
      - ``ifs_apb_regs``
-     - registers in ``pclk`` and the crossings to the core
+     - registers in ``pclk``, the configuration handshake and the crossings
+       to the core
    * - wrappers
      - ``ifs_sram_ref``, ``ifs_sram_inter``, ``ifs_sram_src``,
        ``ifs_clock_gate``, ``ifs_sync``, ``ifs_reset_sync``
@@ -165,20 +168,23 @@ The horizontal array always serves the oldest block first. ``V(k,0)`` starts
 once ``H(k)`` has written its last word and the paired source block is
 complete. A window takes one of two window slots, by window parity, at its
 first beat. The slot owns the window's reference SRAM, its set of three
-intermediate macros and its descriptor, and is freed when the window's result
-enters the result FIFO. A source block takes one of the two halves of the
-source memory, in arrival order, at its first beat, and frees it when its
-block's result enters the FIFO or when it is discarded. At most two blocks are
-therefore in flight, and every per-block record is two deep. Malformed and
-mismatched blocks get no vertical passes. A block starts its vertical passes
-only when it holds one of the two result FIFO entries, so a stalled
-``res_ready`` stops the engine between blocks.
+intermediate macros and its descriptor. It is freed once the window's result
+has entered the result FIFO and its three horizontal passes have ended. A
+source block takes one of the two halves of the source memory, in arrival
+order, at its first beat, and frees it when its block's result enters the FIFO
+or when it is discarded. At most two blocks are therefore in flight, and every
+per-block record is two deep. Malformed and mismatched blocks get no vertical
+passes. Their window still runs its horizontal passes, which is why its slot
+waits for them. A block starts its vertical passes only when it holds one of
+the two result FIFO entries, so a stalled ``res_ready`` stops the engine
+between blocks.
 
 Latency and interval
 --------------------
 
 The latency from a block's last input beat, on an idle engine with
-``res_ready`` high, is budgeted at four lanes against the 520-cycle limit.
+``res_ready`` high, is made up as follows at four lanes. The total is what the
+testbench measures (runs workload and latency), against the 520-cycle limit.
 
 .. list-table::
    :header-rows: 1
@@ -186,33 +192,35 @@ The latency from a block's last input beat, on an idle engine with
 
    * - step
      - cycles
-   * - port flop, skid and row staging
-     - 3
-   * - ``H(0)`` tail and last intermediate write
-     - 4
-   * - hand-off from ``H(k)`` to ``V(k,0)``, all three
-     - 6
-   * - ``V(0,0)``, ``V(1,0)``, ``V(2,0)``, 3 x 92
-     - 276
+   * - ``H(0)`` tail, from the last beat to the last intermediate write
+     - 9
+   * - start of ``V(0,0)``
+     - 1
+   * - ``V(0,0)``, ``V(1,0)``, ``V(2,0)``, 3 x 92, with their hand-offs
+     - 278
    * - drain to the stage-1 decision
-     - 12
+     - 11
    * - ``V(h*,1)``, ``V(h*,2)``, 2 x 92
      - 184
-   * - drain, final compare, result FIFO and port flop
-     - 14
+   * - drain and final compare
+     - 11
+   * - result FIFO and output register
+     - 2
    * - total
-     - 499
+     - 496
 
-The margin is 21 cycles. When two windows arrive back to back, the oldest
+The margin is 24 cycles. When two windows arrive back to back, the oldest
 block keeps the horizontal array, so the second window's ``H(0)`` runs later
-from its stored window and the first block's latency is unchanged.
+from its stored window and the first block's latency is unchanged (run
+latency).
 
 In steady state the vertical array is busy for five passes (460 cycles) plus
-the stage-1 drain, about 472 cycles a block against the 480-cycle limit. The
-final drain overlaps the next block's ``V(0,0)``. This holds only if the
-horizontal array runs ahead, so a window must be able to arrive a whole block
-early (the second window slot) and the next block's ``H(0)`` to ``H(2)``
-(276 cycles) must finish before the current block's last vertical pass.
+the stage-1 drain, and the testbench measures 471 cycles a block against the
+480-cycle limit (run workload). The final drain overlaps the next block's
+``V(0,0)``. This holds only if the horizontal array runs ahead, so a window
+must be able to arrive a whole block early (the second window slot) and the
+next block's ``H(0)`` to ``H(2)`` (276 cycles) must finish before the current
+block's last vertical pass.
 
 Every pass reads one 64-bit word a cycle, and that is what fixes the lane
 counts. At four lanes the words match the lanes exactly. At two lanes each
@@ -222,7 +230,7 @@ latency against 980. At three lanes a four-field word still takes two cycles,
 so the passes are as slow as at two lanes (932 against 633). From five to
 eight lanes the word rate holds a pass at 92 cycles (472 against 388 at five
 lanes and 250 at eight). Another lane count needs wider words and another
-macro set, so ``ifs_pkg`` accepts only 2 and 4.
+macro set, so elaboration stops at any count other than 2 and 4.
 
 Memories
 --------
@@ -281,8 +289,10 @@ Configuration handshake
 The APB side holds a request level ``req``, a ``resend`` flag, a ``reload``
 flag and the holding register {lambda, rate0 to rate8}. The core holds an
 acknowledge level ``ack``, its own copy of the configuration and
-``cfg_valid``. Both levels cross through ``ifs_sync``, and ``commit_pending``
-is ``req | ack_sync | resend``.
+``cfg_valid``. Both levels cross through ``ifs_sync``. On the APB side the
+synchronized acknowledge passes one more flop, ``ack_seen``, which does not
+load in the setup phase of a COMMIT write. ``commit_pending`` is
+``req | ack_seen | resend``.
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +300,15 @@ is ``req | ack_sync | resend``.
 
    * - condition
      - action
-   * - APB: COMMIT with ``commit_pending`` = 0
-     - holding <= {LAMBDA, RATE0..8}, ``req`` <= 1
-   * - APB: ``req`` = 1 and ``ack_sync`` = 1
+   * - APB: COMMIT write, ``commit_pending`` = 0 in its setup phase
+     - holding <= {LAMBDA, RATE0..8}, ``req`` <= 1, at the end of the access
+       phase
+   * - APB: ``req`` = 1 and ``ack_seen`` = 1
      - ``req`` <= 0
-   * - APB: ``core_in_reset`` seen
+   * - APB: ``core_in_reset`` seen, outside a COMMIT setup phase
      - ``resend`` <= 1
-   * - APB: ``resend`` = 1, ``req`` = 0, ``ack_sync`` = 0, ``core_in_reset``
-       not seen
+   * - APB: ``resend`` = 1, ``req`` = 0, ``ack_seen`` = 0, neither reset
+       seen for 3 ``pclk`` cycles
      - holding <= reset values if ``reload`` = 1, then ``req`` <= 1,
        ``resend`` <= 0, ``reload`` <= 0
    * - core: ``req_sync`` = 1, ``ack`` = 0, between two blocks' costs
@@ -307,23 +318,39 @@ is ``req | ack_sync | resend``.
 
 The levels run a four-phase handshake, so after any reset they converge
 without an edge to detect. The holding register never changes while ``req`` or
-``ack_sync`` is 1, so a copy always sees a stable value. The core copies only
+``ack_seen`` is 1, so a copy always sees a stable value. The core copies only
 between the last cost of one block and the first cost of the next, never
-inside one block's five costs.
+inside one block's five costs. The copy window closes one cycle before a
+block's first pass starts and opens again three cycles after its last pass
+starts, when the cost unit has read the last rate.
+
+A COMMIT is decided in its setup phase, where ``apb_pslverr`` is registered
+from ``commit_pending``, and ``commit_pending`` keeps that value into the
+access phase. At the end of the setup phase ``ack_seen`` holds and ``resend``
+cannot be set. ``req`` falls only while ``ack_seen`` is 1, and ``resend``
+clears only as ``req`` rises, so a pending 1 stays 1. A pending 0 stays 0,
+because ``req`` then rises only from an accepted COMMIT.
 
 Resets
 ------
 
-``ifs_reset_sync`` synchronizes each reset in its own domain with two flops.
-ASAP7 scan flops have no asynchronous reset, so control registers are reset
-synchronously and datapath registers are not reset. The core's reset is
-stretched to 128 ``clk`` cycles after ``rst_n`` rises, which is longer than
-the ``pclk`` synchronizer needs to see it (three ``pclk`` cycles are 34
-``clk`` cycles). Its ``reset_late`` output is high only in the later half of
-the stretch. The APB reset has no stretch. The synchronized core reset reaches
-each edge's port logic through its own distribution flop, all on the same
-stage, so every part of the core leaves reset in the same cycle and the port
-gating stays short.
+``ifs_reset_sync`` synchronizes each reset in its own domain with two flops
+and a reset output flop. ASAP7 scan flops have no asynchronous reset, so
+control registers are reset synchronously and datapath registers are not
+reset. The core's reset is held for 128 ``clk`` cycles after the synchronized
+``rst_n`` rises, which ends it at the 131st ``clk`` edge after the pin rises.
+That is far longer than the ``pclk`` synchronizer needs to see it (three
+``pclk`` cycles are 34 ``clk`` cycles). Its ``reset_late`` output is high only
+in the last 64 of those cycles. The APB reset has no stretch.
+
+The synchronized core reset reaches each edge's port logic and the engine
+through its own distribution flop (``west_reset_q``, ``north_reset_q``,
+``east_reset_q``, ``engine_reset_q``), all on the same stage, so every part of
+the core leaves reset in the same cycle. The ready and valid output flops also
+clear on the synchronizer's output itself, so the ports close one cycle before
+the logic behind them is reset. On the APB side ``apb_reset`` is registered
+once more into ``apb_logic_reset``, which resets the registers, and into
+``apb_pready`` as its inverse.
 
 A core reset alone clears ``ack`` and ``cfg_valid`` and drops every block in
 flight. While the APB side sees ``core_in_reset`` it sets ``resend``, so the
@@ -331,26 +358,38 @@ last committed configuration is sent again once the reset is over, and the
 core accepts no beat until it has that copy. An APB reset alone clears
 ``req`` and sets ``resend`` and ``reload``. The holding register is not reset,
 so a copy in flight still reads a stable value, and the resend then loads the
-reset values into it and sends them.
+reset values into it and sends them. After either reset the resend waits 3
+``pclk`` cycles. An APB reset can clear ``req`` just after the core raised
+``ack``, and that acknowledge can reach ``ack_seen`` up to four cycles later,
+when a short APB reset has already ended. Without the wait it would be taken as
+the answer to the resend, and the core would keep the old configuration.
 
 The sticky bits are set by events from the core. The core flips a toggle for
 each bit, the toggle crosses through ``ifs_sync``, and the APB side sets the
 bit when the synchronized toggle changes. Two flips within one ``pclk`` period
-would cancel, so the core flips a toggle at most once every 64 ``clk`` cycles
-and holds a later event of the same kind until then. A reset of one domain
-alone must never set a sticky bit. While the APB side sees ``core_in_reset``,
-and for 3 ``pclk`` cycles after, it loads its last-seen copy of each toggle
-instead of comparing. The core resets its toggles only while ``reset_late`` is
-high, so the APB side has already seen the reset. After an APB reset the APB
-side loads its last-seen copies for 3 ``pclk`` cycles before comparing.
+would cancel, so the toggles change at most once every 32 ``clk`` cycles
+(28.4 ns, almost three ``pclk`` periods), under one counter for all three.
+Events that arrive in between are merged into the next change, which loses
+nothing that software can see because the bits are sticky.
+
+A reset of one domain alone must never set a sticky bit. While the APB side
+sees ``core_in_reset``, and for 3 ``pclk`` cycles after, it loads its
+last-seen copy of each toggle instead of comparing. The core resets its
+toggles only while ``reset_late`` is high, so the APB side has already seen
+the reset. After an APB reset the APB side likewise loads its last-seen copies
+for 3 ``pclk`` cycles before comparing. Events that reach the APB side inside
+these windows are not recorded, so an APB reset loses the events that happen
+during it. A toggle change still held back for spacing when a core reset
+starts is cleared by that reset and is lost too.
 
 Test mode
 ---------
 
 Every flop is a scan flop (SDFH, which has only a QN output, so the chains
 invert). There are 8 chains whose lengths differ by at most one. Our own odb
-script swaps and stitches them by location after global placement, because the
-flow's ``scan_replace`` fails on ASAP7. The APB flops form one segment of one
+scripts swap the flops after the power grid is built and stitch the chains by
+location after global placement, because the flow's ``scan_replace`` fails on
+ASAP7. The APB flops form one segment of one
 chain behind a DLLx1 lockup latch, and no chain ends on a synchronizer's first
 stage. The macros are not scanned. In shift the tester drives ``clk`` and
 ``pclk`` at 100 MHz in phase.
@@ -373,55 +412,79 @@ Floorplan
 ---------
 
 The outline is a rectangle of width to height 1.6:1 at 54% starting
-utilization, counting the synthesized cells plus the macros over the core::
+utilization, counting the synthesized cells plus the macros. The core lies
+1.08 um inside the die on every side. Its area is::
 
     core area = (cell area + 3,852 um2) / 0.54
-    width     = sqrt(1.6 x core area),  height = width / 1.6
 
-The planning estimate of 7,700 um2 of cells gives about 21,400 um2, or 185 x
-116 um. The outline used is (from the trial synthesis run), and it is fixed at
-RTL freeze. The macro stacks fit the height at the estimate: the two reference
-SRAMs stack to 84.0 um, a column of three intermediate macros to 64.8 um, and
-the source memory is 33.6 um.
-
-Data flows west to east. At the estimated size the columns are as follows,
-with x from the west edge. They scale with the outline from the trial run.
+The die height is solved so that the core has this area at 1.6:1 for the die,
+then the core height is rounded to pairs of rows (0.54 um) and the core width
+to whole sites (0.054 um). The planning estimate of 7,700 um2 of cells gave
+about 21,400 um2. The trial synthesis (runs/ record trial-synthesis) gave
+5,344 um2 of cells, so the core target is (5,344 + 3,852) / 0.54 = 17,031 um2.
+That yields the outline below, which is fixed at RTL freeze. The current
+netlist (placement run 7 in runs/) gives the same outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - die
+     - 167.616 x 104.760 um (1.600:1)
+   * - core
+     - 165.456 x 102.600 um, 1.08 um margin, 380 rows of 3,064 sites
+   * - starting utilization
+     - (5,344 + 3,852) / 16,976 = 54.2%
+
+The macro stacks fit the core height of 102.6 um. The two reference SRAMs
+stack to 84.0 um, a column of three intermediate macros to 64.8 um, and the
+source memory is 33.6 um.
+
+Data flows west to east. The columns are as follows, with x from the west
+edge of the die. The macro positions are those of the floorplan script, and
+the slice script takes each array's range from the macro columns on either
+side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
    * - x (um)
      - contents
-   * - 0 to 10
+   * - 0 to 10.0
      - ``ref_`` port flops, skid buffer and fetch control, beside the pins on
-       the middle of the west edge
-   * - 10 to 27
-     - the two reference SRAMs stacked, MY, pins facing east
-   * - 27 to 70
+       the middle of the west edge (y 43.7 to 61.0)
+   * - 10.0 to 26.8
+     - the two reference SRAMs (MY), one at the south edge and one at the
+       north edge, pins facing east
+   * - 26.8 to 63.7
      - horizontal array, lanes side by side north to south, stages west to
        east, bits south to north
-   * - 70 to 115
-     - intermediate SRAMs, parity 0 column MY and parity 1 column R0, three
-       macros each, pins facing an 11 um channel that holds the write fanout,
-       the addresses and the registered 6:1 read select
-   * - 115 to 160
+   * - 63.7 to 108.1
+     - intermediate SRAMs, slot 0 column MY (63.7 to 80.4) and slot 1 column
+       R0 (91.4 to 108.1), three macros each, pins facing an 11.0 um channel
+       that holds the write fanout, the addresses and the registered 6:1 read
+       select
+   * - 108.1 to 144.2
      - vertical array, lanes in line with the horizontal lanes, delay lines at
        the west end
-   * - 160 to 172
-     - distortion lanes beside their vertical lanes, the source SRAM (R0) above
-       them at the north edge, ``src_`` port flops along the north edge
-   * - 172 to 185
-     - accumulation, compare, search control, result FIFO, ``res_`` port flops
-       at the east pins
+   * - 144.2 to 152.5
+     - the source SRAM (R0) at the north edge, below the ``src_`` pins (x
+       142.0 to 154.7) and their port flops
+   * - 152.5 to 167.6
+     - distortion lanes, with accumulation, compare, search control and the
+       result FIFO around them, and the ``res_`` port flops at the east pins
+       (y 46.1 to 58.6)
 
 The APB registers sit south of the middle, by their pins. The macros' signal
 pins are all on M4 along one long side (west at R0), so R0 or MY sets which
 way they face, and no other orientation is used. Macros sit on the
 manufacturing grid with halos and channels wide enough for their pin escapes.
 
-Pins are placed by script in bit order. West and east pins use M4 or M6, north
-and south pins M5 or M7.
+Pins are placed by script in bit order. West and east pins are on M4, north
+and south pins on M5.
 
 .. list-table::
    :header-rows: 1
@@ -461,14 +524,15 @@ or ``ifs_reset_sync`` with its delay bounded by one core period.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps (M5 also over every SRAM's M4
-supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply
+The grid has M1 and M2 rails, M5, M6 and M7 straps (M5 also over every SRAM's
+M4 supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply
 pins. Signals route on M1 to M7 only.
 
 Static IR drop is held to 2% per rail, which is 14 mV on VDD and on VSS at the
 0.7 V typical supply. Each SRAM is counted at 3 mW, an estimate, because the
 abstract models carry no power. The nine macros then draw about 27 mW, or
-39 mA, before the cells' own power (from the placed power analysis). LVT is the
+39 mA, and the IR-drop analysis adds the cells' own power from the placed
+design. LVT is the
 base flavour, and SLVT is used only by timing repair, on at most 28% of cells.
 
 Timing budgets
@@ -531,23 +595,47 @@ about 590 ps after derate, for the route into the channel and the registered
 Sizes
 -----
 
+The trial synthesis ran at four lanes with ``flow/synth.tcl`` (LVT at the slow
+corner, 889 ps target, flat, no adder map, scan flops and clock gates never
+inferred). It gave 41,052 cells, below the planned 50,000, and nothing is
+padded or cut to reach that estimate. Four lanes stay, because it is the count
+nearest to 50,000 that the nine macros support (two lanes would be about half
+the size). The current netlist is the one placed in placement run 7.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - figure
-     - value
+     - trial synthesis (runs/ record trial-synthesis)
+     - current netlist (placement run 7 in runs/)
    * - lanes
-     - 4 planned, set nearest to 50,000 cells (from the trial synthesis run)
-   * - standard cells
-     - (from the trial synthesis run)
+     - 4
+     - 4
+   * - cells, nine macros included
+     - 41,052
+     - 41,139
    * - cell area
-     - (from the trial synthesis run), 7,700 um2 planned
+     - 5,344 um2 (7,700 um2 planned)
+     - 5,356 um2
+   * - flops
+     - 5,023
+     - 5,070
+   * - clock gates
+     - 76
+     - 92
+   * - scan chain length, 8 chains
+     - 627 or 628
+     - 633 or 634
    * - macro area
      - 3,852 um2
+     - 3,852 um2
    * - core outline
-     - (from the trial synthesis run), by the formula above
-   * - scan flops and chain length
-     - flops / 8, rounded up (from the trial synthesis run)
+     - 165.456 x 102.600 um
+     - 165.456 x 102.600 um
    * - pins
      - 327
+     - 327
+
+After placement in run 7 the block holds 41,112 cells plus 3,473 tap cells
+(5,840 um2, 57.1% of the core), 4 of them SLVT.
