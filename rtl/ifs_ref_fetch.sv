@@ -113,6 +113,7 @@ module ifs_ref_fetch
   logic stored_slot_q;
   logic [1:0] stored_kernel_q;
   logic [6:0] stored_count_q;
+  logic stored_ready;
   logic stored_start;
   logic read_issue;
   logic read_pending_q;
@@ -318,7 +319,8 @@ module ifs_ref_fetch
   assign pad_valid = direct_active_q && complete_q[direct_slot_q] && !beat_stream_valid;
   assign stream_take = h_valid && h_ready;
   assign direct_take = stream_take && !read_pending_q;
-  assign stored_start = !direct_active_q && !stored_active_q && busy_q[issue_slot_q] && complete_q[issue_slot_q] && (next_kernel_q[issue_slot_q] != 2'd3);
+  assign stored_ready = busy_q[issue_slot_q] && complete_q[issue_slot_q] && (next_kernel_q[issue_slot_q] != 2'd3);
+  assign stored_start = stored_ready && !direct_active_q && !stored_active_q;
 
   always_ff @(posedge clk) begin
     if (port_reset) begin

@@ -95,6 +95,8 @@ module ifs_search_ctrl
   logic [TAG_W-1:0] window_tag;
   logic [TAG_W-1:0] source_tag;
   logic [TAG_W-1:0] tag_distance;
+  logic window_waiting;
+  logic source_waiting;
   logic pair_ready;
   logic pair_match;
   logic pair_search;
@@ -126,6 +128,8 @@ module ifs_search_ctrl
   logic out_clk;
   logic res_valid_q;
   logic busy_q;
+  logic holding_window;
+  logic holding_source;
   logic [63:0] res_data_q;
 
   // Pairing by tag, in serial-number order. A window answered early stays in
@@ -134,7 +138,9 @@ module ifs_search_ctrl
   assign window_tag = win_tag[seq_slot_q*TAG_W +: TAG_W];
   assign source_tag = src_tag[pair_half_q*TAG_W +: TAG_W];
   assign tag_distance = window_tag - source_tag;
-  assign pair_ready = (state_q == PAIR) && win_busy[seq_slot_q] && win_complete[seq_slot_q] && !answered_q[seq_slot_q] && src_busy[pair_half_q] && src_complete[pair_half_q] && !source_paired_q[pair_half_q];
+  assign window_waiting = win_busy[seq_slot_q] && win_complete[seq_slot_q] && !answered_q[seq_slot_q];
+  assign source_waiting = src_busy[pair_half_q] && src_complete[pair_half_q] && !source_paired_q[pair_half_q];
+  assign pair_ready = (state_q == PAIR) && window_waiting && source_waiting;
   assign pair_match = (tag_distance == '0);
   assign source_older = !pair_match && !tag_distance[TAG_W-1];
   assign pair_search = win_wellformed[seq_slot_q] && src_wellformed[pair_half_q];
@@ -416,11 +422,14 @@ module ifs_search_ctrl
   // waits for its pairing. A window answered early may keep its slot for its
   // remaining horizontal passes and does not count. The status is registered
   // before it crosses to the APB side.
+  assign holding_window = ((win_busy & ~answered_q) != '0) || ref_holding;
+  assign holding_source = ((src_busy & ~source_paired_q) != '0) || src_holding;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= ((win_busy & ~answered_q) != '0) || ((src_busy & ~source_paired_q) != '0) || ref_holding || src_holding || (fifo_count_q != '0) || res_valid_q;
+      busy_q <= holding_window || holding_source || (fifo_count_q != '0) || res_valid_q;
     end
   end
 
