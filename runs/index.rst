@@ -1,0 +1,111 @@
+Runs
+====
+
+One row per run of the flow that decided something. Setup is at the slow corner (ASAP7 SS), hold at the fast
+corner (FF), both with the flow SDC (5% derates, 27 ps setup and 8 ps hold uncertainty). Before the clock
+tree, clocks are ideal and parasitics are placement estimates. Area is standard cells with taps, without fill.
+The records below the table give cause and fix where a run changed the course. Figures that rest on the
+abstract SRAM Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - 23:57 UTC
+     - synthesis
+     -
+     -
+     -
+     -
+     - 5,344 (41,052 cells)
+     - trial-synthesis
+   * - 1
+     - 23:57 UTC
+     - placement, scan inputs tied
+     - +24.7 / 0
+     - -18.0
+     - 0.10 (gpl)
+     -
+     - 5,803
+     - placement-scan-enable
+   * - 1s
+     - 23:57 UTC
+     - placement, chains stitched
+     - -603.5 / -1,036,376
+     - -14.2
+     -
+     -
+     - 5,877
+     - placement-scan-enable
+   * - 1t
+     - 23:57 UTC
+     - same, fanout limit 24
+     - -128.2 / -15,902
+     - -14.2
+     -
+     -
+     - 5,885
+     - placement-scan-enable
+   * - 1u
+     - 23:57 UTC
+     - same, one setup repair pass
+     - +0.2 / 0
+     -
+     -
+     -
+     -
+     - placement-scan-enable
+   * - 2
+     - 00:12 UTC
+     - placement
+     - +14.9 / 0
+     - -14.4
+     - 0.10 (gpl); global route 0
+     -
+     - 5,842
+     - placement-slices
+   * - 3
+     - 00:12 UTC
+     - placement, slice columns from the macro columns
+     - +4.8 / 0
+     - -14.7
+     -
+     -
+     - 5,850
+     - placement-slices
+   * - 3t
+     - 00:12 UTC
+     - placement, scan_en tree by location
+     - +7.4 / 0
+     - -14.7
+     -
+     -
+     - 5,814
+     - placement-scan-enable
+   * - 4
+     - 00:25 UTC
+     - placement
+     - +45.0 / 0
+     - -13.9
+     - 0.10 (gpl)
+     -
+     - 5,902
+     -
+   * - 7
+     - 00:43 UTC (commit cb7eb43)
+     - placement
+     - +13.7 / 0
+     - -13.8
+     - 0.10 (gpl)
+     -
+     - 5,840
+     - placement-slices
