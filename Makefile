@@ -128,7 +128,7 @@ ci-checks:
 # CI: .ci/run installs the tools and runs this target
 CI_OUT := build/ci
 ci:
-	signoff run signoff/kalyke_ifs.toml --only lock,design,bench --out $(CI_OUT)/signoff
+	signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/signoff
 	python3 -m pytest -q tests/
 	$(MAKE) ci-flow
 	$(MAKE) stitch

@@ -74,7 +74,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench`, the model tests, the flow through
+It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the flow through
 global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal macros,
 unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the floorplan,
 scan and shift-clock checks.
