@@ -642,7 +642,10 @@ Test mode
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode`` at 1
 each internal reset follows its pin directly, with no synchronizer and no
-stretch, so the tester controls reset.
+stretch, so the tester controls reset. ``ref_ready``, ``src_ready`` and
+``res_valid`` then fall at the 1st ``clk`` edge after ``rst_n`` falls, and
+``apb_pready`` is 0 from the 1st ``pclk`` edge after ``presetn`` falls to the
+1st ``pclk`` edge after it rises.
 
 Requests that meet
 ------------------

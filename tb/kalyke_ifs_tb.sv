@@ -170,6 +170,9 @@ module kalyke_ifs_tb;
   bit core_reset_seen;
   bit core_flush_pending;
   bit ready_rise_pending;
+  bit core_reset_direct;
+  bit apb_reset_direct;
+  int test_ready_limit;
   int unsigned apb_fall_pcycle;
   int unsigned apb_rise_pcycle;
   bit prev_res_hold;
@@ -460,7 +463,10 @@ module kalyke_ifs_tb;
   logic next_src_last;
   logic next_res_ready;
 
+  // With test_mode at 1 the pin is the reset, so the ports close at the 1st
+  // edge and open no earlier than the edge after the pin rises.
   function automatic bit core_in_reset_window();
+    if (core_reset_direct) return cycle >= core_fall_cycle + 2 && (!rst_n || cycle <= core_rise_cycle + 1);
     return cycle >= core_fall_cycle + 5 && (!rst_n || cycle <= core_rise_cycle + CORE_RESET_STRETCH);
   endfunction
 
@@ -508,6 +514,13 @@ module kalyke_ifs_tb;
       ready_rise_pending = 1'b0;
       if (ref_valid) $display("core reset: ref_ready rose %0d cycles after rst_n, the waiting beat taken", cycle - core_rise_cycle);
       else $display("core reset: ref_ready rose %0d cycles after rst_n", cycle - core_rise_cycle);
+    end
+
+    // In test mode there is no stretch, so the resend leaves by the 8th pclk
+    // edge after rst_n rises and ready follows within 5 clk edges.
+    if (ready_rise_pending && core_reset_direct && rst_n && cycle > core_rise_cycle + test_ready_limit) begin
+      ready_rise_pending = 1'b0;
+      fail($sformatf("ref_ready still low %0d cycles after rst_n rose in test mode", cycle - core_rise_cycle));
     end
 
     // latency of the result now presented
@@ -636,6 +649,11 @@ module kalyke_ifs_tb;
   // ports, pready may follow presetn through two synchronizer flops, a
   // distribution flop and its own flop.
   function automatic int apb_pready_expect();
+    if (apb_reset_direct) begin
+      if (!presetn) return (pcycle >= apb_fall_pcycle + 2) ? 0 : -1;
+      if (pcycle <= apb_rise_pcycle + 1 && pcycle >= apb_fall_pcycle + 2) return 0;
+      return 1;
+    end
     if (!presetn) return (pcycle >= apb_fall_pcycle + 5) ? 0 : -1;
     if (pcycle <= apb_rise_pcycle + 2 && pcycle >= apb_fall_pcycle + 5) return 0;
     if (pcycle < apb_rise_pcycle + 6) return -1;
@@ -720,14 +738,16 @@ module kalyke_ifs_tb;
   // Is a commit certainly pending at the pclk edge that many edges ahead? The
   // windows are conservative: a commit takes at least five pclk edges to come
   // back, a core reset is seen within about 60 clk cycles and is stretched
-  // past 128 after it ends, and an APB reset always sends its values again.
+  // past 128 after it ends (in test mode it is not, and the resend still takes
+  // over 60), and an APB reset always sends its values again.
   function automatic bit pending_certain(input int edges_ahead);
     int unsigned edge_pcycle;
     int unsigned edge_cycle;
     edge_pcycle = pcycle + edges_ahead;
     edge_cycle = cycle + int'(real'(edges_ahead) * 10.0 / period_ns);
     if (commit_seen && edge_pcycle <= commit_accept_pcycle + 4) return 1'b1;
-    if (core_reset_seen && edge_cycle >= core_fall_cycle + 80 && (!rst_n || edge_cycle <= core_rise_cycle + 110)) return 1'b1;
+    if (core_reset_seen && edge_cycle >= core_fall_cycle + 80 &&
+        (!rst_n || edge_cycle <= core_rise_cycle + (core_reset_direct ? 60 : 110))) return 1'b1;
     if (apb_rise_pcycle > apb_fall_pcycle && edge_pcycle > apb_rise_pcycle && edge_pcycle <= apb_rise_pcycle + 5) return 1'b1;
     return 1'b0;
   endfunction
@@ -742,7 +762,7 @@ module kalyke_ifs_tb;
   function automatic void check_status_value(input logic [31:0] status, input bit pending_expected);
     if ((status & ~32'h0000_0707) != 0) fail($sformatf("STATUS %08h has bits set outside 10:8 and 2:0", status));
     if (status[1] !== 1'b1 && core_reset_seen && apb_capture_cycle >= core_fall_cycle + 80 &&
-        (!rst_n || apb_capture_cycle < core_rise_cycle + 100)) begin
+        (!rst_n || (!core_reset_direct && apb_capture_cycle < core_rise_cycle + 100))) begin
       fail($sformatf("STATUS %08h: core_in_reset clear while the core is held in reset", status));
     end
     if (status[1] !== 1'b0 && rst_n && apb_capture_cycle > core_rise_cycle + 600) begin
@@ -926,6 +946,7 @@ module kalyke_ifs_tb;
   // Resets
   task automatic core_reset_assert();
     rst_n = 1'b0;
+    core_reset_direct = test_mode;
     core_fall_cycle = cycle;
     core_reset_seen = 1'b1;
     core_flush_pending = 1'b1;
@@ -948,6 +969,7 @@ module kalyke_ifs_tb;
 
   task automatic apb_reset_assert();
     presetn = 1'b0;
+    apb_reset_direct = test_mode;
     apb_fall_pcycle = pcycle;
     pending_known_clear = 1'b0;
     reg_model = zero_config();
@@ -1330,6 +1352,7 @@ module kalyke_ifs_tb;
   task automatic run_stalls();
     block_c b;
     block_c blocks [$];
+    logic [31:0] status;
     commit_config(gen.random_config(60));
     for (int phase = 0; phase < 4; phase++) begin /*verilator unroll_disable*/
       res_ready_mode = (phase == 0) ? 1 : (phase == 1) ? 2 : (phase == 2) ? 3 : 2;
@@ -1364,6 +1387,19 @@ module kalyke_ifs_tb;
     res_ready_mode = 0;
     ref_valid_pct = 100;
     src_valid_pct = 100;
+
+    // A whole window waiting alone for its source keeps busy set. Two in a
+    // row, so that each window slot holds one.
+    for (int i = 0; i < 2; i++) begin /*verilator unroll_disable*/
+      b = next_block(KIND_NATURAL);
+      gen.push_window(b);
+      wait_ref_beats(92);
+      wait_cycles(gen.range(100, 300));
+      read_status(status);
+      if (status[2] !== 1'b1) fail($sformatf("STATUS %08h: busy clear while a window waits for its source", status));
+      gen.push_source(b);
+      wait_drain();
+    end
     check_status_quiet();
   endtask
 
@@ -1772,6 +1808,74 @@ module kalyke_ifs_tb;
       wait_drain();
       check_status_quiet();
     end
+    test_mode_resets();
+  endtask
+
+  // Both resets with test_mode at 1 and scan_en at 0. Each internal reset is
+  // then the pin itself, which the reset checks above allow for. test_mode
+  // changes only while both pins have long been high, where either reset
+  // path gives no reset.
+  task automatic test_mode_resets();
+    logic [31:0] status;
+    config_t cfg;
+    cfg = gen.random_config(200);
+    cfg.lambda = gen.range(1, 200);
+    commit_config(cfg);
+    raise_events(7);
+    apb_align();
+    test_mode = 1'b1;
+    $display("test mode: on");
+
+    // core reset with a result held at the port and a window arriving
+    res_ready_mode = 4;
+    start_traffic(3);
+    wait (res_valid === 1'b1);
+    wait_ref_beats(gen.range(20, 60));
+    @(posedge clk);
+    #(clk_skew_ns);
+    core_reset_assert();
+    ref_flush = 1'b1;
+    src_flush = 1'b1;
+    res_ready_mode = 0;
+    wait_cycles(gen.range(100, 140));
+    read_status(status);
+    if (status[1:0] !== 2'b11) fail($sformatf("STATUS %08h during a core reset in test mode: expected core_in_reset and commit_pending", status));
+    wait_cycles(gen.range(0, 11));
+    @(posedge clk);
+    #(clk_skew_ns);
+    core_reset_release();
+    start_traffic(2);
+    wait_drain();
+    check_status_quiet();
+
+    // APB reset in traffic, with a read held by it
+    start_traffic(3);
+    wait_ref_beats(gen.range(50, 200));
+    apb_align();
+    apb_reset_assert();
+    apb_post(OP_READ_CHECK, ADDR_LAMBDA, gen.rnd());
+    apb_idle(gen.range(3, 8));
+    apb_reset_release();
+    apb_wait();
+    apb_write(ADDR_LAMBDA, 32'(gen.range(1, 200)));
+    apb_read_check(ADDR_LAMBDA);
+    apb_read_check(ADDR_RATE0 + 12'h10);
+    read_status(status);
+    if (status[10:8] !== 3'b000) fail($sformatf("STATUS %08h after an APB reset in test mode: sticky bits set", status));
+    commit_wait();
+    wait_drain();
+    start_traffic(1);
+    wait_drain();
+    commit_config(gen.random_config(200));
+    start_traffic(2);
+    wait_drain();
+    check_status_quiet();
+
+    apb_align();
+    test_mode = 1'b0;
+    $display("test mode: off");
+    start_traffic(1);
+    wait_drain();
   endtask
 
   // Vectors of the Python model. A record holds a control word (ref beats in
@@ -1928,6 +2032,9 @@ module kalyke_ifs_tb;
     last_phase_y = -1;
     lanes = 0;
     ready_rise_pending = 1'b0;
+    core_reset_direct = 1'b0;
+    apb_reset_direct = 1'b0;
+    test_ready_limit = int'(80.0 / period_ns) + 6;
     vectors_active = 1'b0;
 
     power_up();
