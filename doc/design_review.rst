@@ -95,9 +95,10 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
        30 ps apart fails by up to 16 ps at the fast corner.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so hold
        repair after stitching sees the shift paths.
-     - sign-off timing in ``shift`` at the fast corner and the scan shift
-       simulation of all 8 chains on the final netlist, with the full flow
-       (not run yet)
+     - sign-off timing in ``shift`` at the slow and fast corners on the
+       routed database (runs/ record signoff-first-pass: every shift item
+       passed) and the scan shift simulation of all 8 chains on the final
+       netlist (checks/scan_shift.sh, run by ``make signoff``)
    * - DR-9
      - minor
      - With one result FIFO entry the next block waited for the previous
@@ -112,8 +113,9 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
      - In ``shift`` the case value goes on the scan flops' SE pins only, the
        gates' test enables stay free, and the run fails if a scan flop is
        unclocked.
-     - sign-off timing in ``shift`` at both corners, with the full flow (not
-       run yet)
+     - checks/shift_clocks.tcl in CI (every scan flop clocked in ``shift``)
+       and sign-off timing in ``shift`` at both corners on the routed
+       database (runs/ record signoff-first-pass)
    * - R2-2
      - serious
      - After a core reset mid-source, the source tail paired with the next

@@ -109,3 +109,12 @@ abstract SRAM Liberty are estimates.
      -
      - 5,840
      - placement-slices
+   * - place-freeze
+     - 252f6f3 (frozen)
+     - placement, from a clean build
+     - +30.9 / 0
+     - -14.1
+     - 0.10 (gpl)
+     -
+     - 5,807 (40,746 cells)
+     - rtl-freeze
