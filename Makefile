@@ -140,3 +140,4 @@ clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/slices build/gpl build/place build/ci
 
 include flow/backend.mk
+include flow/eco.mk

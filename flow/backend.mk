@@ -1,7 +1,9 @@
 # Kalyke-IFS back end: scan stitching, clock tree, routing, finishing and hand-off views
 #
 # Included at the end of the Makefile, whose stamp, OPENROAD and database names it uses. Each stamp also
-# depends on its upstream database, so that the upstream stage is built before its content is hashed.
+# depends on its upstream database, so that the upstream stage is built before its content is hashed. A stage's
+# stamp holds its scripts and the values of the settings below that it reads, not this file, so that editing
+# a later rule or another stage's setting leaves a routed database alone.
 
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
@@ -21,23 +23,40 @@ SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 STITCH_INPUT ?= $(GPL_DB)
 CTS_INPUT ?= $(PLACE_DB)
 
+# port buffers, placed ahead of the tree
+export PORT_BUFFER := BUFx4_ASAP7_75t_L
+
 # clock tree: LVT buffers, strong enough for 60 ps at the register pins at the typical corner
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_LIBRARY := asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
+# Sink clusters no wider than 30 um took the gated branches' spread at SS from 71 to 54 ps. A leaf whose
+# registers span more than 60 um (width plus height) is split in two at its own level.
+export CTS_CLUSTER_DIAMETER := 30
+export CTS_MAX_LEAF_SPAN := 60
 export SETUP_MARGIN := 0
-# Hold is repaired 10 ps past the SDC's uncertainty, since the top's flat timing reads a block's hold a few
-# picoseconds worse than the block alone.
-export HOLD_MARGIN := 10
+# Hold is repaired 15 ps past the SDC's uncertainty: the top's flat timing reads a block's hold a few
+# picoseconds worse than the block alone, and a 10 ps margin at global route left -0.9 ps at FF once extracted.
+export HOLD_MARGIN := 15
 
 # routing
 export ROUTE_THREADS := 8
 
 # finishing
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export TYPICAL_LIBS := $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
 GDS_FILES := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+
+# the settings that each stage's stamp holds
+STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
+REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN)
+CTS_SETTINGS := $(PORT_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
+ROUTE_SETTINGS := $(ROUTE_THREADS)
+FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
+
+# sign-off
+SIGNOFF_JOBS := 8
 
 # views
 VIEW_CORNERS := slow typical fast
@@ -46,7 +65,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
               $(VIEWS_DIR)/$(DESIGN)_flow.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
 
-BACKEND_INPUTS := $(COMMON_INPUTS) flow/backend.mk flow/load.tcl
+BACKEND_INPUTS := $(COMMON_INPUTS) flow/load.tcl
 
 .PHONY: stitch cts grt route final gds views signoff backend-clean
 
@@ -60,7 +79,7 @@ views: $(VIEW_FILES)
 
 # scan chains by location
 build/stitch/inputs.sha: $(STITCH_INPUT) FORCE
-	$(call stamp,stitch,$(BACKEND_INPUTS) flow/scan_stitch.py $(STITCH_INPUT))
+	$(call stamp,stitch,$(BACKEND_INPUTS) flow/scan_stitch.py $(STITCH_INPUT),$(STITCH_SETTINGS))
 
 $(STITCH_DB): build/stitch/inputs.sha
 	$(OPENROAD_PY) -exit flow/scan_stitch.py \
@@ -71,7 +90,7 @@ $(STITCH_DB): build/stitch/inputs.sha
 
 # clock trees and repair at both corners
 build/cts/inputs.sha: $(CTS_INPUT) FORCE
-	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_INPUT))
+	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
 
 $(CTS_DB): build/cts/inputs.sha
 	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
@@ -80,7 +99,7 @@ $(CTS_DB): build/cts/inputs.sha
 
 # global routing and repair on its parasitics
 build/route/grt.sha: $(CTS_DB) FORCE
-	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/slice_hold.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_DB))
+	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_DB),$(REPAIR_SETTINGS))
 
 $(GRT_DB): build/route/grt.sha
 	STAGE_DIR=build/route STAGE_INPUT=$(CTS_DB) $(OPENROAD) -exit flow/global_route.tcl > build/route/global_route.log 2>&1 \
@@ -89,7 +108,7 @@ $(GRT_DB): build/route/grt.sha
 
 # detailed routing
 build/route/route.sha: $(GRT_DB) FORCE
-	$(call stamp,route,$(BACKEND_INPUTS) flow/route.tcl $(GRT_DB))
+	$(call stamp,route,$(BACKEND_INPUTS) flow/route.tcl $(GRT_DB),$(ROUTE_SETTINGS))
 
 $(ROUTE_DB): build/route/route.sha
 	STAGE_DIR=build/route $(OPENROAD) -exit flow/route.tcl > build/route/route.log 2>&1 \
@@ -98,7 +117,7 @@ $(ROUTE_DB): build/route/route.sha
 
 # fill, final database, netlist, parasitics and figures
 build/final/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,final,$(BACKEND_INPUTS) flow/finish.tcl flow/clock_slew.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(ROUTE_DB))
+	$(call stamp,final,$(BACKEND_INPUTS) flow/finish.tcl flow/clock_slew.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(ROUTE_DB),$(FINAL_SETTINGS))
 
 $(FINAL_DB): build/final/inputs.sha
 	QT_QPA_PLATFORM=offscreen STAGE_DIR=build/final STAGE_INPUT=$(ROUTE_DB) $(OPENROAD) -exit flow/finish.tcl > build/final/finish.log 2>&1 \
@@ -153,7 +172,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run signoff/kalyke_ifs.toml --out build/signoff || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff || status=1; \
 	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(STITCH_DB) --floorplan-db $(FLOORPLAN_DB) \
 	  --settings flow/settings.mk || status=1; \
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \

@@ -48,8 +48,9 @@ def buffer_group(name, loads, master):
     y = sum(p[1] for _, p in loads) // len(loads)
     x = min(max(x, core.xMin()), core.xMax() - master.getWidth())
     y = min(max(y, core.yMin()), core.yMax() - master.getHeight())
+    # The buffer and its net get different names: a netlist reader holds wires and cells in one namespace.
     inst = odb.dbInst_create(block, master, f"{name}_tree_{count}")
-    net = odb.dbNet_create(block, f"{name}_tree_{count}")
+    net = odb.dbNet_create(block, f"{name}_tree_net_{count}")
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
     for iterm, _ in loads:

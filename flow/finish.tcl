@@ -6,10 +6,40 @@ set dbu [$block getDbUnitsPerMicron]
 set stage $::env(STAGE_DIR)
 set design $::env(DESIGN)
 
-# Filler cells fill every gap in the rows; the taps stay where they are.
+# Filler cells fill every gap in the rows; the taps stay where they are. The SLVT cells need SLVT fillers
+# beside them, since the filler must match its neighbour's implant.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Each port's net carries the port's name
+# The tree stage's port buffer moves an output port onto a net of its own, and the net left behind keeps the
+# port's name, which a netlist would read as a second driver on the port. The two names are swapped here.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake eq "NULL"} {
+    continue
+  }
+  set inner_name [$net getName]
+  $namesake rename ${inner_name}_inner
+  $net rename [$bterm getName]
+  $namesake rename $inner_name
+}
+
+# A net named like an instance can't be read back as a netlist, since wires and cells share one namespace.
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    error "net [$net getName] has the name of an instance"
+  }
+}
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $stage/$design.odb
@@ -86,4 +116,5 @@ close $handle
 puts $summary [format "slice_displacement_max_um %.3f (%s)" $worst $worst_name]
 close $summary
 
-save_image -width 2000 $stage/$design.png
+# layout picture, signal wiring over the cells, without the supply mesh
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $stage/$design.png

@@ -34,12 +34,18 @@ def snap_x(x):
     return core_x0 + int(round((x - core_x0) / site_width)) * site_width
 
 
-# A macro's M4 pins start 0.048 um above its origin at a pitch that is a multiple
-# of the 0.048 um M4 track pitch, and the tracks start at 0.012 um. Rows 6, 14,
-# 22 and so on above the core's origin put every pin on a track.
+# A macro's M4 pins are 0.024 um wide with their centres 0.060 um above its origin, at a pitch that is a
+# multiple of the 0.048 um M4 track pitch, and the tracks start at 0.012 um. The router centres its wire on
+# the track, so the pin centres must be on tracks: the origin must be a multiple of 0.048 um. Counted in rows
+# of 0.27 um from the core's origin at 1.08 um, that is rows 4, 12, 20 and so on (2.16 um apart). A pin
+# 12 nm off its track stopped detailed routing (DRT-0255).
+track_pitch = um(0.048)
+
+
 def snap_y(y, upward):
     step = 8 * row_height
-    first = core_y0 + 6 * row_height
+    first = next(core_y0 + rows * row_height for rows in range(8)
+                 if (core_y0 + rows * row_height) % track_pitch == 0)
     count = (y - first) / step
     count = math.ceil(count) if upward else math.floor(count)
     return first + max(count, 0) * step

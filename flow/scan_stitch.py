@@ -259,6 +259,9 @@ rows = []
 for chain in range(args.chains):
     core_part, apb_part = order[chain]
     safe_end(apb_part or core_part)
+    # The flop ahead of the lockup latch drives the latch's D, so it must not be a receiver either.
+    if apb_part:
+        safe_end(core_part)
     sequence = core_part + apb_part
     if not sequence:
         fail(f"chain {chain} is empty")

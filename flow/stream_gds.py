@@ -21,10 +21,15 @@ technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 
-# KLayout resolves LEF paths from the DEF's folder. A path that misses there loses the vias with only a
-# warning, so every LEF is named relative to that folder.
-def_folder = os.path.dirname(os.path.abspath(args.def_file))
-options.lefdef_config.lef_files = [os.path.relpath(os.path.abspath(lef), def_folder) for lef in args.lef]
+# KLayout resolves LEF paths from the DEF's real folder, links resolved. A path that misses there only
+# warns, and then flipped rows land one row low and the vias lose their layers, so every LEF is named relative
+# to that folder and must be found from it.
+def_folder = os.path.dirname(os.path.realpath(args.def_file))
+lef_files = [os.path.relpath(os.path.realpath(lef), def_folder) for lef in args.lef]
+for lef in lef_files:
+    if not os.path.isfile(os.path.join(def_folder, lef)):
+        sys.exit(f"[ERROR GDS] {lef} is not found from {def_folder}")
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
