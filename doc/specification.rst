@@ -530,9 +530,19 @@ pins. Signals route on M1 to M7 only.
 
 Static IR drop is held to 2% per rail, which is 14 mV on VDD and on VSS at the
 0.7 V typical supply. Each SRAM is counted at 3 mW, an estimate, because the
-abstract models carry no power. The nine macros then draw about 27 mW, or
+abstract models carry no real power. The nine macros then draw about 27 mW, or
 39 mA, and the IR-drop analysis adds the cells' own power from the placed
-design. LVT is the
+design.
+
+This target is not met yet. On the routed database the whole sign-off run reads
+74.6 mW, about 4.3 W/mm2, and a drop of 10.6% on VDD and 15.2% on VSS with one
+feed point per rail every 50 um on the M9 straps. Fed over all of its M9 pins,
+the same grid still drops 3.1% and 3.2%, so the resistance lies below M9: the
+M1 and M2 rails reach an M5 strap only every 5.4 um, and the M5 and M6 straps
+are narrow. Note that the sign-off run counts each SRAM at its Liberty power
+plus the 3 mW, 6.5 mW each in all, so the SRAM share of that drop is about
+twice the estimate above. The next pass halves the M5 pitch and widens the M5
+and M6 straps. LVT is the
 base flavour, and SLVT is used only by timing repair, on at most 28% of cells.
 
 Timing budgets

@@ -118,3 +118,57 @@ abstract SRAM Liberty are estimates.
      -
      - 5,807 (40,746 cells)
      - rtl-freeze
+   * - backend 1
+     - 00:12 UTC
+     - clock tree, global route; detailed route stopped (DRT-0255)
+     - -7.3 / -36 (global route)
+     - +9.9
+     - 0
+     - 
+     - 5,842 at placement
+     - route-macro-pins
+   * - backend 2
+     - 252f6f3
+     - clock tree
+     - -9.7 / -244
+     - +9.2
+     - 
+     - 
+     - 5,807 at placement
+     - route-macro-pins
+   * - backend 3
+     - 252f6f3
+     - final, GDS, views
+     - +22.0 / 0
+     - -0.9
+     - 0
+     - 0 router, 0 antenna
+     - 6,306 (45,916 cells)
+     - signoff-first-pass
+   * - backend 4
+     - 252f6f3
+     - global route; detailed route stopped
+     - scan_en paths only
+     - +14.5
+     - 0
+     - 
+     - 
+     - signoff-final
+   * - backend 5
+     - 252f6f3
+     - clock tree; stopped
+     - scan_en paths only
+     - +10.4
+     - 
+     - 
+     - 
+     - signoff-final
+   * - backend 6
+     - 252f6f3
+     - final, GDS, views, whole sign-off
+     - +20.3 / 0
+     - -1.7 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,319 (46,100 cells)
+     - signoff-final
