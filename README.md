@@ -103,7 +103,8 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
 flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks.
+floorplan, scan and shift-clock checks. On a fresh clone of commit f570a84 with an empty HOME it passed in
+about nine minutes.
 
 `make signoff` builds every stage from a clean checkout to GDS and the hand-off views (build/views: GDS, LEF,
 Liberty per corner, netlist, SPEF, SDC), then runs the whole `signoff run signoff/kalyke_ifs.toml` and our own
