@@ -31,7 +31,7 @@ GPL_DB := build/gpl/$(DESIGN).odb
 STITCH_DB := build/stitch/$(DESIGN).odb
 PLACE_DB := build/place/$(DESIGN).odb
 
-.PHONY: all synth floorplan pdn scan slices gpl place ci ci-flow ci-checks clean FORCE
+.PHONY: all synth floorplan pdn scan slices gpl place ci ci-flow ci-checks clean FORCE bump-sources
 
 all: place
 synth: $(NETLIST)
@@ -112,6 +112,10 @@ $(PLACE_DB): build/place/inputs.sha $(PLACE_INPUT)
 	STAGE_DIR=build/place STAGE_INPUT=$(PLACE_DB) $(OPENROAD) -exit -log build/place/report.log flow/report.tcl
 	$(PYTHON_EXE) flow/image.py build/place/instances.csv build/place/$(DESIGN).png
 	@grep -E "^(setup|hold|cells|area|utilization)" build/place/summary.txt
+
+# Supply feed points for the [power] table of signoff/kalyke_ifs.toml
+bump-sources: $(PDN_DB)
+	@$(OPENROAD_PY) -exit flow/bump_sources.py --db $(PDN_DB)
 
 # CI: the flow through global placement with its own checks
 CI_DB ?= $(GPL_DB)

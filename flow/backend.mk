@@ -35,9 +35,10 @@ export CTS_LIBRARY := asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
 export CTS_CLUSTER_DIAMETER := 30
 export CTS_MAX_LEAF_SPAN := 60
 export SETUP_MARGIN := 0
-# Hold is repaired 15 ps past the SDC's uncertainty: the top's flat timing reads a block's hold a few
-# picoseconds worse than the block alone, and a 10 ps margin at global route left -0.9 ps at FF once extracted.
-export HOLD_MARGIN := 15
+# Hold is repaired 25 ps past the SDC's uncertainty. A scan input's hop lost 17 ps of hold between global
+# route and extraction (15 ps at global route, -1.7 ps at FF once routed), and the top's flat timing reads a
+# block's hold a few picoseconds worse than the block alone.
+export HOLD_MARGIN := 25
 
 # routing
 export ROUTE_THREADS := 8

@@ -18,14 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: M1 and M2 rails, M5 and M6 straps, M7 straps to reach the mesh, and
 # an M8 and M9 mesh whose M9 straps are the block's supply pins.
+# With one 16 um bump per rail every 50 um, the old grid (M5 and M6 every 5.4 um,
+# M7 every 10.8, M8 and M9 every 20) dropped 5.8% on VDD and 7.1% on VSS, most of
+# it in the narrow M5 and M6 straps and the sparse mesh. Halving the M5, M6 and M7
+# pitches and closing the mesh to 6 um brought it to 1.1% and 1.3%, and costs about
+# a fifth of the M5 tracks, which carry a tenth of the signal wire.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 4.32 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
 
 # The default via arrays break the deck's cut spacing above M6, so the upper
 # connections get explicit cut pitches.
