@@ -192,7 +192,9 @@ VDD and VSS are pins on M9 straps, and the block routes signals on M1 to M7
 only, so M8 and M9 above it carry the chip's supply. The block's static IR
 drop is to be held to 2% per rail, with 3 mW per SRAM (an estimate). The
 chip grid's drop down to the M9 pins adds to it and needs its own share of the
-die's limit. The current layout misses this target (10.6% on VDD and 15.2% on
-VSS with one bump per rail every 50 um, 3.1% and 3.2% fed over all M9 pins),
-as the Specification's power-grid section explains. SLVT is limited to 28% of cells to keep the
+die's limit. The routed block reads 1.11% on VDD and
+1.35% on VSS (whole sign-off run of backend run 7), fed by one 16 um bump per
+rail every 50 um that joins every M9 strap of its net under the pad. The M9
+straps are 1.6 um wide every 6 um per rail, so any bump of 16 um or more lands
+on at least two straps of its net. SLVT is limited to 28% of cells to keep the
 eight copies inside the die's leakage budget.

@@ -524,9 +524,11 @@ or ``ifs_reset_sync`` with its delay bounded by one core period.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5, M6 and M7 straps (M5 also over every SRAM's
-M4 supply pins), and an M8 and M9 mesh whose M9 straps are the block's supply
-pins. Signals route on M1 to M7 only.
+The grid has M1 and M2 rails under every row, M5 and M6 straps every 2.16 um
+(M5 also over every SRAM's M4 supply pins), M7 straps every 4.32 um, and an M8
+and M9 mesh of 1.6 um straps every 6 um whose M9 straps are the block's supply
+pins. Signals route on M1 to M7 only, and the grid takes about a fifth of the M5
+tracks, a third of M6 and a quarter of M7.
 
 Static IR drop is held to 2% per rail, which is 14 mV on VDD and on VSS at the
 0.7 V typical supply. Each SRAM is counted at 3 mW, an estimate, because the
@@ -534,16 +536,18 @@ abstract models carry no real power. The nine macros then draw about 27 mW, or
 39 mA, and the IR-drop analysis adds the cells' own power from the placed
 design.
 
-This target is not met yet. On the routed database the whole sign-off run reads
-74.6 mW, about 4.3 W/mm2, and a drop of 10.6% on VDD and 15.2% on VSS with one
-feed point per rail every 50 um on the M9 straps. Fed over all of its M9 pins,
-the same grid still drops 3.1% and 3.2%, so the resistance lies below M9: the
-M1 and M2 rails reach an M5 strap only every 5.4 um, and the M5 and M6 straps
-are narrow. Note that the sign-off run counts each SRAM at its Liberty power
-plus the 3 mW, 6.5 mW each in all, so the SRAM share of that drop is about
-twice the estimate above. The next pass halves the M5 pitch and widens the M5
-and M6 straps. LVT is the
-base flavour, and SLVT is used only by timing repair, on at most 28% of cells.
+The analysis feeds the block from bumps, not from all of its M9 pins, because
+a grid fed over every pin shows almost no drop. We assume one 16 um bump per
+rail every 50 um, the VSS bumps offset by half a pitch in both directions, and
+each bump joins every M9 strap of its net under its pad. Each VDD bump then
+feeds about 18 mA, and the 6 um mesh spreads it
+before it reaches the M5 and M6 straps. The whole sign-off run of backend run
+7 read 1.11% on VDD and 1.35% on VSS at 75.1 mW, about 4.3 W/mm2. Note that
+this run counts each SRAM at its Liberty power plus the 3 mW, 6.5 mW each in
+all, so the drop at the estimate above is lower. The chip grid above the M9
+pins adds its own drop.
+
+LVT is the base flavour, and SLVT is used only by timing repair, on at most 28% of cells.
 
 Timing budgets
 --------------

@@ -172,3 +172,12 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,319 (46,100 cells)
      - signoff-final
+   * - backend 7
+     - 252f6f3
+     - power grid to GDS and views, whole sign-off
+     - +15.4 / 0 (sign-off)
+     - +7.0 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,634 (50,413 cells)
+     - power-grid

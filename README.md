@@ -9,37 +9,36 @@ ships in eight copies per die.
 
 ![Routed layout](runs/img/routed.png)
 
-The routed database of the frozen RTL (backend run 6), drawn by flow/finish.tcl without the supply mesh.
+The routed database of the frozen RTL (backend run 7), drawn by flow/finish.tcl without the supply mesh.
 Data flows from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in
 two columns, the vertical array and the distortion lanes to the result port at the east; the source register
 file sits at the north-east corner.
 
-**Status: not signed off.** The whole `make signoff` run of 03:24 UTC on the routed database ended in SIGNOFF
-FAIL on two checks, each now listed in signoff/pending with its figure: one hold endpoint 1.7 ps short at the
-fast corner, and static IR drop far above 2%. The pending list also carries two places where the locked limits
-misstate the specification (the cell ceiling and the SRAM power). Every other check passes, DRC, LVS and
-equivalence included. The figures below come from that run (runs/signoff-final.rst, runs/signoff.csv) on the
-flow of commit 51b02c9, with the RTL frozen at 252f6f3, unless the row says otherwise.
+**Status: SIGNOFF PASS.** The whole sign-off run on the routed database of backend run 7 (flow of commit
+7f7b011, RTL frozen at 252f6f3) ended in `SIGNOFF PASS kalyke_ifs: 29 passed` (05:20 to 05:29 UTC, recorded
+in runs/signoff.csv; runs/power-grid.rst). The figures below come from that run unless the row says
+otherwise. signoff/pending keeps two rows where the locked limits misstate the specification (the cell
+ceiling and the SRAM power); neither hides a failing check.
 
 ## Targets against results
 
 | target | specification | result | from |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 889 ps, 5% OCV, 27 ps uncertainty | +20.3 ps (func), +4.79 ns (shift) | sign-off run |
-| hold at SS, TT and FF | 8 ps uncertainty | -1.7 ps at FF, -0.4 ps at SS, one endpoint (scan_in[0]); open | sign-off run |
+| setup at SS 0.63 V 100 C | 889 ps, 5% OCV, 27 ps uncertainty | +15.4 ps (func), +4.78 ns (shift) | sign-off run |
+| hold at SS, TT and FF | 8 ps uncertainty | +7.0 ps at FF, +8.8 ps at SS (func and shift) | sign-off run |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | sign-off run |
 | sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | bench run workload |
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles (489 with half-rate sources) | bench runs workload, latency |
-| cells | about 50,000 (estimate) | 40,739 synthesized, 39,452 logic cells routed | sign-off run |
+| cells | about 50,000 (estimate) | 40,739 synthesized, 39,452 logic cells and 50,413 placed cells routed | sign-off run |
 | outline | 1.6:1, 54% starting utilization | die 167.616 x 104.760 um, core 165.456 x 102.600 um, 54.0% | runs/rtl-freeze |
-| port budgets and skew | ref_ 578, src_ 400, res_ 356 ps, apb_ 4 ns | met; port-register skew 21.4 ps | sign-off run |
-| clock | 60 ps clock-pin slew at TT (ASAP7) | 42.2 ps; skew 69.3 ps; insertion 257 ps at SS | sign-off run |
-| SLVT share | at most 28% of cells | 0.6% | backend run 6, checks/slvt_share.py |
-| slice registers | within 2 um of their sites in the routed database | 0.000 um (2,672 registers) | backend run 6, checks/slice_check.py |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 228 mm of wire | sign-off run |
+| port budgets and skew | ref_ 578, src_ 400, res_ 356 ps, apb_ 4 ns | met; port-register skew 17.7 ps | sign-off run |
+| clock | 60 ps clock-pin slew at TT (ASAP7) | 44.0 ps; skew 60.3 ps; insertion 265 ps at SS | sign-off run |
+| SLVT share | at most 28% of cells | 0.5% | backend run 7, checks/slvt_share.py |
+| slice registers | within 2 um of their sites in the routed database | 0.00 um (2,672 registers) | backend run 7, checks/slice_check.py |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 244 mm of wire | sign-off run |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | sign-off run |
-| static IR drop | 2% per rail, 3 mW per SRAM | VDD 10.6%, VSS 15.2% with one bump per rail every 50 um; open | sign-off run |
-| power | (estimate) | 74.6 mW, of which 58.5 mW in the SRAMs | sign-off run |
+| static IR drop | 2% per rail, 3 mW per SRAM | VDD 1.11%, VSS 1.35%, one 16 um bump per rail every 50 um | sign-off run |
+| power | (estimate) | 75.1 mW, of which 58.5 mW in the SRAMs | sign-off run |
 | bench coverage | 90% of lines and branches | 99.75% lines, 99.65% branches | sign-off run |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off run |
 
@@ -53,26 +52,25 @@ Closed:
 - The self-checking bench (tb/): 12 runs, all passing on the RTL, the synthesized netlist and the routed
   netlist, from three random starts and from all ones.
 - The flow from synthesis to GDS and views (`make signoff`), the scan chains (8 chains of 633 to 634 flops),
-  DRC, LVS, equivalence, crossings, clocks, electrical rules and the port budgets.
+  and every sign-off check: timing in both modes at every corner, IR drop, DRC, LVS, equivalence, crossings,
+  clocks, electrical rules and the port budgets. Our own checks in `make signoff` pass on the same files.
 
-Open (each in signoff/pending, with its figure and cause):
-- Hold at one scan input, 1.7 ps at FF. The scripted ECO stage (`make eco`, flow/eco.tcl) adds hold buffers
-  on the routed database; it has not yet run to the end on the block, because each detailed-routing pass of
-  the ECO takes about 25 minutes here and stopped twice on DRT-1231 (runs/signoff-final.rst).
-- Static IR drop. The grid below M9 is too weak for 4.3 W/mm2: even fed over all of its M9 pins it drops 3.1%
-  on VDD and 3.2% on VSS. signoff also counts each SRAM at its Liberty power plus the locked 3 mW, 6.5 mW each
-  in all, where the specification counts 3 mW. The next pass needs denser and wider M5 and M6 straps.
+Open:
 - The locked limit `cells = 100000` states a ceiling three times the planned size (row `limits-cells`), and
   the locked `[power.macro_mw]` adds 3 mW to each SRAM's Liberty power where the specification counts 3 mW in
-  all (row `limits-macro-power`).
-- `make signoff` has run end to end in the working tree, each stage rebuilt by its content stamp, but not yet
-  from a clean checkout.
+  all (row `limits-macro-power`). Both stay listed in signoff/pending; the limits file is not ours to change.
+- `make signoff` from a clean checkout: running on commit 7f7b011 when this README was written; the line
+  below says how it ended.
+- The ECO stage (`make eco`, flow/eco.tcl) was not needed for this database and has not run to the end on the
+  block; its earlier tries stopped on DRT-1231 in detailed routing (runs/signoff-final.rst).
 
 Known weaknesses, also listed in runs/: two mutants survive because they change nothing at the ports; the flow
 SDC times `scan_en` and `test_mode` against the core clock, which costs repair effort in the flow only; the
-shift SDC disables the scan flops' D-pin checks (its reason stands beside it); the ready and valid output
-flops also clear on the reset synchronizer's output one edge before the edge distribution flops; the SRAM
-timing and power views are abstract, so every figure that involves them is an estimate.
+25 ps hold margin put 8,302 hold buffers into the block, most of them on scan hops; the shift SDC disables the
+scan flops' D-pin checks (its reason stands beside it); the ready and valid output flops also clear on the
+reset synchronizer's output one edge before the edge distribution flops; the SRAM timing and power views are
+abstract, so every figure that involves them is an estimate; the IR figure assumes the bump grid above, and
+the chip grid's own drop comes on top.
 
 ## Layout of the repository
 
@@ -103,8 +101,8 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
 flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks. On a fresh clone of commit f570a84 with an empty HOME it passed in
-about nine minutes.
+floorplan, scan and shift-clock checks. On a fresh clone of commit 7f7b011 with an empty HOME it passed in
+about seven minutes.
 
 `make signoff` builds every stage from a clean checkout to GDS and the hand-off views (build/views: GDS, LEF,
 Liberty per corner, netlist, SPEF, SDC), then runs the whole `signoff run signoff/kalyke_ifs.toml` and our own
