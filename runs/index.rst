@@ -181,3 +181,12 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,634 (50,413 cells)
      - power-grid
+   * - backend 7, clean checkout
+     - 252f6f3
+     - synthesis to GDS and views from a fresh clone of 7f7b011, whole sign-off
+     - +15.4 / 0 (sign-off)
+     - +7.0 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,634 (50,413 cells)
+     - power-grid

@@ -108,9 +108,21 @@ kalyke_ifs: 29 passed``:
      - 69.3 ps / 42.2 ps
      - 60.3 ps / 44.0 ps
 
-Our own checks in ``make signoff`` passed on the same files: floorplan and scan targets, shift clocks, the
+``make signoff`` on a fresh clone of commit 7f7b011, with its own empty build folder, then rebuilt the block
+from synthesis to GDS and views (05:29 to 06:50 UTC) and ended in ``SIGNOFF PASS kalyke_ifs: 30 passed``, the
+record check included: every stage's figures equalled the working tree's (setup +15.4 ps, hold +7.0 ps, IR
+1.35%, 50,413 placed cells, 243,776 um of wire).
+
+Our own checks in ``make signoff`` passed on both builds: floorplan and scan targets, shift clocks, the
 four-state run, the scan shift simulation through all 8 chains, slice displacement (0.00 um) and the SLVT
-share (0.5%). The ECO stage was not needed and has still not run to the end on the block.
+share (0.5%).
+
+The ECO stage was not needed. To try it on this database, ``make eco ECO_SIGNOFF=build/signoff
+ECO_HOLD_MARGIN=10`` (05:37 UTC) added one hold buffer, but its detailed routing ended its first two passes
+(12 minutes each at 8 threads) with the same 511 metal-spacing markers on M1 (174) and M2 (336), while the
+routing stage of this run had finished with none. It was stopped by hand, since it was not converging and held
+20 GB beside the clean-checkout build. The cause was not found, so the ECO stage has still not run to the end
+on the block.
 
 Not checked: the chip grid above the block's M9 pins, whose own drop adds to the 1.35% within the die's
 limit, and bump positions other than the grid above (the block can land anywhere under the die's bump array).

@@ -18,7 +18,9 @@ file sits at the north-east corner.
 7f7b011, RTL frozen at 252f6f3) ended in `SIGNOFF PASS kalyke_ifs: 29 passed` (05:20 to 05:29 UTC, recorded
 in runs/signoff.csv; runs/power-grid.rst). The figures below come from that run unless the row says
 otherwise. signoff/pending keeps two rows where the locked limits misstate the specification (the cell
-ceiling and the SRAM power); neither hides a failing check.
+ceiling and the SRAM power); neither hides a failing check. `make signoff` on a fresh clone of commit 7f7b011
+rebuilt the block from synthesis to GDS and views and ended in `SIGNOFF PASS kalyke_ifs: 30 passed`, with the
+recorded figures matched and our own checks passing (05:29 to 06:50 UTC).
 
 ## Targets against results
 
@@ -59,10 +61,10 @@ Open:
 - The locked limit `cells = 100000` states a ceiling three times the planned size (row `limits-cells`), and
   the locked `[power.macro_mw]` adds 3 mW to each SRAM's Liberty power where the specification counts 3 mW in
   all (row `limits-macro-power`). Both stay listed in signoff/pending; the limits file is not ours to change.
-- `make signoff` from a clean checkout: running on commit 7f7b011 when this README was written; the line
-  below says how it ended.
 - The ECO stage (`make eco`, flow/eco.tcl) was not needed for this database and has not run to the end on the
-  block; its earlier tries stopped on DRT-1231 in detailed routing (runs/signoff-final.rst).
+  block. Earlier tries stopped on DRT-1231 (runs/signoff-final.rst); a try on backend run 7 with one hold
+  buffer kept 511 M1 and M2 spacing markers through two detailed-routing passes and was stopped, cause not
+  found (runs/power-grid.rst).
 
 Known weaknesses, also listed in runs/: two mutants survive because they change nothing at the ports; the flow
 SDC times `scan_en` and `test_mode` against the core clock, which costs repair effort in the flow only; the
