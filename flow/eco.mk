@@ -31,7 +31,10 @@ export ECO_DELAY_PS := 10
 # Pins whose nets lose their wires before routing, for a pin that stopped an earlier round (DRT-1231)
 export ECO_REROUTE_PINS ?=
 
-ECO_SETTINGS := $(ECO_MODES) $(ECO_REROUTE_PINS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_DELAY_PS) \
+# Every signal net is routed again, since the router's checker never clears its tile-edge markers here
+export ECO_REROUTE_ALL := 1
+
+ECO_SETTINGS := $(ECO_MODES) $(ECO_REROUTE_PINS) $(ECO_REROUTE_ALL) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_DELAY_PS) \
                 $(FILL_CELLS) $(ROUTE_THREADS)
 
 .PHONY: eco eco-clean

@@ -195,6 +195,22 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
     }
     dict set touched [$net getName] $net
   }
+
+  # On this block the router's own checker reports a few hundred markers at its tile edges on a clean routed
+  # database (sign-off's routing check leaves them out), so an incremental pass never reaches zero and spends
+  # about 12 minutes on each of its 64 iterations. With ECO_REROUTE_ALL = 1 every signal net loses its wires
+  # and is routed again on its guides, as in the routing stage.
+  if {$::env(ECO_REROUTE_ALL)} {
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    puts "ECO: $rerouted signal nets lose their wires and are routed again"
+  }
+
   set_thread_count $::env(ROUTE_THREADS)
   for {set round 1} {1} {incr round} {
     utl::teeFileBegin $stage/route_round_$round.log

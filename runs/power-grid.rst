@@ -121,8 +121,25 @@ The ECO stage was not needed. To try it on this database, ``make eco ECO_SIGNOFF
 ECO_HOLD_MARGIN=10`` (05:37 UTC) added one hold buffer, but its detailed routing ended its first two passes
 (12 minutes each at 8 threads) with the same 511 metal-spacing markers on M1 (174) and M2 (336), while the
 routing stage of this run had finished with none. It was stopped by hand, since it was not converging and held
-20 GB beside the clean-checkout build. The cause was not found, so the ECO stage has still not run to the end
-on the block.
+20 GB beside the clean-checkout build. The router's own checker (``drt::check_drc``) then reported 468
+markers on the final database itself, nearly all at its tile edges (for example at x = 31.932 um, a multiple
+of the 0.57 um grid cell), which sign-off's routing check leaves out. An incremental pass cannot clear them.
+
+The ECO stage now removes every signal net's wires and routes them again on their guides (ECO_REROUTE_ALL,
+flow/eco.mk). Run again the same way (07:12 to 09:13 UTC), it added the one hold buffer, routed to 0
+violations in 54 minutes at 8 threads, and wrote its database and GDS. Its own timing on its extraction
+(not a sign-off run):
+
+::
+
+    == after, func
+    setup_wns_slow_ps 16.0
+    hold_wns_fast_ps 15.9
+    == after, shift
+    hold_wns_fast_ps 15.9
+
+The ECO database is not the hand-off: the signed-off files are those of the routing stage, and no sign-off
+run was made on the ECO's output.
 
 Not checked: the chip grid above the block's M9 pins, whose own drop adds to the 1.35% within the die's
 limit, and bump positions other than the grid above (the block can land anywhere under the die's bump array).

@@ -61,10 +61,9 @@ Open:
 - The locked limit `cells = 100000` states a ceiling three times the planned size (row `limits-cells`), and
   the locked `[power.macro_mw]` adds 3 mW to each SRAM's Liberty power where the specification counts 3 mW in
   all (row `limits-macro-power`). Both stay listed in signoff/pending; the limits file is not ours to change.
-- The ECO stage (`make eco`, flow/eco.tcl) was not needed for this database and has not run to the end on the
-  block. Earlier tries stopped on DRT-1231 (runs/signoff-final.rst); a try on backend run 7 with one hold
-  buffer kept 511 M1 and M2 spacing markers through two detailed-routing passes and was stopped, cause not
-  found (runs/power-grid.rst).
+- The ECO stage (`make eco`, flow/eco.tcl) was not needed for this database. A try with one hold buffer at a
+  10 ps margin ran to the end (0 router violations, hold +15.9 ps at FF on its own extraction) once it
+  routed every signal net again, but no sign-off run was made on its output (runs/power-grid.rst).
 
 Known weaknesses, also listed in runs/: two mutants survive because they change nothing at the ports; the flow
 SDC times `scan_en` and `test_mode` against the core clock, which costs repair effort in the flow only; the
