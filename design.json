@@ -42,7 +42,7 @@
       "+test=core_reset +seed=7",
       "+test=short_reset +seed=8",
       "+test=framing +seed=9",
-      "+test=slip +seed=10",
+      "+test=skid +seed=13",
       "+test=apb_reset +seed=11",
       "+test=vectors +seed=12"
     ],

@@ -125,8 +125,8 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
        pair by tag in serial-number order, and both streams realign at the
        next tag they have in common.
      - runs core_reset (source cut at beat 30 with its tail sent, with and
-       without its tag) and slip (lost ``src_last``, lost window, stale
-       source, tags wrapping)
+       without its tag) and framing, whose last part slips the streams (lost
+       ``src_last``, lost window, stale source, tags wrapping)
    * - R2-3
      - serious
      - After an APB reset alone, realigning the request toggle read as a

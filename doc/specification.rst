@@ -352,6 +352,56 @@ the logic behind them is reset. On the APB side ``apb_reset`` is registered
 once more into ``apb_logic_reset``, which resets the registers, and into
 ``apb_pready`` as its inverse.
 
+The table gives, for each output, the ``clk`` edge counted from the change at
+``rst_n`` at which it takes its reset value, and how long it keeps it after the
+pin rises. The synchronizer's output rises at the 3rd edge after ``rst_n``
+falls, so the ready and valid flops and the distribution flops take it at the
+4th and the logic behind them is reset from the 5th. At the end of the stretch
+the synchronizer's output falls at the 131st edge after the pin rises, the
+distribution flops follow at the 132nd, ``cfg_allow`` opens at the 133rd, a
+configuration copy that is already waiting sets ``cfg_valid`` at the 134th, and
+the ready flops rise at the 135th. A pin change close to a ``clk`` edge can
+take one edge more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - output
+     - after ``rst_n`` falls
+     - after ``rst_n`` rises
+   * - ``ref_ready``, ``src_ready``
+     - 0 from the 4th edge
+     - 0 through the 134th edge. Both rise at the 135th edge when a COMMIT
+       accepted before the APB side saw the reset is waiting, and otherwise
+       once the resend has been copied (Interface, Resets).
+   * - ``res_valid``
+     - 0 from the 4th edge
+     - 0 until the result of the first block accepted after the reset
+   * - ``res_data``
+     - all zeros from the 4th edge
+     - all zeros while ``res_valid`` is 0
+   * - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
+     - not affected
+     - not affected
+   * - ``scan_out``
+     - 0 in the RTL
+     - 0 in the RTL
+
+With ``test_mode`` at 1 there is no synchronizer or stretch, so the same
+outputs are 0 from the 1st edge after ``rst_n`` falls and the ready outputs
+can rise at the 4th edge after it rises at the earliest. The APB reset is
+counted in ``pclk`` edges and has no stretch. ``apb_pready`` is 0 from the 4th
+edge after ``presetn`` falls through the 3rd edge after it rises, and 1 again
+from the 4th. ``apb_prdata`` and ``apb_pslverr`` have no reset and follow the
+transfer on the bus, and the core's outputs are not affected.
+
+The testbench holds every reset whose pin changes are clear of a clock edge to
+these edges. Run core_reset also checks both ends on one reset, with a result
+waiting at the port and a COMMIT accepted in the cycles before the APB side
+sees the reset. All three outputs are still open after the 3rd edge, and both
+ready outputs rise exactly at the 135th edge.
+
 A core reset alone clears ``ack`` and ``cfg_valid`` and drops every block in
 flight. While the APB side sees ``core_in_reset`` it sets ``resend``, so the
 last committed configuration is sent again once the reset is over, and the

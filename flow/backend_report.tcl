@@ -43,3 +43,50 @@ proc report_clock_arrivals {} {
   }
   return [join $lines "\n"]
 }
+
+# Worst hold path into each endpoint, by corner, with its launch and capture clock nets
+proc clock_net_of {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set instance [get_property $pin full_name]
+  set instance [string range $instance 0 [expr {[string last / $instance] - 1}]]
+  foreach name {CLK clk} {
+    set clock_pin [get_pins -quiet $instance/$name]
+    if {$clock_pin ne ""} {
+      set net [get_nets -quiet -of_objects $clock_pin]
+      if {$net ne ""} {
+        return [get_full_name $net]
+      }
+    }
+  }
+  return none
+}
+
+proc write_hold_paths {file} {
+  set rows {}
+  foreach corner {slow fast} {
+    set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path_end $ends {
+      set endpoint [get_property $path_end endpoint]
+      set name [get_full_name $endpoint]
+      set slack [get_property $path_end slack]
+      if {![dict exists $rows $name]} {
+        set startpoint [get_property $path_end startpoint]
+        set row [list [get_full_name $startpoint] [clock_net_of $startpoint] [clock_net_of $endpoint] {} {}]
+        dict set rows $name $row
+      }
+      set index [expr {$corner eq "slow" ? 3 : 4}]
+      dict set rows $name [lreplace [dict get $rows $name] $index $index [format %.2f $slack]]
+    }
+  }
+
+  set handle [open $file w]
+  puts $handle "# endpoint\tstartpoint\tlaunch_clock_net\tcapture_clock_net\thold_slow_ps\thold_fast_ps"
+  dict for {name row} $rows {
+    puts $handle [join [concat [list $name] $row] "\t"]
+  }
+  close $handle
+  puts "hold paths: [dict size $rows] endpoints written to $file"
+}

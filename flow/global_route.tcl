@@ -45,4 +45,7 @@ puts $summary [timing_summary]
 close $summary
 report_design_area >> $reports/grt_summary.rpt
 
+# worst hold path into each endpoint, against which the extracted database's slack is compared
+write_hold_paths $reports/grt_hold_paths.tsv
+
 write_db $::env(STAGE_DIR)/$::env(DESIGN)_grt.odb

@@ -190,3 +190,12 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,634 (50,413 cells)
      - power-grid
+   * - backend 7, rebuilt
+     - 252f6f3
+     - synthesis to GDS and views on a new machine, whole sign-off with the corrected limits
+     - +15.4 / 0 (sign-off)
+     - +7.0 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,634 (50,413 cells)
+     - signoff-limits

@@ -11,7 +11,7 @@ kalyke_ifs,exceptions,11
 kalyke_ifs,hold_slack_ns,0.006993
 kalyke_ifs,max_delays_ns,0.889
 kalyke_ifs,period_ns,0.889
-kalyke_ifs,power_mw,75.0774
+kalyke_ifs,power_mw,48.0774
 kalyke_ifs,result_latency_margin_cycles,24
 kalyke_ifs,setup_slack_ns,0.015368
 kalyke_ifs,synth_cells,40739

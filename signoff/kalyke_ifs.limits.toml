@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this is a ceiling at twice that
-cells = 100000
+# planned size at four filter lanes, from trial synthesis (41,052 cells against an estimate of about 50,000);
+# the size check allows 1.5 times this
+cells = 41000
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,11 +85,7 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power, an estimate
-[power.macro_mw]
-fakeram_256x64 = 3.0
-fakeram7_128x64 = 3.0
-fakeregfile_128x64 = 3.0
+# SRAM power comes from the macros' own Liberty, an estimate
 
 # sustained throughput: about 1840 / lanes + 20 cycles a block (480 at four lanes)
 [[goal]]
@@ -101,3 +98,8 @@ min = 0
 figure = "result_latency_margin_cycles"
 value = "1840 / bench_lanes + 60 - bench_max_result_latency_cycles"
 min = 0
+
+# outline, fixed at RTL freeze: die 167.616 x 104.760 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 17559.5

@@ -14,6 +14,8 @@ module kalyke_ifs_tb;
   localparam logic [11:0] ADDR_RATE0 = 12'h010;
 
   localparam int CORE_RESET_STRETCH = 128;
+  // ready may rise at the 135th clk edge after rst_n rises, four edges after the stretch ends
+  localparam int CORE_READY_EDGE = CORE_RESET_STRETCH + 7;
   localparam int QUIET_PCLK = 40;
 
   // run selection
@@ -175,6 +177,21 @@ module kalyke_ifs_tb;
   int test_ready_limit;
   int unsigned apb_fall_pcycle;
   int unsigned apb_rise_pcycle;
+  bit apb_fall_clean;
+  bit apb_rise_clean;
+  bit apb_settled_before_fall;
+  bit core_rise_clean;
+  real clk_edge_ns;
+  real pclk_edge_ns;
+  int reset_probe_step;
+  logic [63:0] reset_probe_data;
+
+  // skid refills seen at the west port
+  bit ref_fire_last;
+  bit ref_fire_before;
+  logic ref_ready_last;
+  int unsigned ref_ready_rise_cycle;
+  int skid_refills;
   bit prev_res_hold;
   logic [63:0] prev_res_data;
   bit res_present;
@@ -464,10 +481,19 @@ module kalyke_ifs_tb;
   logic next_res_ready;
 
   // With test_mode at 1 the pin is the reset, so the ports close at the 1st
-  // edge and open no earlier than the edge after the pin rises.
+  // edge and open no earlier than the 4th edge after the pin rises.
+  // A pin change that shares a time step with a clock edge may be taken one
+  // edge early, so the exact bounds hold only for changes clear of the edge.
   function automatic bit core_in_reset_window();
-    if (core_reset_direct) return cycle >= core_fall_cycle + 2 && (!rst_n || cycle <= core_rise_cycle + 1);
-    return cycle >= core_fall_cycle + 5 && (!rst_n || cycle <= core_rise_cycle + CORE_RESET_STRETCH);
+    if (core_reset_direct) return cycle >= core_fall_cycle + 2 && (!rst_n || cycle <= core_rise_cycle + (core_rise_clean ? 4 : 3));
+    return cycle >= core_fall_cycle + 5 &&
+           (!rst_n || cycle <= core_rise_cycle + CORE_READY_EDGE - (core_rise_clean ? 0 : 1));
+  endfunction
+
+  function automatic bit clear_of_edge(input real edge_ns, input real clock_period_ns);
+    real since;
+    since = $realtime - edge_ns;
+    return since > 0.05 && since < clock_period_ns - 0.05;
   endfunction
 
   function automatic bit core_reset_band();
@@ -482,6 +508,7 @@ module kalyke_ifs_tb;
     bit held_before;
     int latency;
     cycle = cycle + 1;
+    clk_edge_ns = $realtime;
     if (!judge_core && !rst_n && cycle >= core_fall_cycle + 5) judge_core = 1'b1;
     if (core_flush_pending && cycle >= core_fall_cycle + 5) begin
       core_flush_pending = 1'b0;
@@ -509,6 +536,34 @@ module kalyke_ifs_tb;
     end
     prev_res_hold = judge_core && res_valid === 1'b1 && res_ready === 1'b0;
     prev_res_data = res_data;
+
+    // exact reset edges: everything still open at the 3rd edge, ready back at the 135th
+    if (reset_probe_step == 1 && cycle == core_fall_cycle + 4) begin
+      reset_probe_step = 2;
+      if (ref_ready !== 1'b1 || src_ready !== 1'b1 || res_valid !== 1'b1 || res_data !== reset_probe_data) begin
+        fail($sformatf("ports closed before the 4th clk edge after rst_n fell (ref_ready %b, src_ready %b, res_valid %b, res_data %016h)",
+                       ref_ready, src_ready, res_valid, res_data));
+      end
+    end
+    if (reset_probe_step == 3 && cycle == core_rise_cycle + CORE_READY_EDGE + 1) begin
+      reset_probe_step = 0;
+      if (ref_ready !== 1'b1 || src_ready !== 1'b1) begin
+        fail($sformatf("ref_ready %b, src_ready %b after the %0dth clk edge after rst_n rose, with a copy waiting",
+                       ref_ready, src_ready, CORE_READY_EDGE));
+      end
+    end
+
+    // A beat taken, ready low for one cycle and high again: the skid entry
+    // was refilled from the port flop in the cycle it was popped.
+    if (judge_core && ref_ready === 1'b1) begin
+      if (ref_ready_last === 1'b0) begin
+        ref_ready_rise_cycle = cycle;
+        if (ref_fire_before) skid_refills++;
+      end
+    end
+    ref_fire_before = ref_fire_last;
+    ref_fire_last = ref_fire;
+    ref_ready_last = ref_ready;
 
     if (ready_rise_pending && rst_n && cycle > core_fall_cycle + 5 && ref_ready === 1'b1) begin
       ready_rise_pending = 1'b0;
@@ -654,9 +709,12 @@ module kalyke_ifs_tb;
       if (pcycle <= apb_rise_pcycle + 1 && pcycle >= apb_fall_pcycle + 2) return 0;
       return 1;
     end
-    if (!presetn) return (pcycle >= apb_fall_pcycle + 5) ? 0 : -1;
-    if (pcycle <= apb_rise_pcycle + 2 && pcycle >= apb_fall_pcycle + 5) return 0;
-    if (pcycle < apb_rise_pcycle + 6) return -1;
+    if (!presetn) begin
+      if (pcycle >= apb_fall_pcycle + 5) return 0;
+      return (apb_fall_clean && apb_settled_before_fall) ? 1 : -1;
+    end
+    if (pcycle >= apb_fall_pcycle + 5 && pcycle <= apb_rise_pcycle + (apb_rise_clean ? 4 : 3)) return 0;
+    if (pcycle <= apb_rise_pcycle + 4) return -1;
     return 1;
   endfunction
 
@@ -664,6 +722,7 @@ module kalyke_ifs_tb;
     int expect_ready;
     bit access;
     pcycle = pcycle + 1;
+    pclk_edge_ns = $realtime;
     if (!judge_apb && !presetn && pcycle >= apb_fall_pcycle + 5) judge_apb = 1'b1;
     if (judge_apb) begin
       expect_ready = apb_pready_expect();
@@ -955,6 +1014,7 @@ module kalyke_ifs_tb;
 
   task automatic core_reset_release();
     rst_n = 1'b1;
+    core_rise_clean = clear_of_edge(clk_edge_ns, period_ns);
     core_rise_cycle = cycle;
     ready_rise_pending = 1'b1;
   endtask
@@ -970,6 +1030,8 @@ module kalyke_ifs_tb;
   task automatic apb_reset_assert();
     presetn = 1'b0;
     apb_reset_direct = test_mode;
+    apb_fall_clean = clear_of_edge(pclk_edge_ns, 10.0);
+    apb_settled_before_fall = pcycle > apb_rise_pcycle + 5;
     apb_fall_pcycle = pcycle;
     pending_known_clear = 1'b0;
     reg_model = zero_config();
@@ -981,6 +1043,7 @@ module kalyke_ifs_tb;
 
   task automatic apb_reset_release();
     presetn = 1'b1;
+    apb_rise_clean = clear_of_edge(pclk_edge_ns, 10.0);
     apb_rise_pcycle = pcycle;
   endtask
 
@@ -1403,6 +1466,57 @@ module kalyke_ifs_tb;
     check_status_quiet();
   endtask
 
+  // returns between the edges, once the edge count has reached target
+  task automatic wait_until_cycle(input int unsigned target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(clk_skew_ns / 2.0);
+    end
+  endtask
+
+  // Three blocks, sources first, the third window started a given number of
+  // cycles after the first. Both window slots are taken by the first two, so
+  // the third window's first beat waits for the first slot to free.
+  task automatic skid_group(input int third_offset, output int unsigned start);
+    block_c blocks [3];
+    wait_cycles(gen.range(20, 40));
+    #(clk_skew_ns / 2.0);
+    start = cycle;
+    for (int i = 0; i < 3; i++) begin /*verilator unroll_disable*/
+      blocks[i] = next_block(KIND_NATURAL);
+      gen.push_source(blocks[i]);
+    end
+    gen.push_window(blocks[0]);
+    gen.push_window(blocks[1]);
+    wait_until_cycle(start + third_offset);
+    gen.push_window(blocks[2]);
+    wait_drain();
+  endtask
+
+  // Skid refill at the west port. With the third window queued early, its
+  // first beat fills the skid buffer and ready reopens 2 cycles after the slot
+  // frees. A window started 5 cycles before that point has its first beat in
+  // the port flop one cycle before the slot frees, so the next beat lands in
+  // the entry that is being popped. A few neighbouring starts cover a slot
+  // that frees a cycle earlier or later from one group to the next.
+  task automatic run_skid();
+    int unsigned group_start;
+    int rise_offset;
+    int attempt;
+    int shift;
+    commit_config(gen.random_config(60));
+    skid_group(0, group_start);
+    rise_offset = int'(ref_ready_rise_cycle - group_start);
+    $display("skid: with the third window queued early, ref_ready reopened %0d cycles after the group started", rise_offset);
+    for (attempt = 0; attempt < 5 && skid_refills == 0; attempt++) begin /*verilator unroll_disable*/
+      shift = (attempt % 2 == 0) ? attempt / 2 : -(attempt + 1) / 2;
+      skid_group(rise_offset - 5 + shift, group_start);
+    end
+    if (skid_refills == 0) fail("skid: no beat reached the skid buffer in the cycle that its waiting first beat left");
+    else $display("skid: %0d refills after %0d groups", skid_refills, attempt + 1);
+    check_status_quiet();
+  endtask
+
   // back-to-back configuration writes and commits in traffic
   task automatic run_config();
     block_c b;
@@ -1604,6 +1718,36 @@ module kalyke_ifs_tb;
     wait_drain();
     check_status_quiet();
 
+    // Exact port edges. A result waits at the port and both ready outputs are
+    // high when rst_n falls, in the access phase of an accepted COMMIT. That
+    // copy is still waiting when the stretch ends, so ready reopens at the
+    // earliest edge.
+    res_ready_mode = 4;
+    start_traffic(1);
+    wait (res_valid === 1'b1);
+    wait_cycles(gen.range(5, 20));
+    write_config(gen.random_config(100));
+    apb_align();
+    apb_post(OP_COMMIT, ADDR_COMMIT, gen.rnd(), 1);
+    #(10.0);
+    @(posedge clk);
+    #(clk_skew_ns);
+    reset_probe_data = res_data;
+    reset_probe_step = 1;
+    core_reset_assert();
+    wait_cycles(gen.range(20, 60));
+    #(clk_skew_ns);
+    if (reset_probe_step != 2) fail("bench: the port check at the 4th edge after rst_n fell did not run");
+    reset_probe_step = 3;
+    core_reset_release();
+    res_ready_mode = 0;
+    apb_wait();
+    wait_cycles(CORE_READY_EDGE + 2);
+    if (reset_probe_step != 0) fail("bench: the ready check after the stretch did not run");
+    start_traffic(2);
+    wait_drain();
+    check_status_quiet();
+
     // results after recovery, and a commit
     commit_config(gen.random_config(50));
     start_traffic(2);
@@ -1786,6 +1930,7 @@ module kalyke_ifs_tb;
       apb_reset_release();
       // first access in the first cycle after the reset, accepted once pready rises
       cfg = gen.random_config(200);
+      cfg.lambda = gen.range(1, 200);
       if (i % 2 == 0) begin
         apb_read_check(ADDR_LAMBDA);
         apb_write(ADDR_LAMBDA, 32'(cfg.lambda));
@@ -1803,6 +1948,11 @@ module kalyke_ifs_tb;
       // blocks sent after the reset values reached the core use them
       start_traffic(1);
       wait_drain();
+      // LAMBDA alone written, so the cost takes the rates' reset values
+      apb_commit(1, accepted);
+      commit_wait();
+      start_traffic(2);
+      wait_drain();
       commit_config(gen.random_config(200));
       start_traffic(2);
       wait_drain();
@@ -1818,6 +1968,7 @@ module kalyke_ifs_tb;
   task automatic test_mode_resets();
     logic [31:0] status;
     config_t cfg;
+    int unsigned commit_end;
     cfg = gen.random_config(200);
     cfg.lambda = gen.range(1, 200);
     commit_config(cfg);
@@ -1867,6 +2018,35 @@ module kalyke_ifs_tb;
     start_traffic(1);
     wait_drain();
     commit_config(gen.random_config(200));
+    start_traffic(2);
+    wait_drain();
+    check_status_quiet();
+
+    // A core reset so short that the APB side sees it only in the setup phase
+    // of a COMMIT. The COMMIT is accepted and its copy is the one that the core
+    // takes after the reset, so commit_pending clears after one round trip.
+    cfg = gen.random_config(200);
+    cfg.lambda = gen.range(1, 200);
+    write_config(cfg);
+    apb_align();
+    #(5.5);
+    @(posedge clk);
+    #(clk_skew_ns);
+    core_reset_assert();
+    wait_cycles(5);
+    #(clk_skew_ns);
+    core_reset_release();
+    apb_post(OP_COMMIT, ADDR_COMMIT, gen.rnd(), 1);
+    apb_wait();
+    commit_end = pcycle;
+    forever begin
+      read_status(status);
+      if (status[0] === 1'b0 || pcycle > commit_end + 40) break;
+    end
+    $display("test mode: COMMIT in the setup phase that saw a short core reset, commit_pending read 0 %0d pclk edges after the access phase",
+             pcycle - 1 - commit_end);
+    if (pcycle - 1 - commit_end > 10) fail("test mode: commit_pending still 1 more than 10 pclk cycles after a COMMIT to an idle core");
+    wait_drain();
     start_traffic(2);
     wait_drain();
     check_status_quiet();
@@ -2033,6 +2213,19 @@ module kalyke_ifs_tb;
     lanes = 0;
     ready_rise_pending = 1'b0;
     core_reset_direct = 1'b0;
+    core_rise_clean = 1'b0;
+    apb_fall_clean = 1'b0;
+    apb_rise_clean = 1'b0;
+    apb_settled_before_fall = 1'b0;
+    clk_edge_ns = 0.0;
+    pclk_edge_ns = 0.0;
+    reset_probe_step = 0;
+    reset_probe_data = 64'd0;
+    ref_fire_last = 1'b0;
+    ref_fire_before = 1'b0;
+    ref_ready_last = 1'b0;
+    ref_ready_rise_cycle = 0;
+    skid_refills = 0;
     apb_reset_direct = 1'b0;
     test_ready_limit = int'(80.0 / period_ns) + 6;
     vectors_active = 1'b0;
@@ -2050,8 +2243,11 @@ module kalyke_ifs_tb;
       "config": run_config();
       "core_reset": run_core_reset();
       "short_reset": run_short_reset();
-      "framing": run_framing();
-      "slip": run_slip();
+      "framing": begin
+        run_framing();
+        run_slip();
+      end
+      "skid": run_skid();
       "apb_reset": run_apb_reset();
       "vectors": run_vectors();
       default: fail($sformatf("unknown run %s", test_name));

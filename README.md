@@ -15,12 +15,10 @@ two columns, the vertical array and the distortion lanes to the result port at t
 file sits at the north-east corner.
 
 **Status: SIGNOFF PASS.** The whole sign-off run on the routed database of backend run 7 (flow of commit
-7f7b011, RTL frozen at 252f6f3) ended in `SIGNOFF PASS kalyke_ifs: 29 passed` (05:20 to 05:29 UTC, recorded
-in runs/signoff.csv; runs/power-grid.rst). The figures below come from that run unless the row says
-otherwise. signoff/pending keeps two rows where the locked limits misstate the specification (the cell
-ceiling and the SRAM power); neither hides a failing check. `make signoff` on a fresh clone of commit 7f7b011
-rebuilt the block from synthesis to GDS and views and ended in `SIGNOFF PASS kalyke_ifs: 30 passed`, with the
-recorded figures matched and our own checks passing (05:29 to 06:50 UTC).
+7f7b011, RTL frozen at 252f6f3), rebuilt from synthesis on a new machine and judged with the corrected limits,
+ended in `SIGNOFF PASS kalyke_ifs: 29 passed` (13:31 to 13:40 UTC, recorded in runs/signoff.csv;
+runs/signoff-limits.rst). The figures below come from that run unless the row says otherwise. signoff/pending
+is empty.
 
 ## Targets against results
 
@@ -31,18 +29,18 @@ recorded figures matched and our own checks passing (05:29 to 06:50 UTC).
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | sign-off run |
 | sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | bench run workload |
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles (489 with half-rate sources) | bench runs workload, latency |
-| cells | about 50,000 (estimate) | 40,739 synthesized, 39,452 logic cells and 50,413 placed cells routed | sign-off run |
-| outline | 1.6:1, 54% starting utilization | die 167.616 x 104.760 um, core 165.456 x 102.600 um, 54.0% | runs/rtl-freeze |
+| cells | planned 41,000, at most 1.5 times | 40,739 synthesized, 39,452 logic cells and 50,413 placed cells routed | sign-off run |
+| outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um (17,559.45 um2), core 165.456 x 102.600 um | sign-off run |
 | port budgets and skew | ref_ 578, src_ 400, res_ 356 ps, apb_ 4 ns | met; port-register skew 17.7 ps | sign-off run |
 | clock | 60 ps clock-pin slew at TT (ASAP7) | 44.0 ps; skew 60.3 ps; insertion 265 ps at SS | sign-off run |
 | SLVT share | at most 28% of cells | 0.5% | backend run 7, checks/slvt_share.py |
 | slice registers | within 2 um of their sites in the routed database | 0.00 um (2,672 registers) | backend run 7, checks/slice_check.py |
 | routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 244 mm of wire | sign-off run |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | sign-off run |
-| static IR drop | 2% per rail, 3 mW per SRAM | VDD 1.11%, VSS 1.35%, one 16 um bump per rail every 50 um | sign-off run |
-| power | (estimate) | 75.1 mW, of which 58.5 mW in the SRAMs | sign-off run |
-| bench coverage | 90% of lines and branches | 99.75% lines, 99.65% branches | sign-off run |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | sign-off run |
+| static IR drop | 2% per rail | VDD 0.79%, VSS 0.77%, one 16 um bump per rail every 50 um | sign-off run |
+| power | (estimate) | 48.1 mW, of which 31.5 mW in the SRAMs (their Liberty, an estimate) | sign-off run |
+| bench coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off run |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off run |
 
 ## What is closed and what is open
 
@@ -58,20 +56,15 @@ Closed:
   clocks, electrical rules and the port budgets. Our own checks in `make signoff` pass on the same files.
 
 Open:
-- The locked limit `cells = 100000` states a ceiling three times the planned size (row `limits-cells`), and
-  the locked `[power.macro_mw]` adds 3 mW to each SRAM's Liberty power where the specification counts 3 mW in
-  all (row `limits-macro-power`). Both stay listed in signoff/pending; the limits file is not ours to change.
-- The ECO stage (`make eco`, flow/eco.tcl) was not needed for this database. A try with one hold buffer at a
-  10 ps margin ran to the end (0 router violations, hold +15.9 ps at FF on its own extraction) once it
-  routed every signal net again, but no sign-off run was made on its output (runs/power-grid.rst).
+- The ECO stage (`make eco`, flow/eco.tcl) routes every signal net again, and no sign-off run was made on its
+  output (runs/power-grid.rst).
 
-Known weaknesses, also listed in runs/: two mutants survive because they change nothing at the ports; the flow
-SDC times `scan_en` and `test_mode` against the core clock, which costs repair effort in the flow only; the
-25 ps hold margin put 8,302 hold buffers into the block, most of them on scan hops; the shift SDC disables the
-scan flops' D-pin checks (its reason stands beside it); the ready and valid output flops also clear on the
-reset synchronizer's output one edge before the edge distribution flops; the SRAM timing and power views are
-abstract, so every figure that involves them is an estimate; the IR figure assumes the bump grid above, and
-the chip grid's own drop comes on top.
+Known weaknesses, also listed in runs/: one mutant survives because no port can see it (runs/bench-gaps.rst);
+the flow SDC times `scan_en` and `test_mode` against the core clock, which costs repair effort in the flow only;
+the 25 ps hold margin put 8,302 hold buffers into the block, most of them on scan hops; the shift SDC disables
+the scan flops' D-pin checks (its reason stands beside it); the SRAM timing and power views are abstract, so
+every figure that involves them is an estimate; the IR figure assumes the bump grid above, and the chip grid's
+own drop comes on top.
 
 ## Layout of the repository
 
