@@ -19,7 +19,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS)
 OPENROAD_PY := openroad -python -no_splash -threads $(FLOW_THREADS)
 YOSYS := yosys
 
-export FLOW_SDC ?= constraints/kalyke_ifs_flow.sdc
+export FLOW_SDC ?= constraints/kalyke_ifs_impl.sdc
+# the flow's SDC and the shared one that it sources, for the stamps
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/kalyke_ifs_flow.sdc
 PYTHON_EXE ?= python3
 
 NETLIST := build/synth/$(DESIGN).v
@@ -94,7 +96,7 @@ $(SLICES_DB): build/slices/inputs.sha $(SCAN_DB)
 
 # global placement
 build/gpl/inputs.sha: $(SLICES_DB) FORCE
-	$(call stamp,gpl,$(COMMON_INPUTS) flow/load.tcl flow/global_place.tcl $(FLOW_SDC) $(SLICES_DB))
+	$(call stamp,gpl,$(COMMON_INPUTS) flow/load.tcl flow/global_place.tcl $(FLOW_SDC_FILES) $(SLICES_DB))
 
 $(GPL_DB): build/gpl/inputs.sha $(SLICES_DB)
 	STAGE_DIR=build/gpl STAGE_INPUT=$(SLICES_DB) $(OPENROAD) -exit -log build/gpl/global_place.log flow/global_place.tcl
@@ -104,7 +106,7 @@ $(GPL_DB): build/gpl/inputs.sha $(SLICES_DB)
 # enable and detailed placement legalises the lockup latch.
 PLACE_INPUT ?= $(STITCH_DB)
 build/place/inputs.sha: $(PLACE_INPUT) FORCE
-	$(call stamp,place,$(COMMON_INPUTS) flow/load.tcl flow/fanout_tree.py flow/place.tcl flow/report.tcl flow/image.py $(FLOW_SDC) $(PLACE_INPUT))
+	$(call stamp,place,$(COMMON_INPUTS) flow/load.tcl flow/fanout_tree.py flow/place.tcl flow/report.tcl flow/image.py $(FLOW_SDC_FILES) $(PLACE_INPUT))
 
 $(PLACE_DB): build/place/inputs.sha $(PLACE_INPUT)
 	STAGE_DIR=build/place STAGE_INPUT=$(PLACE_INPUT) $(OPENROAD_PY) -exit flow/fanout_tree.py 2>&1 | tee build/place/tree.log

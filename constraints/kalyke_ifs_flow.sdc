@@ -58,10 +58,19 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Test controls, 40% of the core period
+# Test controls
 # scan_en and test_mode stay free here, so that hold repair after stitching also sees the shift paths.
 set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 355.6 $test_controls
+if {[info exists test_controls_as_shift] && $test_controls_as_shift} {
+    # Both are constant in the func mode and change only under the tester's 10 ns clock, so the flow gives their
+    # setup the shift mode's bound (4 ns outside the block in a 10 ns period). A core period would only build a
+    # faster scan-enable tree and chase its paths into the pclk registers. No sign-off mode reads this branch.
+    set_input_delay {*}$core -max 4000 $test_controls
+    set_max_delay 10000 -from $test_controls
+} else {
+    # 40% of the core period, as for the scan ports
+    set_input_delay {*}$core -max 355.6 $test_controls
+}
 set_input_delay {*}$core -min 0 $test_controls
 
 # Scan ports, 40% of their own clock's period

@@ -4,17 +4,21 @@ Integration notes
 Kalyke-IFS is a flat hard block for ASAP7 at 1.125 GHz. The transcoder's die
 has eight encoder cores, each with one instance, so the block is placed eight
 times. Each copy is independent and needs its own clocks, resets, streams, APB
-select and scan chains. Pins and their behaviour are given in
-the Interface page, and the layout in the Specification.
+select and scan chains. Pins and their behaviour are given in the Interface
+page, and the layout in the Specification. The figures here come from the
+routed block of backend run 9 and its whole sign-off run unless a line says
+otherwise.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from a clean checkout, through every
-stage of the flow, and writes them to ``build/views/``. ``make signoff``
-builds the views and then runs the sign-off and the project's own checks on
-them. The flow has so far been run through placement only, so no view has been
-built yet.
+stage of the flow, and writes them to ``build/views/``. The two mode SDCs and
+the scan chain table are generated from the routed block and also kept in
+``views/``; ``make views-update`` refreshes that copy, and the sign-off run
+checks that it equals the one just built. ``make check-views`` checks the
+views against the routed block and the sign-off run (runs/ record
+handoff-views).
 
 .. list-table::
    :header-rows: 1
@@ -29,30 +33,104 @@ built yet.
        empty cells of their own names, because the kit has no layout for them.
    * - LEF
      - ``kalyke_ifs.lef``
-     - abstract of the routed block with its pins, the supply pins on M9 and
-       obstructions over the occupied layers
+     - abstract of the routed block: 327 signal pins (west 91 on M4, north 67
+       on M5, east 66 on M4, south 103 on M5), VDD on 27 and VSS on 28 M9
+       straps, and obstructions on M1 to M9 over the whole outline
    * - Liberty
      - ``kalyke_ifs_slow.lib``, ``kalyke_ifs_typical.lib``,
        ``kalyke_ifs_fast.lib``
      - timing model of the routed block at each corner, in the functional
-       mode
+       mode (see Timing model below)
    * - netlist
      - ``kalyke_ifs.v``
      - final netlist with the scan chains stitched, without fill and tap cells
    * - SPEF
-     - ``kalyke_ifs_slow.spef``, ``kalyke_ifs_typical.spef``,
-       ``kalyke_ifs_fast.spef``
-     - parasitics of the routed block, one extraction under three names,
-       because the kit has one set of extraction rules
+     - ``kalyke_ifs.spef``
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so one extraction serves SS, TT and FF.
    * - SDC
-     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``,
-       ``kalyke_ifs_flow.sdc``
-     - constraints of the two modes. The functional SDC reads
-       ``kalyke_ifs_flow.sdc`` from its own folder for the clocks, ports and
-       crossings.
+     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``
+     - constraints of the two modes, each complete in itself. Port delays are
+       given against the clock pin of a register at the mean clock arrival
+       (Interface, Ports).
+   * - scan chains
+     - ``scan_chains.rst``
+     - ports, length, clocks, lockup latch and polarity of each of the 8 chains
 
-Timing figures that involve the SRAMs rest on their abstract models and are
-estimates.
+Timing model
+~~~~~~~~~~~~
+
+The Liberty models carry the block's own nominal timing. The top applies its
+own uncertainty and on-chip variation to them. On inputs and clock insertion
+the models equal flat timing of the block without uncertainty, derates and
+input drivers. Each model says at its head what it leaves out, and the top
+must make up for these points:
+
+- An output's delay table is indexed by the capacitance of the whole net, so
+  the block's part of that net must be added to the load at the top. That
+  part is at most 9 fF (``ref_ready``) on an output with a driver of its own.
+  ``apb_prdata`` bits 16, 19, 22, 24, 25, 27 and 30 are one net with one
+  driver (36 fF with 5 fF on each of the seven ports), as are ``res_data``
+  bits 29, 30, 31 and 47 (21 fF), so each of these also carries the loads of
+  the others. Left out, this made those bits up to 83 ps early at SS in
+  backend run 7.
+- Each output has only its late clock-to-output, so hold at the top is read up
+  to 21 ps (SS) and 12 ps (FF) optimistically in backend run 7 on ``res_data`` and
+  ``scan_out``. Keep that margin on hold at the receivers, or time the block
+  flat from its netlist and SPEF.
+- ``rst_n`` and ``presetn`` appear as setup arcs against ``clk`` and ``pclk``.
+  The top must keep its own bound of 889 ps on each, with
+  ``set_max_delay -ignore_clock_latency`` as the block's SDC has it.
+- The scan shift mode is not modelled. Time it flat with the shift SDC.
+- Every arc through an SRAM rests on the macros' abstract typical view and is
+  an estimate.
+
+Placing the copies
+------------------
+
+The block is 167.616 um wide and 104.760 um tall with its origin at the lower
+left corner. Every figure here was made with the block at R0. Flipping it top
+to bottom (MX) leaves its M9 straps where they are and keeps the ``ref_`` pins
+on the west edge and the ``res_`` pins on the east, but puts ``src_`` on the
+south edge beside ``apb_``, ``scan_`` and the clocks. A left-to-right flip
+(MY) swaps the ``ref_`` and ``res_`` edges and moves the M9 straps by 0.544 um
+against a grid of the same pitch. Neither flip has been through sign-off.
+
+The outline is obstructed on every metal layer, so no chip wire crosses the
+block. Pins sit on the die edge (``ref_`` and ``res_`` on M4, ``src_``,
+``apb_``, ``scan_`` and the clocks on M5), so a halo of a few tracks at each
+edge is enough for their wires to leave. Rows of standard cells shorter than
+14 um beside the block get no tap cells from the kit's tap script, so the chip
+either keeps its rows clear of such slivers or taps them by hand.
+
+Supply
+------
+
+VDD and VSS are pins on the block's own M9 straps, 1.6 um wide and 6 um apart
+for each rail. Measured from the block's origin at R0, the VSS straps start at
+x = 2.28 um and the VDD straps at x = 5.28 um, 28 and 27 of them, running the
+full height between y = 1.071 and 103.689 um. The block's M8 straps join them,
+and the chip's supply lands on the M9 straps from above by its bumps or its
+top grid.
+
+The block's static drop (0.78% on VDD and 0.77% on VSS, 5.5 mV) assumes one 16 um bump per rail every
+50 um over the block, VDD centred at (25, 25) um plus multiples of 50 um and
+VSS at (0, 50) um plus multiples of 50 um, each feeding every M9 strap of its
+net under the pad. A coarser bump pitch, other offsets, or a chip grid that
+feeds the straps through its own metal all raise the drop, and none of them
+was analysed. The chip grid's own drop down to the M9 pins comes on top and
+needs its own share of the die's limit. SLVT is limited to 28% of cells to
+keep the eight copies inside the die's leakage budget, and the block uses
+0.5%.
+
+Power
+-----
+
+At the sustained workload (bench run workload, one block every 471 cycles at
+1.125 GHz) the block draws 47.6 mW at TT, of which 31.5 mW in the nine
+SRAMs. The SRAM figures come from the kit's abstract Liberty, about 3.2 mW a
+macro and twice that for the register file with its two clocks, and are
+estimates. Leakage is 1.2 mW at TT and grows about seven times at SS.
 
 Clocks and resets
 -----------------
@@ -64,32 +142,51 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 0.889 ns, one tree inside the block from the south pin
+     - 0.889 ns, one tree inside the block from the south pin. Mean arrival
+       at the registers 268.0 ps after the pin at SS, 166.5 ps at FF.
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
      - active low, asynchronous, at least 3 ``clk`` cycles low with ``clk``
        running
    * - ``presetn``
-     - active low, asynchronous, at least 3 ``pclk`` cycles low with ``pclk``
-       running
+     - active low, asynchronous, at least 3 ``pclk`` cycles low with
+       ``pclk`` running
 
-Each reset may be asserted alone. A core reset alone drops every block in
-flight but keeps the APB registers, and the block then resends the last
-committed configuration to the core by itself. An APB reset alone returns the
-registers to their reset values while the core keeps running, and the core
-adopts the reset values at its next block boundary. Framing and tag events
-that happen during an APB reset are lost, so software that needs them must
-not reset the APB side alone while traffic runs. At power-up both resets are
-asserted together, and traffic can start once ``ref_ready`` rises, with no
-register write needed. The Interface page gives the reset timing in edges.
+The chip must keep these rules:
+
+- Each reset is synchronized in its own domain and resets synchronously, so
+  its clock must run while it is low. A shorter pulse may or may not be taken.
+- A core reset is stretched to 128 ``clk`` cycles after its synchronized
+  release, so ``ref_ready`` and ``src_ready`` stay low for at least 135
+  ``clk`` edges after ``rst_n`` rises. Traffic starts when they rise, and a
+  beat presented earlier waits.
+- A core reset alone drops every block in flight but keeps the APB
+  registers, and the block then resends the last committed configuration to
+  the core by itself, no later than 138 ``clk`` plus 7 ``pclk`` cycles after
+  ``rst_n`` rises (about 193 ns).
+- An APB reset alone returns the registers to their reset values while the
+  core keeps running, and the core adopts them at its next block boundary.
+  Events during the APB reset are lost, so software that needs them must not
+  reset the APB side alone while traffic runs.
+- The first access after an APB reset completes with zero wait states from
+  the first cycle with ``apb_pready`` at 1. A COMMIT right after either reset
+  is refused with ``apb_pslverr`` until the resend has completed and
+  ``commit_pending`` reads 0, so software polls it first.
+- At power-up both resets are asserted together, and no register write is
+  needed before traffic.
+
+The Specification's reset section gives the edge at which each output takes
+its reset value.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the port registers. Every input
-is driven by BUFx4_ASAP7_75t_L and every output loads 5 fF. Pins are in bit
-order on their edge.
+Budgets are the time that the logic outside the block may use, counted from
+the mean clock arrival at the block's registers (Interface, Ports). Every
+input is driven by BUFx4_ASAP7_75t_L and every output loads 5 fF. Pins are in
+bit order on their edge. The block itself uses the rest of the period, less
+27 ps of setup uncertainty, and meets it at SS.
 
 .. list-table::
    :header-rows: 1
@@ -99,44 +196,44 @@ order on their edge.
      - edge
      - layers
      - clock
-     - in and out
-     - note
+     - outside
+     - inside the block
    * - ``ref_``
      - west
      - M4
      - clk
      - 578 ps
-     - middle of the edge
+     - 311 ps (a port flop and its wire)
    * - ``src_``
      - north
      - M5
      - clk
      - 400 ps
-     -
+     - 489 ps
    * - ``res_``
      - east
      - M4
      - clk
      - 356 ps
-     - ``res_ready`` is used unregistered
+     - 533 ps. ``res_ready`` is used unregistered.
    * - ``apb_``
      - south
      - M5
      - pclk
      - 4 ns
-     -
+     - 6 ns
    * - ``scan_``
      - south
      - M5
      - clk, pclk
      - 40% of the period
-     - both modes
+     - 60% of the period, in both modes
    * - every port in ``shift``
      -
      -
      - clk, pclk at 10 ns
      - 4 ns
-     -
+     - 6 ns
 
 The outside logic must meet these delays at the slow corner. ``res_ready`` is
 the one input that reaches logic other than a port flop, so the mode decision
@@ -157,14 +254,14 @@ Upstream obligations
 - The mode decision unit schedules on the result latency limit given in
   the Interface page.
 
-Scan
-----
+Scan and test mode
+------------------
 
-The block has 8 scan chains whose lengths differ by at most one, on
-``scan_in[i]`` and ``scan_out[i]``. Shift runs at 100 MHz with ``clk`` and
-``pclk`` driven in phase. Every flop is a QN-only scan flop, so data inverts
-along a chain, and the pattern generator must account for it. The macros are
-not scanned.
+The block has 8 scan chains of 633 to 634 flops on ``scan_in[i]`` and
+``scan_out[i]``, listed with their clocks, lockup latch and polarity in
+``scan_chains.rst``. Shift runs at 100 MHz with ``clk`` and ``pclk`` driven in
+phase. Every flop is a QN-only scan flop, so data inverts along a chain, and
+the pattern generator must account for it. The macros are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -183,18 +280,48 @@ not scanned.
      - 1
 
 With ``test_mode`` at 1 the internal resets follow ``rst_n`` and ``presetn``
-directly.
+directly. The shift mode is timed at sign-off with ``kalyke_ifs_shift.sdc``
+but is not in the Liberty models, so the chip times scan flat. No ATPG pattern
+set or fault coverage has been produced for the block.
 
-Power
------
+Slice script
+------------
 
-VDD and VSS are pins on M9 straps, and the block routes signals on M1 to M7
-only, so M8 and M9 above it carry the chip's supply. The block's static IR
-drop is to be held to 2% per rail, with 3 mW per SRAM (an estimate). The
-chip grid's drop down to the M9 pins adds to it and needs its own share of the
-die's limit. The routed block reads 1.11% on VDD and
-1.35% on VSS (whole sign-off run of backend run 7), fed by one 16 um bump per
-rail every 50 um that joins every M9 strap of its net under the pad. The M9
-straps are 1.6 um wide every 6 um per rail, so any bump of 16 um or more lands
-on at least two straps of its net. SLVT is limited to 28% of cells to keep the
-eight copies inside the die's leakage budget.
+``flow/slices.py`` places the 2,672 pipeline registers of the lane datapaths
+in bit-ordered columns before global placement, the lanes side by side with
+lane 0 to the north, each lane in a quarter of the core height. The
+horizontal filter lanes (sample, coefficient, product and result registers)
+go between the reference SRAMs and the western column of intermediate SRAMs,
+the vertical filter lanes (line, coefficient, product, half and pixel
+registers) between the eastern intermediate column and the source memory, and
+the distortion lanes (difference and square registers) east of the source
+memory.
+
+The script reads the database after the scan swap
+(``build/scan/kalyke_ifs.odb``). It finds each register by its RTL name
+(``g_lane[N].u_lane.REG[BIT]`` on an SDFH cell, a name that
+``flow/synth.tcl`` keeps) and each macro column by its master, and takes the
+halo from ``MACRO_HALO`` in ``flow/settings.mk``. It writes the placed
+database and ``build/slices/sites.csv``, the site of every register. The
+registers are FIRM, so that legalisation leaves them where they are, and
+``flow/slice_hold.tcl`` makes them FIRM again before the clock tree and global
+routing.
+
+To place them on a new floorplan, change the floorplan and run ``make
+slices`` or any later target. The columns follow the macros wherever they now
+stand, and the script stops with ``no room for a slice`` when a lane's band
+is full. The routed database that is signed off must hold every scripted
+register within 2 um of its site, which ``checks/slice_check.py`` checks in
+``make signoff`` (backend run 9: 0.00 um over all 2,672 registers).
+
+What was not analysed
+---------------------
+
+- The chip grid's own drop above the M9 pins, bump pitches and offsets other
+  than the one above, and any orientation but R0.
+- The SRAMs' real views. Their timing, power and layout are the kit's
+  abstract models, so every figure that involves them is an estimate, and the
+  GDS holds them as empty cells.
+- Flat timing of the eight copies with the chip. The Liberty models leave out
+  what the Timing model section lists.
+- Corner-specific extraction, which the kit's single rule set does not allow.

@@ -186,6 +186,17 @@ and the reset multiplexers.
      - clk, pclk
      - chain outputs, 0 in the RTL, stitched in the layout
 
+The port budgets of the Integration notes (Port timing) count from the mean
+clock arrival at the block's registers, which moves with the corner. In the
+routed block of backend run 9 the ``clk`` tree reaches its registers 268.0 ps
+after the pin on average at SS, 203.3 ps at TT and 166.5 ps at FF, and the
+``pclk`` tree 203.0, 150.4 and 120.9 ps. The hand-off SDCs give every port
+delay against the clock pin of the register nearest that mean at all three
+corners (``-reference_pin``), so that one file holds at every corner. A delay
+for one corner is the budget plus that corner's mean. For example, a ``ref_``
+input at SS must arrive no later than 578 + 268.0 = 846.0 ps after the ``clk``
+edge at the block's ``clk`` pin.
+
 Streams
 -------
 

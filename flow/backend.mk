@@ -35,10 +35,16 @@ export CTS_LIBRARY := asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
 export CTS_CLUSTER_DIAMETER := 30
 export CTS_MAX_LEAF_SPAN := 60
 export SETUP_MARGIN := 0
-# Hold is repaired 25 ps past the SDC's uncertainty. A scan input's hop lost 17 ps of hold between global
-# route and extraction (15 ps at global route, -1.7 ps at FF once routed), and the top's flat timing reads a
-# block's hold a few picoseconds worse than the block alone.
-export HOLD_MARGIN := 25
+# Hold is repaired 12 ps past the SDC's uncertainty, and 5 ps more at SRAM inputs and 18 ps more at the first
+# flop of each scan chain. In backend run 7 the hold paths that repair had left within 35 ps of the uncertainty
+# lost at most 3.6 ps (data ports), 7.0 ps (scan hops), 8.4 ps (other register inputs), 9.8 ps (SRAM inputs) and
+# 24.0 ps (scan_in[0], whose first flop lies 112 um from the pin) between the global-route estimate and
+# extraction (runs/hold-classes.rst). The rest covers the few picoseconds by which a top's flat timing reads a
+# block's hold worse than the block alone.
+export HOLD_MARGIN := 12
+export HOLD_EXTRA := scan_port 18 sram 5
+# the SDC's hold uncertainty, which the extra margins replace at their capture pins for the repair
+export HOLD_UNCERTAINTY := 8
 
 # routing
 export ROUTE_THREADS := 8
@@ -51,7 +57,7 @@ KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 
 # the settings that each stage's stamp holds
 STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
-REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN)
+REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY)
 CTS_SETTINGS := $(PORT_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
@@ -62,13 +68,16 @@ SIGNOFF_JOBS := 8
 # views
 VIEW_CORNERS := slow typical fast
 VIEWS_DIR := build/views
-VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-              $(VIEWS_DIR)/$(DESIGN)_flow.sdc $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+VIEW_MODES := func shift
+# generated hand-off files that are also kept, committed, in views/
+VIEWS_COMMITTED := $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) scan_chains.rst
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+              $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 
 BACKEND_INPUTS := $(COMMON_INPUTS) flow/load.tcl
 
-.PHONY: stitch cts grt route final gds views signoff backend-clean
+.PHONY: stitch cts grt route final gds views views-update check-views signoff backend-clean
 
 stitch: $(STITCH_DB)
 cts: $(CTS_DB)
@@ -91,7 +100,7 @@ $(STITCH_DB): build/stitch/inputs.sha
 
 # clock trees and repair at both corners
 build/cts/inputs.sha: $(CTS_INPUT) FORCE
-	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
+	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
 
 $(CTS_DB): build/cts/inputs.sha
 	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
@@ -100,7 +109,7 @@ $(CTS_DB): build/cts/inputs.sha
 
 # global routing and repair on its parasitics
 build/route/grt.sha: $(CTS_DB) FORCE
-	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(CTS_DB),$(REPAIR_SETTINGS))
+	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_DB),$(REPAIR_SETTINGS))
 
 $(GRT_DB): build/route/grt.sha
 	STAGE_DIR=build/route STAGE_INPUT=$(CTS_DB) $(OPENROAD) -exit flow/global_route.tcl > build/route/global_route.log 2>&1 \
@@ -118,7 +127,7 @@ $(ROUTE_DB): build/route/route.sha
 
 # fill, final database, netlist, parasitics and figures
 build/final/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,final,$(BACKEND_INPUTS) flow/finish.tcl flow/clock_slew.tcl flow/backend_report.tcl $(FLOW_SDC) $(SLICE_SITES) $(ROUTE_DB),$(FINAL_SETTINGS))
+	$(call stamp,final,$(BACKEND_INPUTS) flow/finish.tcl flow/clock_slew.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(ROUTE_DB),$(FINAL_SETTINGS))
 
 $(FINAL_DB): build/final/inputs.sha
 	QT_QPA_PLATFORM=offscreen STAGE_DIR=build/final STAGE_INPUT=$(ROUTE_DB) $(OPENROAD) -exit flow/finish.tcl > build/final/finish.log 2>&1 \
@@ -152,10 +161,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_views.sdc flow/
 	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-# One extraction serves every corner: the kit has a single set of extraction rules.
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB)
+# One extraction serves every corner, because the kit has a single set of extraction rules, so it is handed over
+# once under the design's name, with a comment line that says so.
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DB)
 	@mkdir -p $(VIEWS_DIR)
-	cp build/final/$(DESIGN).spef $@
+	{ echo "// $(DESIGN): one extraction with the kit's only rule set (rcx_patterns.rules), for the SS, TT and FF corners alike"; \
+	  cat build/final/$(DESIGN).spef; } > $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
@@ -165,9 +176,29 @@ $(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DB)
 	@mkdir -p $(VIEWS_DIR)
 	cp build/final/$(DESIGN).v $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+# Hand-off SDC of each mode, written out flat from the committed constraints on the routed block
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) constraints/$(DESIGN)_%.sdc $(FLOW_SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	HANDOFF_MODE=$* HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=build/final/$(DESIGN).spef HANDOFF_OUTPUT=$@ \
+	  $(OPENROAD) -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/handoff_$*.log; exit 1; }
+	@tail -1 $(VIEWS_DIR)/handoff_$*.log
+
+# scan chain table for the test team, traced in the hand-off netlist
+$(VIEWS_DIR)/scan_chains.rst: $(VIEWS_DIR)/$(DESIGN).v build/stitch/chains.tsv flow/scan_table.py
+	$(PYTHON_EXE) flow/scan_table.py --chains build/stitch/chains.tsv --netlist $(VIEWS_DIR)/$(DESIGN).v --output $@
+
+# Copies the generated hand-off files into views/ to be committed; the sign-off run compares the two.
+views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
+	cp $^ views/
+
+# The views against the routed block and the sign-off run, which must have run first
+check-views: views
+	@status=0; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
+	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(FINAL_DB) || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
+	exit $$status
 
 # the whole block to GDS and views, then sign-off and the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
@@ -181,7 +212,21 @@ signoff: views
 	NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHAINS=build/stitch/chains.tsv bash checks/scan_shift.sh || status=1; \
 	$(OPENROAD_PY) -exit checks/slice_check.py --db $(FINAL_DB) --sites $(SLICE_SITES) || status=1; \
 	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(FINAL_DB) || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
+	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(FINAL_DB) || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
 	exit $$status
+
+# Hold slack lost between the global-route estimate and sign-off's extraction, by path class
+HOLD_SIGNOFF ?= build/signoff
+.PHONY: hold-classes
+hold-classes: $(FINAL_DB)
+	@mkdir -p build/hold
+	STAGE_DIR=build/hold STAGE_INPUT=$(FINAL_DB) HOLD_SPEF_SLOW=$(HOLD_SIGNOFF)/parasitics/SS.spef \
+	  HOLD_SPEF_FAST=$(HOLD_SIGNOFF)/parasitics/FF.spef $(OPENROAD) -exit flow/hold_report.tcl > build/hold/hold_report.log 2>&1 \
+	  || { tail -20 build/hold/hold_report.log; exit 1; }
+	$(PYTHON_EXE) flow/hold_loss.py --grt build/route/grt_hold_paths.tsv --final build/hold/hold_paths.tsv \
+	  --buffers build/hold/hold_buffers.tsv | tee build/hold/hold_classes.md
 
 backend-clean:
 	rm -rf build/stitch build/cts build/route build/final build/views build/signoff

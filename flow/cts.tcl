@@ -260,7 +260,10 @@ puts [timing_summary]
 
 # setup first, then hold with margin; the shift paths are in, since scan_en is free in the flow's SDC
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+source $::env(FLOW_DIR)/hold_margin.tcl
+set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+clear_hold_margins $margin_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

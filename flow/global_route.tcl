@@ -32,7 +32,10 @@ puts [timing_summary]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+source $::env(FLOW_DIR)/hold_margin.tcl
+set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+clear_hold_margins $margin_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose

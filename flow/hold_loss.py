@@ -5,7 +5,7 @@ import csv
 import statistics
 import sys
 
-CLASSES = ("port input", "test control", "scan hop, one leaf", "scan hop, two leaves", "SRAM input", "functional")
+CLASSES = ("scan input", "port input", "test control", "scan hop, one leaf", "scan hop, two leaves", "SRAM input", "functional")
 
 
 def read_paths(path):
@@ -33,6 +33,8 @@ def path_class(endpoint, row):
     if row["launch"] == "port":
         if row["start"] in ("scan_en", "test_mode"):
             return "test control"
+        if row["start"].startswith("scan_in"):
+            return "scan input"
         return "port input"
     if endpoint.endswith("/SI"):
         if row["launch"] == row["capture"]:

@@ -199,3 +199,21 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,634 (50,413 cells)
      - signoff-limits
+   * - backend 8
+     - 252f6f3
+     - from the floorplan of run 7: hold margin by path class, test controls at the shift bound; whole sign-off
+     - +1.1 / 0 (sign-off)
+     - +5.1 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,330 (46,279 cells)
+     - hold-classes
+   * - backend 9
+     - 252f6f3
+     - as run 8, extra hold margin at scan inputs only, flow-only SDC branch; whole sign-off
+     - +15.1 / 0 (sign-off)
+     - +7.4 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,272 (45,487 cells)
+     - hold-classes

@@ -3,17 +3,17 @@ kalyke_ifs,bench_block_interval_cycles,471
 kalyke_ifs,bench_lanes,4
 kalyke_ifs,bench_result_latency_cycles,496
 kalyke_ifs,block_interval_margin_cycles,9
-kalyke_ifs,cell_area_um2,6634.13
+kalyke_ifs,cell_area_um2,6272.35
 kalyke_ifs,core_area_um2,16975.8
 kalyke_ifs,die_area_um2,17559.5
 kalyke_ifs,excepted_endpoints,272
 kalyke_ifs,exceptions,11
-kalyke_ifs,hold_slack_ns,0.006993
+kalyke_ifs,hold_slack_ns,0.007362
 kalyke_ifs,max_delays_ns,0.889
 kalyke_ifs,period_ns,0.889
-kalyke_ifs,power_mw,48.0774
+kalyke_ifs,power_mw,47.6181
 kalyke_ifs,result_latency_margin_cycles,24
-kalyke_ifs,setup_slack_ns,0.015368
+kalyke_ifs,setup_slack_ns,0.015142
 kalyke_ifs,synth_cells,40739
 kalyke_ifs,timed_endpoints,16980
-kalyke_ifs,wire_length_um,243776
+kalyke_ifs,wire_length_um,229420

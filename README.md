@@ -9,38 +9,43 @@ ships in eight copies per die.
 
 ![Routed layout](runs/img/routed.png)
 
-The routed database of the frozen RTL (backend run 7), drawn by flow/finish.tcl without the supply mesh.
-Data flows from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in
-two columns, the vertical array and the distortion lanes to the result port at the east; the source register
-file sits at the north-east corner.
+The routed database of backend run 9, drawn by flow/finish.tcl without the supply mesh. Data flows from the
+reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in two columns, the
+vertical array and the distortion lanes to the result port at the east; the source register file sits at the
+north-east corner.
 
-**Status: SIGNOFF PASS.** The whole sign-off run on the routed database of backend run 7 (flow of commit
-7f7b011, RTL frozen at 252f6f3), rebuilt from synthesis on a new machine and judged with the corrected limits,
-ended in `SIGNOFF PASS kalyke_ifs: 29 passed` (13:31 to 13:40 UTC, recorded in runs/signoff.csv;
-runs/signoff-limits.rst). The figures below come from that run unless the row says otherwise. signoff/pending
-is empty.
+**Status: SIGNOFF PASS, candidate for release 1.0.** The whole sign-off run on the routed database of backend
+run 9, whose build inputs are those of this commit (RTL frozen at 252f6f3), ended in
+`SIGNOFF PASS kalyke_ifs: 30 passed` (15:54 to 16:04 UTC, recorded in runs/signoff.csv), and our own checks,
+the view checks among them, passed on the same build. signoff/pending is empty. The release run from a fresh
+clone is recorded in runs/ once it has run.
 
 ## Targets against results
 
+The figures come from the whole sign-off run of backend run 9 (RTL frozen at 252f6f3), recorded in
+runs/signoff.csv, unless the row says otherwise. SRAM timing and power rest on the kit's abstract views and
+are estimates.
+
 | target | specification | result | from |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C | 889 ps, 5% OCV, 27 ps uncertainty | +15.4 ps (func), +4.78 ns (shift) | sign-off run |
-| hold at SS, TT and FF | 8 ps uncertainty | +7.0 ps at FF, +8.8 ps at SS (func and shift) | sign-off run |
+| setup at SS 0.63 V 100 C | 889 ps, 5% OCV, 27 ps uncertainty | +15.1 ps (func), +4.78 ns (shift) | sign-off run |
+| hold at SS, TT and FF | 8 ps uncertainty | +23.4 / +14.6 / +7.4 ps (func), +8.0 ps at FF (shift) | sign-off run |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | sign-off run |
 | sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | bench run workload |
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles (489 with half-rate sources) | bench runs workload, latency |
-| cells | planned 41,000, at most 1.5 times | 40,739 synthesized, 39,452 logic cells and 50,413 placed cells routed | sign-off run |
+| cells | planned 41,000, at most 1.5 times | 40,739 synthesized, 39,452 logic cells, 45,487 placed cells with 3,397 hold buffers | sign-off run |
 | outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um (17,559.45 um2), core 165.456 x 102.600 um | sign-off run |
-| port budgets and skew | ref_ 578, src_ 400, res_ 356 ps, apb_ 4 ns | met; port-register skew 17.7 ps | sign-off run |
-| clock | 60 ps clock-pin slew at TT (ASAP7) | 44.0 ps; skew 60.3 ps; insertion 265 ps at SS | sign-off run |
-| SLVT share | at most 28% of cells | 0.5% | backend run 7, checks/slvt_share.py |
-| slice registers | within 2 um of their sites in the routed database | 0.00 um (2,672 registers) | backend run 7, checks/slice_check.py |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 244 mm of wire | sign-off run |
+| port budgets and skew | ref_ 578, src_ 400, res_ 356 ps, apb_ 4 ns | met; port-register skew 19.3 ps | sign-off run |
+| clock | 60 ps clock-pin slew at TT (ASAP7) | 48.2 ps; skew 49.9 ps; insertion 268 ps at SS | sign-off run |
+| SLVT share | at most 28% of cells | 0.5% | checks/slvt_share.py |
+| slice registers | within 2 um of their sites in the routed database | 0.00 um (2,672 registers) | checks/slice_check.py |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 229 mm of wire | sign-off run |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | sign-off run |
-| static IR drop | 2% per rail | VDD 0.79%, VSS 0.77%, one 16 um bump per rail every 50 um | sign-off run |
-| power | (estimate) | 48.1 mW, of which 31.5 mW in the SRAMs (their Liberty, an estimate) | sign-off run |
+| static IR drop | 2% per rail | VDD 0.78%, VSS 0.77%, one 16 um bump per rail every 50 um | sign-off run |
+| power | (estimate) | 47.6 mW at the sustained workload, 31.5 mW of it in the SRAMs | sign-off run |
 | bench coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off run |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off run |
+| hand-off views | read alone, as signed off | SDC slack within 0.3 ps of sign-off; LEF pins 327 of 327 on their edge and layer | checks in make signoff |
 
 ## What is closed and what is open
 
@@ -50,21 +55,24 @@ Closed:
 - The bit-exact Python model (model/) with 51 tests, and the cross-check vectors in tests/cases/.
 - The RTL at four lanes, frozen at commit 252f6f3 (runs/rtl-freeze.rst).
 - The self-checking bench (tb/): 12 runs, all passing on the RTL, the synthesized netlist and the routed
-  netlist, from three random starts and from all ones.
+  netlist, with 100% line and branch coverage (runs/bench-gaps.rst).
 - The flow from synthesis to GDS and views (`make signoff`), the scan chains (8 chains of 633 to 634 flops),
-  and every sign-off check: timing in both modes at every corner, IR drop, DRC, LVS, equivalence, crossings,
-  clocks, electrical rules and the port budgets. Our own checks in `make signoff` pass on the same files.
+  and every sign-off check with the specification's limits; signoff/pending is empty.
+- Hold repair by path class (runs/hold-classes.rst): 3,397 hold buffers where backend run 7 needed 8,302.
+- The hand-off views in build/views, with the mode SDCs and the scan chain table also in views/
+  (runs/handoff-views.rst).
 
 Open:
-- The ECO stage (`make eco`, flow/eco.tcl) routes every signal net again, and no sign-off run was made on its
-  output (runs/power-grid.rst).
+- The ECO stage (`make eco`, flow/eco.tcl) still removes every signal net's wires and routes the whole block
+  again, and no sign-off run was made on its output.
 
-Known weaknesses, also listed in runs/: one mutant survives because no port can see it (runs/bench-gaps.rst);
-the flow SDC times `scan_en` and `test_mode` against the core clock, which costs repair effort in the flow only;
-the 25 ps hold margin put 8,302 hold buffers into the block, most of them on scan hops; the shift SDC disables
-the scan flops' D-pin checks (its reason stands beside it); the SRAM timing and power views are abstract, so
-every figure that involves them is an estimate; the IR figure assumes the bump grid above, and the chip grid's
-own drop comes on top.
+Known weaknesses, also listed in runs/: one mutant (survivor 27) survives because no port can see it; the shift
+SDC disables the scan flops' D-pin checks (its reason stands beside it); the Liberty models leave out the
+block's share of each output net and the early clock-to-output, so a top adds that load and keeps about
+21 ps of hold margin or times the block flat (doc/integration.rst, Timing model); several outputs share one
+driver (`apb_prdata` bits 16, 19, 22, 24, 25, 27 and 30, and `res_data` bits 29, 30, 31 and 47), and the 20
+constant outputs hang on one tie net that also ties SRAM address pins; the IR figure assumes the bump grid
+above, and the chip grid's own drop comes on top; only R0 was analysed; no ATPG pattern set exists.
 
 ## Layout of the repository
 
@@ -75,9 +83,10 @@ own drop comes on top.
 | tb/ | the top-level self-checking bench |
 | model/ | the bit-exact Python reference model |
 | tests/ | model tests, generated vectors (tests/cases/) and the planted faults that show our own checks failing (tests/faults/) |
-| constraints/ | SDC: the flow's, and one per sign-off mode (`func`, `shift`) |
+| constraints/ | SDC: the flow's (`kalyke_ifs_impl.sdc`, which reads the shared `kalyke_ifs_flow.sdc`), and one per sign-off mode (`func`, `shift`) |
 | flow/ | our OpenROAD stages, settings by stage, and Python on OpenDB for floorplan, pins, slices, scan and the GDS |
-| checks/ | our own checks: floorplan and scan targets, shift clocks, four-state, scan shift, slices, SLVT share |
+| checks/ | our own checks: floorplan and scan targets, shift clocks, four-state, scan shift, slices, SLVT share, hand-off SDC, LEF and Liberty |
+| views/ | generated hand-off files kept in the repository: the two mode SDCs and the scan chain table |
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the runs table, a record of each run that decided something, the recorded sign-off figures |
@@ -95,10 +104,26 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
 flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks. On a fresh clone of commit 7f7b011 with an empty HOME it passed in
-about seven minutes.
+floorplan, scan and shift-clock checks. On a fresh clone of commit 1333c14 with an empty HOME it passed in
+about eleven minutes.
 
-`make signoff` builds every stage from a clean checkout to GDS and the hand-off views (build/views: GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC), then runs the whole `signoff run signoff/kalyke_ifs.toml` and our own
-checks. Each stage saves its database under build/ and reruns only when the content of its inputs changes.
-`make eco` runs the post-route ECO stage on the final database. build/ is not part of the repository.
+`make signoff` builds every stage from a clean checkout to GDS and the hand-off views, then runs the whole
+`signoff run signoff/kalyke_ifs.toml` and our own checks, the view checks among them. Each stage saves its
+database under build/ and reruns only when the content of its inputs changes. On this machine it takes about
+an hour and a quarter, 40 minutes of it in detailed routing. build/ is not part of the repository.
+
+The hand-off views land in build/views:
+
+| file | contents |
+|---|---|
+| kalyke_ifs.gds | layout, kit cells merged, the SRAMs as empty cells of their own names |
+| kalyke_ifs.lef | abstract with 327 signal pins and the M9 supply straps |
+| kalyke_ifs_slow.lib, _typical.lib, _fast.lib | timing model per corner, functional mode |
+| kalyke_ifs.v | final netlist with the scan chains |
+| kalyke_ifs.spef | the one extraction, for every corner |
+| kalyke_ifs_func.sdc, kalyke_ifs_shift.sdc | constraints of each mode, complete in themselves |
+| scan_chains.rst | scan-in and scan-out ports, length, clocks and lockup latch of each chain |
+
+`make views-update` copies the generated SDCs and scan table into views/, and the sign-off run checks that the
+committed copies equal the ones just built. `make hold-classes` writes the hold-loss table of
+runs/hold-classes.rst for the current build. `make eco` runs the post-route ECO stage on the final database.
