@@ -31,10 +31,7 @@ export ECO_DELAY_PS := 10
 # Pins whose nets lose their wires before routing, for a pin that stopped an earlier round (DRT-1231)
 export ECO_REROUTE_PINS ?=
 
-# Every signal net is routed again, since the router's checker never clears its tile-edge markers here
-export ECO_REROUTE_ALL := 1
-
-ECO_SETTINGS := $(ECO_MODES) $(ECO_REROUTE_PINS) $(ECO_REROUTE_ALL) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_DELAY_PS) \
+ECO_SETTINGS := $(ECO_MODES) $(ECO_REROUTE_PINS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELL) $(ECO_DELAY_PS) \
                 $(FILL_CELLS) $(ROUTE_THREADS)
 
 .PHONY: eco eco-clean
@@ -45,7 +42,7 @@ eco-clean:
 	rm -rf $(ECO_DIR)
 
 $(ECO_DIR)/inputs.sha: $(ECO_INPUT) FORCE
-	$(call stamp,eco,$(BACKEND_INPUTS) flow/eco.tcl flow/eco_timing.tcl flow/backend_report.tcl $(FLOW_SDC) $(ECO_SDCS) \
+	$(call stamp,eco,$(BACKEND_INPUTS) flow/eco.tcl flow/eco_timing.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(ECO_SDCS) \
 	  $(ECO_INPUT) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),$(ECO_SETTINGS))
 
 # timing of every mode before, the ECO on the main mode, then every mode again on the ECO's extraction

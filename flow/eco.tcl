@@ -75,6 +75,7 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
   set cells_added 0
   set cells_resized 0
   set touched {}
+  set route_seconds 0
 } else {
   # cells and their masters before the edits
   set masters {}
@@ -153,7 +154,9 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
   }
   check_placement -verbose
 
-  # Nets on a changed cell lose their wires, so that the router builds them from new guides.
+  # Nets on a changed cell lose their wires, so that the router builds them from new guides. Every other net
+  # keeps its wires: the router's first three iterations route only nets without wires, and later ones
+  # reroute old nets only where a marker remains.
   set touched {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -196,21 +199,33 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
     dict set touched [$net getName] $net
   }
 
-  # On this block the router's own checker reports a few hundred markers at its tile edges on a clean routed
-  # database (sign-off's routing check leaves them out), so an incremental pass never reaches zero and spends
-  # about 12 minutes on each of its 64 iterations. With ECO_REROUTE_ALL = 1 every signal net loses its wires
-  # and is routed again on its guides, as in the routing stage.
-  if {$::env(ECO_REROUTE_ALL)} {
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr kept
+    }
+  }
+  puts "ECO: [dict size $touched] nets lose their wires, $kept keep theirs"
+
+  # The clock roots' non-default rules are held to the default spacing while the router runs.
+  # The tree stage gives every clock root double spacing, and the router tapers those wires to the default rule
+  # at the pins. Read back from the database, the tapered vias are checked against the double spacing, which
+  # leaves markers at the clock pins that no iteration clears.
+  set spacings {}
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL"} {
+        dict set spacings $layer_rule [$layer_rule getSpacing]
+        $layer_rule setSpacing [$layer getSpacing]
       }
     }
-    puts "ECO: $rerouted signal nets lose their wires and are routed again"
   }
 
+  set route_start [clock seconds]
   set_thread_count $::env(ROUTE_THREADS)
   for {set round 1} {1} {incr round} {
     utl::teeFileBegin $stage/route_round_$round.log
@@ -240,6 +255,10 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
     }
   }
   set_thread_count $::env(FLOW_THREADS)
+  set route_seconds [expr {[clock seconds] - $route_start}]
+  dict for {layer_rule spacing} $spacings {
+    $layer_rule setSpacing $spacing
+  }
 
   # every touched net must have wires again
   set unrouted {}
@@ -277,6 +296,7 @@ puts $summary "cells_added $cells_added"
 puts $summary "cells_resized $cells_resized"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "route_violations $violations"
+puts $summary "route_seconds $route_seconds"
 puts $summary "eco_seconds [expr {[clock seconds] - $start}]"
 close $summary
 set handle [open $stage/nets_rerouted.txt w]

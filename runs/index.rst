@@ -217,3 +217,12 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,272 (45,487 cells)
      - hold-classes
+   * - ECO on backend 7
+     - 252f6f3
+     - incremental hold ECO (5 buffers, 10 nets rerouted) on the signed-off database; ECO sign-off, layout checks
+     - +15.4 / 0 (sign-off)
+     - +18.8 (sign-off)
+     -
+     - 0 router, 0 DRC
+     - 6,635 (50,418 cells)
+     - eco-incremental

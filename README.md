@@ -59,12 +59,15 @@ Closed:
 - The flow from synthesis to GDS and views (`make signoff`), the scan chains (8 chains of 633 to 634 flops),
   and every sign-off check with the specification's limits; signoff/pending is empty.
 - Hold repair by path class (runs/hold-classes.rst): 3,397 hold buffers where backend run 7 needed 8,302.
+- A metal-level ECO stage (`make eco`) that reroutes only the nets it changes: 5 hold buffers, 10 nets and
+  0 router violations in 9.3 minutes of routing, where the full reroute took 54 (runs/eco-incremental.rst).
 - The hand-off views in build/views, with the mode SDCs and the scan chain table also in views/
   (runs/handoff-views.rst).
 
 Open:
-- The ECO stage (`make eco`, flow/eco.tcl) still removes every signal net's wires and routes the whole block
-  again, and no sign-off run was made on its output.
+- The ECO stage's output has had only the layout, frozen, slack and bench checks of its own sign-off
+  configuration (signoff/kalyke_ifs_eco.toml), on backend run 7's database, not the whole sign-off
+  (runs/eco-incremental.rst).
 
 Known weaknesses, also listed in runs/: one mutant (survivor 27) survives because no port can see it; the shift
 SDC disables the scan flops' D-pin checks (its reason stands beside it); the Liberty models leave out the
