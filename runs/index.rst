@@ -224,5 +224,14 @@ abstract SRAM Liberty are estimates.
      - +18.8 (sign-off)
      -
      - 0 router, 0 DRC
-     - 6,635 (50,418 cells)
+     - 6,634.5 (50,418 cells)
      - eco-incremental
+   * - release 1.0
+     - 252f6f3
+     - synthesis to GDS and views from a fresh clone of 7ec5ce6, whole sign-off and the release run
+     - +15.1 / 0 (sign-off)
+     - +7.4 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,272 (45,487 cells)
+     - release-1.0

@@ -14,11 +14,13 @@ reference SRAMs at the west through the horizontal array, the six intermediate S
 vertical array and the distortion lanes to the result port at the east; the source register file sits at the
 north-east corner.
 
-**Status: SIGNOFF PASS, candidate for release 1.0.** The whole sign-off run on the routed database of backend
-run 9, whose build inputs are those of this commit (RTL frozen at 252f6f3), ended in
-`SIGNOFF PASS kalyke_ifs: 30 passed` (15:54 to 16:04 UTC, recorded in runs/signoff.csv), and our own checks,
-the view checks among them, passed on the same build. signoff/pending is empty. The release run from a fresh
-clone is recorded in runs/ once it has run.
+**Status: release 1.0, SIGNOFF PASS.** Release 1.0 is commit 7ec5ce6 (tag `v1.0`). `make signoff` on a fresh
+clone of it, with its own empty build folder, rebuilt the block from synthesis to GDS and views and ended in
+`SIGNOFF PASS kalyke_ifs: 31 passed` with the recorded figures matched and every own check passing, and
+`signoff run --release` on the same build ended in `SIGNOFF PASS kalyke_ifs: 31 passed` (16:08 to 17:44 UTC,
+runs/release-1.0.rst). signoff/pending is empty. The figures below come from backend run 9, whose build
+inputs are those of 7ec5ce6 and which the release run reproduced exactly. Later commits add the release
+record and the incremental ECO stage, which `make signoff` does not run.
 
 ## Targets against results
 
