@@ -109,7 +109,7 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
 flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks. On a fresh clone of commit 1333c14 with an empty HOME it passed in
+floorplan, scan and shift-clock checks. On fresh clones of commits 7ec5ce6 (v1.0) and b8f2a33 with an empty HOME it passed in
 about eleven minutes.
 
 `make signoff` builds every stage from a clean checkout to GDS and the hand-off views, then runs the whole
