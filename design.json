@@ -52,7 +52,7 @@
   "model": "model/ifs_model.py",
   "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/kalyke_ifs_flow.sdc"]},
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/kalyke_ifs_impl.sdc", "constraints/kalyke_ifs_flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

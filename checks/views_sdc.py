@@ -15,8 +15,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--views", default="build/views", help="folder of the hand-off netlist, SPEF and SDCs")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-parser.add_argument("--reference", default="build/signoff/report.json",
+parser.add_argument("--reference", default="build/signoff_eco/report.json",
                     help="the sign-off run's report.json, or the recorded figures in runs/signoff.csv")
+parser.add_argument("--name", default="kalyke_ifs_eco", help="the configuration whose recorded figures are read")
 parser.add_argument("--tolerance", type=float, default=0.02, help="largest difference, as a share of the period")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--out", default="build/checks/views_sdc", help="folder for the session logs")
@@ -128,7 +129,7 @@ if args.reference.endswith(".json"):
                 fail(f"{mode} {corner} {kind}", f"{args.reference} has no figure {key}")
 else:
     with open(args.reference) as handle:
-        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(handle)}
+        recorded = {row["figure"]: float(row["value"]) for row in csv.DictReader(handle) if row["name"] == args.name}
     if not measured:
         finish()
     # The record holds the worst slack over every mode and corner, and its tolerance is on the main period.

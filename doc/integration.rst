@@ -6,14 +6,16 @@ has eight encoder cores, each with one instance, so the block is placed eight
 times. Each copy is independent and needs its own clocks, resets, streams, APB
 select and scan chains. Pins and their behaviour are given in the Interface
 page, and the layout in the Specification. The figures here come from the
-routed block of backend run 9 and its whole sign-off run unless a line says
-otherwise.
+database of release 1.1, which is backend run 9 after the port ECO, and its
+whole sign-off run unless a line says otherwise.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from a clean checkout, through every
-stage of the flow, and writes them to ``build/views/``. The two mode SDCs and
+stage of the flow and the port ECO (runs/ record eco-ports), and writes them
+to ``build/views/``. Every view comes from the ECO's database, the one that is
+signed off. The two mode SDCs and
 the scan chain table are generated from the routed block and also kept in
 ``views/``; ``make views-update`` refreshes that copy, and the sign-off run
 checks that it equals the one just built. ``make check-views`` checks the
@@ -40,7 +42,8 @@ handoff-views).
      - ``kalyke_ifs_slow.lib``, ``kalyke_ifs_typical.lib``,
        ``kalyke_ifs_fast.lib``
      - timing model of the routed block at each corner, in the functional
-       mode (see Timing model below)
+       mode, each written in a session with that corner alone (see Timing
+       model below)
    * - netlist
      - ``kalyke_ifs.v``
      - final netlist with the scan chains stitched, without fill and tap cells
@@ -61,29 +64,43 @@ Timing model
 ~~~~~~~~~~~~
 
 The Liberty models carry the block's own nominal timing. The top applies its
-own uncertainty and on-chip variation to them. On inputs and clock insertion
-the models equal flat timing of the block without uncertainty, derates and
-input drivers. Each model says at its head what it leaves out, and the top
-must make up for these points:
+own uncertainty and on-chip variation to them. Each view is written in an
+OpenSTA session with its corner alone, from the func SDC without a driving
+cell on any input, so that neither the slow corner's delays nor a clock
+driver reach another corner's arcs. On inputs and clock insertion the models
+equal flat timing of the block without uncertainty, derates and input
+drivers, to 0.0 ps at SS, TT and FF.
+
+Every output pin has a driver of its own and no other port or cell pin on its
+net, and every constant output has a tie cell of its own. Every data input
+ends at one cell within 28 um, and ``scan_en`` at one buffer, so an input's
+Liberty capacitance is one pin. ``clk`` and ``pclk`` each drive the root
+buffer of their tree and one delay buffer, two BUFx24 pins.
+
+Each model says at its head what it leaves out, and the top must make up for
+these points. The figures come from ``make model-figures`` on the release's
+views, model less flat timing of the block from its netlist and SPEF:
 
 - An output's delay table is indexed by the capacitance of the whole net, so
-  the block's part of that net must be added to the load at the top. That
-  part is at most 9 fF (``ref_ready``) on an output with a driver of its own.
-  ``apb_prdata`` bits 16, 19, 22, 24, 25, 27 and 30 are one net with one
-  driver (36 fF with 5 fF on each of the seven ports), as are ``res_data``
-  bits 29, 30, 31 and 47 (21 fF), so each of these also carries the loads of
-  the others. Left out, this made those bits up to 83 ps early at SS in
-  backend run 7.
-- Each output has only its late clock-to-output, so hold at the top is read up
-  to 21 ps (SS) and 12 ps (FF) optimistically in backend run 7 on ``res_data`` and
-  ``scan_out``. Keep that margin on hold at the receivers, or time the block
-  flat from its netlist and SPEF.
+  the block's own wire on that net must be added to the load at the top. It
+  is 8.8 fF on ``ref_ready``, 7.6 fF on ``src_ready``, up to 5.9 fF on
+  ``scan_out``, 2.6 fF on ``apb_`` and 0.7 fF on ``res_``. Read at the 5 fF
+  port load alone, the model is up to 42 ps early at SS (``src_ready``), and
+  with the wire added it is within 4.5 ps of flat timing at every corner.
+- Each output has only its late clock-to-output, so the earliest
+  clock-to-output at the top is read up to 24 ps (SS), 17 ps (TT) and 13 ps
+  (FF) late, on ``res_data`` and ``scan_out``. Keep that margin on hold at the
+  receivers, or time the block flat from its netlist and SPEF.
 - ``rst_n`` and ``presetn`` appear as setup arcs against ``clk`` and ``pclk``.
   The top must keep its own bound of 889 ps on each, with
   ``set_max_delay -ignore_clock_latency`` as the block's SDC has it.
 - The scan shift mode is not modelled. Time it flat with the shift SDC.
 - Every arc through an SRAM rests on the macros' abstract typical view and is
   an estimate.
+
+Before the port ECO, seven ``apb_prdata`` bits and four ``res_data`` bits
+each shared one net, so their arcs were read at the other ports' 30 fF and
+were up to 82 ps early at SS. That is gone (runs/ record eco-ports).
 
 Placing the copies
 ------------------
@@ -143,7 +160,7 @@ Clocks and resets
      - requirement
    * - ``clk``
      - 0.889 ns, one tree inside the block from the south pin. Mean arrival
-       at the registers 268.0 ps after the pin at SS, 166.5 ps at FF.
+       at the registers 268.5 ps after the pin at SS, 166.9 ps at FF.
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
@@ -312,7 +329,8 @@ slices`` or any later target. The columns follow the macros wherever they now
 stand, and the script stops with ``no room for a slice`` when a lane's band
 is full. The routed database that is signed off must hold every scripted
 register within 2 um of its site, which ``checks/slice_check.py`` checks in
-``make signoff`` (backend run 9: 0.00 um over all 2,672 registers).
+``make signoff`` (release 1.1, on the port ECO's database: 0.00 um over all 2,672
+registers).
 
 What was not analysed
 ---------------------

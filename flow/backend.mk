@@ -62,8 +62,8 @@ CTS_SETTINGS := $(PORT_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) 
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
 
-# sign-off
-SIGNOFF_JOBS := 8
+# sign-off: the two configurations run side by side
+SIGNOFF_JOBS := 7
 
 # views
 VIEW_CORNERS := slow typical fast
@@ -144,7 +144,14 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 	@grep INFO build/final/stream_gds.log
 
 # hand-off views
-$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) flow/abstract.tcl
+# They come from the port ECO's database (flow/eco.mk), the one that is signed off and handed off.
+ECO_DIR ?= build/eco
+HANDOFF_DIR := $(ECO_DIR)
+HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN).odb
+export VIEW_DB := $(HANDOFF_DB)
+export VIEW_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/abstract.tcl
 	@mkdir -p $(VIEWS_DIR)
 	STAGE_DIR=$(VIEWS_DIR) $(OPENROAD) -exit flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
@@ -157,29 +164,29 @@ $(VIEWS_DIR)/$(DESIGN)_views.sdc: constraints/kalyke_ifs_func.sdc constraints/ka
 	  grep -v '^\s*set_driving_cell' constraints/kalyke_ifs_flow.sdc; \
 	  grep -v -e '^\s*source .*kalyke_ifs_flow.sdc' constraints/kalyke_ifs_func.sdc; } > $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_views.sdc flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(VIEWS_DIR)/$(DESIGN)_views.sdc flow/views.tcl
 	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # One extraction serves every corner, because the kit has a single set of extraction rules, so it is handed over
 # once under the design's name, with a comment line that says so.
-$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DB)
+$(VIEWS_DIR)/$(DESIGN).spef: $(HANDOFF_DB)
 	@mkdir -p $(VIEWS_DIR)
 	{ echo "// $(DESIGN): one extraction with the kit's only rule set (rcx_patterns.rules), for the SS, TT and FF corners alike"; \
-	  cat build/final/$(DESIGN).spef; } > $@
+	  cat $(VIEW_SPEF); } > $@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/$(DESIGN).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DB)
+$(VIEWS_DIR)/$(DESIGN).v: $(HANDOFF_DB)
 	@mkdir -p $(VIEWS_DIR)
-	cp build/final/$(DESIGN).v $@
+	cp $(HANDOFF_DIR)/$(DESIGN).v $@
 
 # Hand-off SDC of each mode, written out flat from the committed constraints on the routed block
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) constraints/$(DESIGN)_%.sdc $(FLOW_SDC) flow/handoff_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/$(DESIGN)_%.sdc $(FLOW_SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)
-	HANDOFF_MODE=$* HANDOFF_DB=$(FINAL_DB) HANDOFF_SPEF=build/final/$(DESIGN).spef HANDOFF_OUTPUT=$@ \
+	HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(VIEW_SPEF) HANDOFF_OUTPUT=$@ \
 	  $(OPENROAD) -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/handoff_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/handoff_$*.log; exit 1; }
 	@tail -1 $(VIEWS_DIR)/handoff_$*.log
@@ -192,29 +199,43 @@ $(VIEWS_DIR)/scan_chains.rst: $(VIEWS_DIR)/$(DESIGN).v build/stitch/chains.tsv f
 views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 	cp $^ views/
 
-# The views against the routed block and the sign-off run, which must have run first
+# The views against the routed block and its sign-off run, which must have run first
 check-views: views
 	@status=0; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
-	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(FINAL_DB) || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff_eco/report.json || status=1; \
+	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
 	exit $$status
 
-# the whole block to GDS and views, then sign-off and the project's own checks
+# The Liberty models' output arcs against flat timing of the block, and each output's own share of its net,
+# for the Timing model section of the integration notes
+.PHONY: model-figures
+model-figures: views
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs
+
+# The whole block to GDS, the port ECO and the views, then the sign-off of both databases and the project's own
+# checks. The release database (build/final) is signed off with signoff/kalyke_ifs.toml and the ECO's with
+# signoff/kalyke_ifs_eco.toml, side by side. The own checks of the layout and the views read the ECO's
+# database, which is the one handed off.
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs_eco.toml --out build/signoff_eco > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; cat build/signoff.log; \
+	wait $$eco || status=1; cat build/signoff_eco.log; \
 	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(STITCH_DB) --floorplan-db $(FLOORPLAN_DB) \
 	  --settings flow/settings.mk || status=1; \
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \
 	bash checks/four_state.sh || status=1; \
 	NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHAINS=build/stitch/chains.tsv bash checks/scan_shift.sh || status=1; \
-	$(OPENROAD_PY) -exit checks/slice_check.py --db $(FINAL_DB) --sites $(SLICE_SITES) || status=1; \
-	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(FINAL_DB) || status=1; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
-	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(FINAL_DB) || status=1; \
+	$(OPENROAD_PY) -exit checks/slice_check.py --db $(HANDOFF_DB) --sites $(SLICE_SITES) || status=1; \
+	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(HANDOFF_DB) || status=1; \
+	$(OPENROAD_PY) -exit checks/port_isolation.py --db $(HANDOFF_DB) || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff_eco/report.json || status=1; \
+	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs || status=1; \
 	exit $$status
 
 # Hold slack lost between the global-route estimate and sign-off's extraction, by path class
@@ -229,4 +250,4 @@ hold-classes: $(FINAL_DB)
 	  --buffers build/hold/hold_buffers.tsv | tee build/hold/hold_classes.md
 
 backend-clean:
-	rm -rf build/stitch build/cts build/route build/final build/views build/signoff
+	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_eco

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: hold and setup repair, incremental routing, fill
+# ECO on the routed database: port isolation, hold and setup repair, incremental routing, fill
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_report.tcl
@@ -68,7 +68,43 @@ set hold_wns [expr {min([worst_slack -corner slow -min], [worst_slack -corner fa
 set repair_setup [expr {$setup_wns < $setup_margin}]
 set repair_hold [expr {$hold_wns < $hold_margin}]
 
-if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
+# Output ports that share their net with another port or another load, or hang on a shared tie cell
+set shared_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    error "output [$bterm getName] has [llength $drivers] drivers"
+  }
+  if {[llength [$net getBTerms]] > 1 || [llength [$net getITerms]] > 1} {
+    lappend shared_outputs $bterm
+  }
+}
+set input_ports {}
+foreach name $::env(ECO_INPUT_BUFFERS) {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    error "ECO_INPUT_BUFFERS: no input port $name"
+  }
+  lappend input_ports $bterm
+}
+puts "ECO ports: [llength $shared_outputs] outputs to isolate, [llength $input_ports] inputs to buffer"
+
+# Clock nets as the timer and the database know them, before any edit
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+
+if {![llength $shared_outputs] && ![llength $input_ports] && !$repair_setup && !$repair_hold && [dict size $mends] == 0} {
   # Nothing to fix: the routed database passes through unchanged, fill included.
   puts [format "ECO: setup %.1f ps and hold %.1f ps meet their margins, no endpoint to mend; database unchanged" \
     $setup_wns $hold_wns]
@@ -89,6 +125,62 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
     set_global_routing_layer_adjustment $layer 0.25
   }
   global_route -start_incremental
+
+  # port isolation
+  # Each shared output port moves to a net of its own, named after the port, driven by a new buffer on the old
+  # net or, for a constant, by a tie cell of its own. An input in ECO_INPUT_BUFFERS keeps its pin on a net of its
+  # own that feeds one buffer, which takes over the old loads. New cells start at their pin and are legalised
+  # below with every other cell locked.
+  set core [$block getCoreArea]
+  proc place_at_pin {inst bterm core} {
+    set pin [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set port_buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set input_buffer [[ord::get_db] findMaster $::env(ECO_INPUT_BUFFER)]
+  set port_nets {}
+  foreach bterm $shared_outputs {
+    set name [$bterm getName]
+    set label [string map {[ _ ] {}} $name]
+    set old [$bterm getNet]
+    if {[$old getName] eq $name} {
+      $old rename ${label}_shared
+    }
+    dict set port_nets [$old getName] $old
+    set driver [lindex [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set driver_master [[$driver getInst] getMaster]
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    if {[string match TIE* [$driver_master getName]]} {
+      set inst [odb::dbInst_create $block $driver_master eco_tie_$label]
+      [$inst findITerm [[$driver getMTerm] getName]] connect $net
+    } else {
+      set inst [odb::dbInst_create $block $port_buffer eco_port_$label]
+      [$inst findITerm A] connect $old
+      [$inst findITerm Y] connect $net
+    }
+    place_at_pin $inst $bterm $core
+    puts "ECO port $name: [$inst getName] ([[$inst getMaster] getName]) on net $name, was [$old getName]"
+  }
+  foreach bterm $input_ports {
+    set name [$bterm getName]
+    set label [string map {[ _ ] {}} $name]
+    set old [$bterm getNet]
+    dict set port_nets $name $old
+    $old rename ${label}_buffered
+    set net [odb::dbNet_create $block $name]
+    $net setSigType [$old getSigType]
+    $bterm connect $net
+    set inst [odb::dbInst_create $block $input_buffer eco_port_$label]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $old
+    place_at_pin $inst $bterm $core
+    puts "ECO port $name: [$inst getName] ([[$inst getMaster] getName]) drives [$old getName]"
+  }
 
   # repair on the extracted parasitics
   # Pin swaps and buffer removal stay off: every change is then a new or resized cell, and only their
@@ -166,6 +258,26 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
       }
     }
   }
+  dict for {name net} $port_nets {
+    dict set touched [$net getName] $net
+  }
+
+  # The ECO never reroutes a clock net: a clock net among those that would lose their wires stops it here.
+  set clocks_touched {}
+  dict for {name net} $touched {
+    if {[dict exists $clock_nets $name] || [$net getSigType] eq "CLOCK"} {
+      lappend clocks_touched $name
+    }
+  }
+  foreach bterm $input_ports {
+    if {[dict exists $clock_nets [$bterm getName]]} {
+      lappend clocks_touched [$bterm getName]
+    }
+  }
+  if {[llength $clocks_touched]} {
+    error "ECO: clock nets would be rerouted: [lsort -unique $clocks_touched]"
+  }
+
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -225,6 +337,18 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
     }
   }
 
+  # Wires of the nets with a non-default rule, kept aside
+  # The router writes every net back, and with the rules relaxed it drops their TAPER marks. Each such net that
+  # the ECO does not reroute gets its own wire back after routing, once its shapes are shown unchanged.
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set saved [string map {\\ {}} [$net getName]] [list $net $copy]
+    }
+  }
+
   set route_start [clock seconds]
   set_thread_count $::env(ROUTE_THREADS)
   for {set round 1} {1} {incr round} {
@@ -271,6 +395,54 @@ if {!$repair_setup && !$repair_hold && [dict size $mends] == 0} {
     error "ECO: [llength $unrouted] touched nets have no wires after routing: [lrange $unrouted 0 9]"
   }
 
+  # every net whose wires differ from the start, in shapes or only in marks
+  write_def $stage/routed.def
+  exec python3 $::env(FLOW_DIR)/net_diff.py --start $::env(ECO_START_DEF) --routed $stage/routed.def \
+    --output $stage/net_diff.tsv
+  file delete $stage/routed.def
+  set touched_names {}
+  dict for {name net} $touched {
+    dict set touched_names [string map {\\ {}} $name] 1
+  }
+  set clocks_moved {}
+  set marks_only {}
+  set handle [open $stage/net_diff.tsv]
+  foreach line [split [read -nonewline $handle] "\n"] {
+    lassign [split $line "\t"] kind name
+    if {$kind eq "marks"} {
+      dict set marks_only $name 1
+    } elseif {$kind eq "shapes" && ![dict exists $touched_names $name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {[dict exists $clock_nets $name] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        lappend clocks_moved $name
+      } elseif {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+        puts "ECO: the router moved the wires of $name too"
+      } else {
+        error "ECO: net $name of the routed DEF is not in the database"
+      }
+    }
+  }
+  close $handle
+  if {[llength $clocks_moved]} {
+    error "ECO: the router changed the wires of clock nets: [lrange $clocks_moved 0 9]"
+  }
+  set restored 0
+  dict for {name entry} $saved {
+    lassign $entry net copy
+    if {[dict exists $marks_only $name]} {
+      odb::dbWire_destroy [$net getWire]
+      $copy attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $copy
+    }
+  }
+  puts "ECO: $restored nets with a non-default rule get their own wires back, [dict size $marks_only] differed only in marks"
+
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
@@ -292,6 +464,8 @@ write_spef $stage/$design.spef
 set summary [open $stage/eco_summary.txt w]
 puts $summary "mode $main_mode"
 puts $summary [join [lmap line [split $before "\n"] {string cat "before_" $line}] "\n"]
+puts $summary "outputs_isolated [llength $shared_outputs]"
+puts $summary "inputs_buffered [llength $input_ports]"
 puts $summary "cells_added $cells_added"
 puts $summary "cells_resized $cells_resized"
 puts $summary "nets_rerouted [dict size $touched]"
@@ -302,3 +476,6 @@ close $summary
 set handle [open $stage/nets_rerouted.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle
+
+# layout picture, signal wiring over the cells, without the supply mesh
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $stage/$design.png

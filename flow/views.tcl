@@ -4,10 +4,10 @@ set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) ty
 foreach lib [concat $libs $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(BUILD)/final/$::env(DESIGN).odb
+read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_DIR)/$::env(DESIGN)_views.sdc
-read_spef $::env(BUILD)/final/$::env(DESIGN).spef
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $::env(STAGE_DIR)/$::env(DESIGN)_$corner.lib

@@ -1,6 +1,9 @@
 Hand-off views
 ==============
 
+Since release 1.1 every view comes from the port ECO's database, and the Liberty figures of that database are
+in the eco-ports record. This record keeps the views of backend run 7 as they were first checked.
+
 The views of backend run 7 (``make views``) did not stand alone. The two mode SDCs were copies of the committed
 ones, so they sourced the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port delays and, in the
 functional mode, the flow SDC by its path. The one extraction was handed over three times under corner names.

@@ -235,3 +235,28 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,272 (45,487 cells)
      - release-1.0
+   * - port ECO on backend 9
+     - 252f6f3
+     - port isolation ECO (32 cells, 36 nets rerouted) on the release database; whole sign-off of both databases
+     - +15.3 / 0 (sign-off)
+     - +7.4 (sign-off)
+     -
+     - 0 router, 0 DRC
+     - 6,274 (45,519 cells)
+     - eco-ports
+
+Releases
+--------
+
+A release is named by its commit on main, and its record says how a fresh clone of that commit was rebuilt
+and judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - record
+   * - 1.0
+     - 7ec5ce6
+     - release-1.0

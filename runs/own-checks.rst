@@ -1,9 +1,11 @@
 Own checks seen to fail
 =======================
 
-Every check that the project writes was run once on a bad input and failed. The six checks that read a
-database or netlist built by the flow carry a planted fault in signoff/kalyke_ifs.toml (``[[fault]]``, with
-the patches and build scripts in tests/faults/), so that every whole sign-off run repeats the demonstration.
+Every check that the project writes was run once on a bad input and failed. The checks that read a
+database or netlist built by the flow carry a planted fault (``[[fault]]``, with the patches and build scripts
+in tests/faults/), so that every whole sign-off run repeats the demonstration. Those of the frozen flow stand
+in signoff/kalyke_ifs.toml, and those that read the handed-off database and views, the port ECO's, in
+signoff/kalyke_ifs_eco.toml.
 A copy of the configuration pointed at copies of the stitched and placed databases of 01:00 UTC gave
 ``--only faults`` PASS, 6 of 6. The entries in the real configuration read build/final, so they first run in
 a whole sign-off run on the routed database.
@@ -33,6 +35,14 @@ a whole sign-off run on the routed database.
    * - checks/slvt_share.py
      - every cell swapped to SLVT (tests/faults/slvt_everywhere.py)
      - FAIL slvt share
+   * - checks/port_isolation.py
+     - a second output port joined to the first one's net (tests/faults/port_shared.py); the release 1.0
+       database itself fails it on 31 outputs and the shared tie cell
+     - FAIL output
+   * - the clock guard of flow/eco.tcl
+     - ``clk`` among the inputs to buffer (``ECO_INPUT_BUFFERS="scan_en clk"``, runs/eco-ports.rst); not a
+       ``[[fault]]``, because each try costs an ECO run
+     - ECO: clock nets would be rerouted
 
 The checks inside ``make ci-flow`` (flow/checks.tcl and the Makefile's grep of its log) were each shown to
 fail by hand on the placed trial database of 00:45 UTC:

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7ec5ce6, tagged ``v1.0``. A fresh clone of it, with its own empty build folder and a
+Release 1.0 is commit 7ec5ce6. A fresh clone of it, with its own empty build folder and a
 read-only copy of the locked limits beside it, was built and judged on this machine with the commands that
 the README gives:
 

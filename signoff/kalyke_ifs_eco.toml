@@ -1,11 +1,11 @@
-# Kalyke-IFS timing ECO on the signed-off routed database (make eco)
-include = "signoff/kalyke_ifs.limits.toml"
-design = "design.json"
+# Kalyke-IFS sign-off of the port ECO's database, which is the one handed off
+include = ["signoff/kalyke_ifs.limits.toml", "signoff/kalyke_ifs_common.toml"]
 
-# The ECO reads the final stage's database and writes its own folder; both can be moved with -D.
+# The ECO reads the release database and writes its own folder; each can be moved with -D.
 [vars]
 start = "build/final"
 eco = "build/eco"
+views = "build/views"
 
 [files]
 synth = "build/synth/kalyke_ifs.v"
@@ -14,89 +14,79 @@ gds = "$eco/kalyke_ifs.gds"
 
 [frozen]
 start = "$start/kalyke_ifs.odb"
-keep = ["logic", "pins", "outline", "placement"]
-reason = "a timing ECO adds and resizes buffers and delay cells on the routed database; every other cell stays where it is"
+keep = ["logic", "pins", "pin_order", "outline", "placement"]
+reason = "the port ECO adds a buffer or a tie cell at each shared output and a buffer at the scan_en pin; every other cell stays where it is and the pins keep their shapes"
 
-# The ECO's own target: it stays incremental, rerouting at most 1% of the 50,807 signal nets.
+# The ECO's own targets: no more than the ports need. 31 shared outputs (20 constants on one tie cell, 7 bits
+# of apb_prdata on one inverter, 4 bits of res_data on another) and scan_en take 32 cells. The nets that lose
+# their wires are the 32 new ones at the pins, the old tie net, the two shared nets and the net behind scan_en.
+[[goal]]
+figure = "cells_added"
+max = 32
+
 [[goal]]
 figure = "nets_rerouted"
-max = 508
+max = 36
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/kalyke_ifs_func.sdc"]
+# Generated hand-off files, committed in views/ by make views-update
+[[rebuilt]]
+committed = "views/kalyke_ifs_func.sdc"
+built = "$views/kalyke_ifs_func.sdc"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/kalyke_ifs_shift.sdc"]
+[[rebuilt]]
+committed = "views/kalyke_ifs_shift.sdc"
+built = "$views/kalyke_ifs_shift.sdc"
 
-# SRAM macros with our own simulation models
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.sv"]
+[[rebuilt]]
+committed = "views/scan_chains.rst"
+built = "$views/scan_chains.rst"
 
-[[macro]]
-name = "fakeram7_128x64"
-model = ["sim/macros/fakeram7_128x64.sv"]
+# Own checks of the handed-off database and views, each shown to catch a planted fault
+[[fault]]
+name = "port_shared"
+build = "openroad -python -exit tests/faults/port_shared.py $eco/kalyke_ifs.odb"
+command = "openroad -python -exit checks/port_isolation.py --db $eco/kalyke_ifs.odb"
+says = "FAIL output"
+needs = ["$eco/kalyke_ifs.odb"]
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.sv"]
+[[fault]]
+name = "scan_link_broken"
+build = "python3 tests/faults/scan_link_broken.py $eco/kalyke_ifs.v build/stitch/chains.tsv"
+command = "env NETLIST=$eco/kalyke_ifs.v bash checks/scan_shift.sh"
+says = "FAIL chain 0"
+needs = ["$eco/kalyke_ifs.v", "build/stitch/chains.tsv"]
 
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops after floorplan and stitched into 8 chains after global placement"
+[[fault]]
+name = "slice_moved"
+build = "openroad -python -exit tests/faults/slice_moved.py $eco/kalyke_ifs.odb build/slices/sites.csv"
+command = "openroad -python -exit checks/slice_check.py --db $eco/kalyke_ifs.odb --sites build/slices/sites.csv"
+says = "FAIL displacement"
+needs = ["$eco/kalyke_ifs.odb", "build/slices/sites.csv"]
 
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each sampled by the two-flop synchronizer of its own domain"
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -python -exit tests/faults/slvt_everywhere.py $eco/kalyke_ifs.odb"
+command = "openroad -python -exit checks/slvt_share.py --db $eco/kalyke_ifs.odb"
+says = "FAIL slvt share"
+needs = ["$eco/kalyke_ifs.odb"]
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.request"]
-reason = "four-phase configuration request from pclk to clk"
+[[fault]]
+name = "handoff_delay_wrong"
+build = "python3 tests/faults/handoff_delay_wrong.py $views/kalyke_ifs_func.sdc"
+command = "python3 checks/views_sdc.py --reference runs/signoff.csv --out build/checks/views_sdc"
+says = "FAIL func SS setup"
+needs = ["$views/kalyke_ifs.v", "$views/kalyke_ifs.spef", "$views/kalyke_ifs_func.sdc", "$views/kalyke_ifs_shift.sdc"]
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.ack", "u_apb_regs.core_in_reset", "u_apb_regs.busy", "u_apb_regs.event_toggle"]
-reason = "acknowledge, core reset status, busy level and event toggles from clk to pclk, each bit on its own synchronizer"
+[[fault]]
+name = "lef_pin_layer"
+build = "python3 tests/faults/lef_pin_layer.py $views/kalyke_ifs.lef"
+command = "openroad -python -exit checks/lef_check.py --lef $views/kalyke_ifs.lef --db $eco/kalyke_ifs.odb"
+says = "FAIL signal pins"
+needs = ["$views/kalyke_ifs.lef", "$eco/kalyke_ifs.odb"]
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.holding_lambda", "u_apb_regs.holding_rate"]
-reason = "the holding register stands still while the synchronized request that enables the core copy is high"
-
-# The stitcher puts one negative-level latch between the last core flop and the APB segment of a chain, so
-# that skew between the clk and pclk trees cannot race the shift data.
-[[allow]]
-what = "latch"
-names = ["scan_lockup_apb"]
-reason = "lockup latch between the clk and pclk parts of one scan chain"
-
-# Unused bits of the port formats
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
-         "ref_data[60]", "ref_data[61]", "ref_data[62]", "ref_data[63]"]
-reason = "no register is wider than 16 bits, and a window beat carries its six samples in bits 59:0"
-
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]",
-         "res_data[36]", "res_data[37]", "res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]"]
-reason = "no readable register sets these read data bits (ID is 0x4B4901xx, the rest are 16 bits wide), and bits 46:36 of a result are zero by its format"
-
-# Supply feed points: one 16 um bump per rail every 50 um, the VSS bumps offset by half a pitch in both
-# directions, fed at every M9 strap of the bump's net under its pad, a point every 3.2 um. The two source
-# lines are generated by flow/bump_sources.py from the power-grid database (make bump-sources).
-[power]
-workload = "test=workload,seed=1"
-sources.VDD = [["M9", 18.08, 18.6], ["M9", 18.08, 21.8], ["M9", 18.08, 25.0], ["M9", 18.08, 28.2], ["M9", 18.08, 31.4], ["M9", 24.08, 18.6], ["M9", 24.08, 21.8], ["M9", 24.08, 25.0], ["M9", 24.08, 28.2], ["M9", 24.08, 31.4], ["M9", 30.08, 18.6], ["M9", 30.08, 21.8], ["M9", 30.08, 25.0], ["M9", 30.08, 28.2], ["M9", 30.08, 31.4], ["M9", 72.08, 18.6], ["M9", 72.08, 21.8], ["M9", 72.08, 25.0], ["M9", 72.08, 28.2], ["M9", 72.08, 31.4], ["M9", 78.08, 18.6], ["M9", 78.08, 21.8], ["M9", 78.08, 25.0], ["M9", 78.08, 28.2], ["M9", 78.08, 31.4], ["M9", 120.08, 18.6], ["M9", 120.08, 21.8], ["M9", 120.08, 25.0], ["M9", 120.08, 28.2], ["M9", 120.08, 31.4], ["M9", 126.08, 18.6], ["M9", 126.08, 21.8], ["M9", 126.08, 25.0], ["M9", 126.08, 28.2], ["M9", 126.08, 31.4], ["M9", 132.08, 18.6], ["M9", 132.08, 21.8], ["M9", 132.08, 25.0], ["M9", 132.08, 28.2], ["M9", 132.08, 31.4], ["M9", 18.08, 68.6], ["M9", 18.08, 71.8], ["M9", 18.08, 75.0], ["M9", 18.08, 78.2], ["M9", 18.08, 81.4], ["M9", 24.08, 68.6], ["M9", 24.08, 71.8], ["M9", 24.08, 75.0], ["M9", 24.08, 78.2], ["M9", 24.08, 81.4], ["M9", 30.08, 68.6], ["M9", 30.08, 71.8], ["M9", 30.08, 75.0], ["M9", 30.08, 78.2], ["M9", 30.08, 81.4], ["M9", 72.08, 68.6], ["M9", 72.08, 71.8], ["M9", 72.08, 75.0], ["M9", 72.08, 78.2], ["M9", 72.08, 81.4], ["M9", 78.08, 68.6], ["M9", 78.08, 71.8], ["M9", 78.08, 75.0], ["M9", 78.08, 78.2], ["M9", 78.08, 81.4], ["M9", 120.08, 68.6], ["M9", 120.08, 71.8], ["M9", 120.08, 75.0], ["M9", 120.08, 78.2], ["M9", 120.08, 81.4], ["M9", 126.08, 68.6], ["M9", 126.08, 71.8], ["M9", 126.08, 75.0], ["M9", 126.08, 78.2], ["M9", 126.08, 81.4], ["M9", 132.08, 68.6], ["M9", 132.08, 71.8], ["M9", 132.08, 75.0], ["M9", 132.08, 78.2], ["M9", 132.08, 81.4]]
-sources.VSS = [["M9", 3.08, 43.6], ["M9", 3.08, 46.8], ["M9", 3.08, 50.0], ["M9", 3.08, 53.2], ["M9", 3.08, 56.4], ["M9", 45.08, 43.6], ["M9", 45.08, 46.8], ["M9", 45.08, 50.0], ["M9", 45.08, 53.2], ["M9", 45.08, 56.4], ["M9", 51.08, 43.6], ["M9", 51.08, 46.8], ["M9", 51.08, 50.0], ["M9", 51.08, 53.2], ["M9", 51.08, 56.4], ["M9", 57.08, 43.6], ["M9", 57.08, 46.8], ["M9", 57.08, 50.0], ["M9", 57.08, 53.2], ["M9", 57.08, 56.4], ["M9", 93.08, 43.6], ["M9", 93.08, 46.8], ["M9", 93.08, 50.0], ["M9", 93.08, 53.2], ["M9", 93.08, 56.4], ["M9", 99.08, 43.6], ["M9", 99.08, 46.8], ["M9", 99.08, 50.0], ["M9", 99.08, 53.2], ["M9", 99.08, 56.4], ["M9", 105.08, 43.6], ["M9", 105.08, 46.8], ["M9", 105.08, 50.0], ["M9", 105.08, 53.2], ["M9", 105.08, 56.4], ["M9", 147.08, 43.6], ["M9", 147.08, 46.8], ["M9", 147.08, 50.0], ["M9", 147.08, 53.2], ["M9", 147.08, 56.4], ["M9", 153.08, 43.6], ["M9", 153.08, 46.8], ["M9", 153.08, 50.0], ["M9", 153.08, 53.2], ["M9", 153.08, 56.4], ["M9", 3.08, 93.6], ["M9", 3.08, 96.8], ["M9", 3.08, 100.0], ["M9", 45.08, 93.6], ["M9", 45.08, 96.8], ["M9", 45.08, 100.0], ["M9", 51.08, 93.6], ["M9", 51.08, 96.8], ["M9", 51.08, 100.0], ["M9", 57.08, 93.6], ["M9", 57.08, 96.8], ["M9", 57.08, 100.0], ["M9", 93.08, 93.6], ["M9", 93.08, 96.8], ["M9", 93.08, 100.0], ["M9", 99.08, 93.6], ["M9", 99.08, 96.8], ["M9", 99.08, 100.0], ["M9", 105.08, 93.6], ["M9", 105.08, 96.8], ["M9", 105.08, 100.0], ["M9", 147.08, 93.6], ["M9", 147.08, 96.8], ["M9", 147.08, 100.0], ["M9", 153.08, 93.6], ["M9", 153.08, 96.8], ["M9", 153.08, 100.0]]
+[[fault]]
+name = "liberty_arc_dropped"
+build = "python3 tests/faults/liberty_arc_dropped.py $views/kalyke_ifs_slow.lib"
+command = "python3 checks/liberty_ports.py --corners slow --out build/checks/liberty_ports"
+says = "FAIL slow ref_valid"
+needs = ["$views/kalyke_ifs.v", "$views/kalyke_ifs.spef", "$views/kalyke_ifs_func.sdc", "$views/kalyke_ifs_slow.lib"]
