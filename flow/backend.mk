@@ -218,7 +218,7 @@ model-figures: views
 # signoff/kalyke_ifs_eco.toml, side by side. The own checks of the layout and the views read the ECO's
 # database, which is the one handed off.
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
-signoff: views
+signoff: views $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs_eco.toml --out build/signoff_eco > build/signoff_eco.log 2>&1 & eco=$$!; \

@@ -1,6 +1,9 @@
 ECO stage: incremental routing
 ==============================
 
+Since release 1.1 the same stage first gives every output a driver of its own (eco-ports), and puts back the
+wires of the nets with a non-default rule that the router only rewrote.
+
 The ECO stage (``make eco``, flow/eco.tcl) repairs timing on the signed-off routed database, here that of
 backend run 7 as rebuilt and signed off at 13:40 UTC (setup +15.4 ps at SS, hold +7.0 ps at FF). Until now it
 removed every signal net's wires and routed the whole block again, because an incremental detailed route had

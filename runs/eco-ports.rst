@@ -125,7 +125,7 @@ the stage stopped before any wire was removed::
 
     ECO port clk: eco_port_clk (BUFx6f_ASAP7_75t_L) drives clk_buffered
     ECO edits: 33 cells added, 0 resized
-    Error: eco.tcl, 389 ECO: clock nets would be rerouted: clk clk_buffered
+    Error: eco.tcl, 449 ECO: clock nets would be rerouted: clk clk_buffered
 
 Result
 ------
@@ -207,8 +207,10 @@ order, outline and placement and whose goals hold the ECO to 32 cells and 36 rer
      - 32, 0, 0, 0; 36
 
 Setup at SS moved by +0.1 ps and hold at FF by less than 0.1 ps. The ``res_`` outputs that now pass through a
-BUFx4 were far from critical, and the shorter wires left on the shared nets offset the buffer. The mean clock
-arrival at the port registers moved by 0.5 ps although no clock wire changed, because the new wires next to
+BUFx4 were far from critical, and the shorter wires left on the shared nets offset the buffer. The ECO's own timing repair
+acts only where setup falls below 0 ps or hold below 5 ps, and on the release database (setup +15.1 ps, hold
++7.4 ps) it had nothing to do, so no path of ``ref_`` or ``res_`` needed repair after the buffers went in. The
+mean clock arrival at the port registers moved by 0.5 ps although no clock wire changed, because the new wires next to
 the clock nets change their coupling in the extraction. The hand-off SDCs therefore name another reference
 register of the same arrival, and were copied into views/ again.
 
