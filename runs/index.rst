@@ -244,6 +244,15 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,274 (45,519 cells)
      - eco-ports
+   * - release 1.1
+     - 252f6f3
+     - synthesis to GDS, the port ECO and views from a fresh clone of 55efbd2, whole sign-off of both databases and the release runs
+     - +15.3 / 0 (sign-off)
+     - +7.4 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,274 (45,519 cells)
+     - release-1.1
 
 Releases
 --------
@@ -260,3 +269,6 @@ and judged.
    * - 1.0
      - 7ec5ce6
      - release-1.0
+   * - 1.1
+     - 55efbd2
+     - release-1.1

@@ -19,10 +19,16 @@ release 1.0 database: every output pin has a driver of its own, every constant o
 and `scan_en` one buffer at its pin (runs/eco-ports.rst). `make signoff` rebuilds release 1.0's database
 exactly, applies the ECO and signs off both: `signoff/kalyke_ifs.toml` the release database and
 `signoff/kalyke_ifs_eco.toml` the ECO's, which is the one handed off. signoff/pending is empty.
+Release 1.1 is commit 55efbd2. `make signoff` on a fresh clone of it, with its own empty build folder, ended in
+`SIGNOFF PASS kalyke_ifs: 30 passed` and `SIGNOFF PASS kalyke_ifs_eco: 32 passed` with every own check passing,
+and `signoff run --release` of each configuration on that build passed too (runs/release-1.1.rst). The
+figures below come from the working build of the same inputs, whose final and ECO DEFs the release build
+reproduced byte for byte. Later commits add only the release record.
 
 | release | commit | record |
 |---|---|---|
 | 1.0 | 7ec5ce6 | runs/release-1.0.rst |
+| 1.1 | 55efbd2 | runs/release-1.1.rst |
 
 ## Targets against results
 
@@ -113,16 +119,16 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
 flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks. On fresh clones of commits 7ec5ce6 and b8f2a33 with an empty HOME it passed in about eleven
-minutes.
+floorplan, scan and shift-clock checks. On fresh clones of commits 757eaee and 55efbd2 with an empty HOME it
+passed in about eight minutes.
 
 `make signoff` builds every stage from a clean checkout to GDS, runs the port ECO on the final database and
 writes the hand-off views from the ECO's database. It then runs the whole `signoff run` of both
 configurations side by side, `signoff/kalyke_ifs.toml` on build/final and `signoff/kalyke_ifs_eco.toml` on
 build/eco, and our own checks on the ECO's database and views, the port isolation check and the timing-model
 figures among them. Each stage saves its database under build/ and reruns only when the content of its inputs
-changes. On this machine it takes about an hour and three quarters, 40 minutes of it in detailed routing and
-15 in the ECO. build/ is not part of the repository.
+changes. On this machine it took an hour and a half for release 1.1, 47 minutes of it in detailed routing and
+13 in the ECO. build/ is not part of the repository.
 
 The hand-off views land in build/views:
 
