@@ -8,6 +8,7 @@
     "rtl/ifs_sram_ref.sv",
     "rtl/ifs_sram_inter.sv",
     "rtl/ifs_sram_src.sv",
+    "sim/checks/ifs_sram_gate_check.sv",
     "rtl/ifs_apb_regs.sv",
     "rtl/ifs_hfilter_lane.sv",
     "rtl/ifs_hfilter_array.sv",

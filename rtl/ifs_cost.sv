@@ -346,6 +346,7 @@ module ifs_cost
 
   ifs_sram_src u_source (
     .clk(clk),
+    .scan_en(scan_en),
     .wen(store_valid_q),
     .waddr(store_addr_q),
     .wdata(store_data_q),

@@ -436,6 +436,7 @@ module ifs_ref_fetch
 
     ifs_sram_ref u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(ram_ce[s]),
       .we(ram_we[s]),
       .addr(ram_addr[s]),

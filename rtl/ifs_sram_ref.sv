@@ -1,6 +1,7 @@
-// Reference window memory, one 256x64 single-port macro
+// Reference window memory, one 256x64 single-port macro behind its own clock gate
 module ifs_sram_ref (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,13 @@ module ifs_sram_ref (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only in cycles with an access. Its read data holds between reads.
+  ifs_clock_gate u_cg_macro (.clk(clk), .enable(ce), .test_enable(scan_en), .gclk(macro_clk));
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

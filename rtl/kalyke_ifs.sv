@@ -199,6 +199,7 @@ module kalyke_ifs
   for (genvar m = 0; m < 6; m++) begin : g_inter
     ifs_sram_inter u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(inter_wr_enable[m] || inter_rd_enable[m]),
       .we(inter_wr_enable[m]),
       .addr(inter_wr_enable[m] ? inter_wr_addr : inter_rd_addr),
