@@ -87,12 +87,13 @@ build/scan/inputs.sha: $(PDN_DB) FORCE
 $(SCAN_DB): build/scan/inputs.sha $(PDN_DB)
 	STAGE_DIR=build/scan $(OPENROAD_PY) -exit flow/scan_swap.py 2>&1 | tee build/scan/scan_swap.log
 
-# lane register slices
+# lane register slices, and the ready flops beside their pins
 build/slices/inputs.sha: $(SCAN_DB) FORCE
-	$(call stamp,slices,$(COMMON_INPUTS) flow/slices.py $(SCAN_DB))
+	$(call stamp,slices,$(COMMON_INPUTS) flow/slices.py flow/port_flops.py $(SCAN_DB))
 
 $(SLICES_DB): build/slices/inputs.sha $(SCAN_DB)
 	STAGE_DIR=build/slices $(OPENROAD_PY) -exit flow/slices.py 2>&1 | tee build/slices/slices.log
+	STAGE_DIR=build/slices $(OPENROAD_PY) -exit flow/port_flops.py $(PORT_FLOPS) 2>&1 | tee build/slices/port_flops.log
 
 # global placement
 build/gpl/inputs.sha: $(SLICES_DB) FORCE
@@ -146,4 +147,4 @@ clean:
 	rm -rf build/synth build/floorplan build/pdn build/scan build/slices build/gpl build/place build/ci
 
 include flow/backend.mk
-include flow/eco.mk
+

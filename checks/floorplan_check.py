@@ -80,13 +80,12 @@ def setting(name):
     return settings[name]
 
 
-value = setting("CORE_UTILIZATION")
-if value is not None:
-    number = float(value) * (100 if float(value) <= 1 else 1)
-    report(abs(number - UTILIZATION) < 1e-6, "settings utilization", f"CORE_UTILIZATION {value} (target {UTILIZATION:g}%)")
-value = setting("ASPECT_RATIO")
-if value is not None:
-    report(abs(float(value) - ASPECT) < 1e-6, "settings aspect", f"ASPECT_RATIO {value} (target {ASPECT:g})")
+width = setting("DIE_WIDTH")
+height = setting("DIE_HEIGHT")
+if width is not None and height is not None:
+    ratio = float(width) / float(height)
+    report(abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE, "settings outline",
+           f"DIE_WIDTH {width} x DIE_HEIGHT {height} um, {ratio:.3f}:1 (target {ASPECT:g}:1 +/- 1%)")
 low = setting("MIN_ROUTING_LAYER")
 high = setting("MAX_ROUTING_LAYER")
 if low is not None and high is not None:

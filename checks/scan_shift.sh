@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${NETLIST:-build/final/kalyke_ifs.v}
-chains=${CHAINS:-build/stitch/chains.tsv}
+chains=${CHAINS:-build/cts/chains.tsv}
 out=${CHECK_OUT:-build/checks/scan_shift}
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 for file in "$netlist" "$chains"; do

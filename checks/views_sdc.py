@@ -15,9 +15,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--views", default="build/views", help="folder of the hand-off netlist, SPEF and SDCs")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-parser.add_argument("--reference", default="build/signoff_eco/report.json",
+parser.add_argument("--reference", default="build/signoff/report.json",
                     help="the sign-off run's report.json, or the recorded figures in runs/signoff.csv")
-parser.add_argument("--name", default="kalyke_ifs_eco", help="the configuration whose recorded figures are read")
+parser.add_argument("--name", default="kalyke_ifs", help="the configuration whose recorded figures are read")
 parser.add_argument("--tolerance", type=float, default=0.02, help="largest difference, as a share of the period")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--out", default="build/checks/views_sdc", help="folder for the session logs")

@@ -272,7 +272,12 @@ macros are never used. The macros take 3,852 um2 together.
 
 Every macro returns read data in the cycle after a read and holds it until the
 next read. The wrappers drive the write mask to all ones and the chip enable
-only on an access. The kit ships no simulation model for fakeram7_128x64 and
+only on an access. Each macro clock pin also has a clock gate of its own in its
+wrapper, open only in cycles with an access of that pin: the chip enable for a
+single-port macro, the write enable for the register file's ``wclk`` and the
+read enable for its ``rclk``. A macro then sees no clock edge between accesses,
+and its read data holds because nothing clocks it. At the sustained workload
+the gates are open for about a third of the cycles (see Power). The kit ships no simulation model for fakeram7_128x64 and
 the wrong ports for the register file, so we keep our own models of all three
 with the kit's pin names.
 
@@ -439,14 +444,17 @@ Every flop is a scan flop (SDFH, which has only a QN output, so the chains
 invert). There are 8 chains whose lengths differ by at most one. Our own odb
 scripts swap the flops after the power grid is built and stitch the chains by
 location after global placement, because the flow's ``scan_replace`` fails on
-ASAP7. The APB flops form one segment of one
+ASAP7. Once the clock tree is built the chains are ordered again, so that
+consecutive flops share a leaf of the tree wherever they can, each chain starts
+by its ``scan_in`` pin and ends by its ``scan_out`` pin. A hop within one leaf
+needs no hold buffer. The APB flops form one segment of one
 chain behind a DLLx1 lockup latch, and no chain ends on a synchronizer's first
 stage. The macros are not scanned. In shift the tester drives ``clk`` and
 ``pclk`` at 100 MHz in phase.
 
 Every register group with an enable sits behind an ``ifs_clock_gate`` (an ICG
 cell whose test enable is ``scan_en``), including the lanes, the coefficient
-copies, the skid buffers and the configuration. With ``test_mode`` at 1 the
+copies, the skid buffers, the configuration and every SRAM clock pin. With ``test_mode`` at 1 the
 reset synchronizers pass their pins straight through.
 
 The sign-off modes set the test controls by case analysis. In ``func``,
@@ -564,8 +572,11 @@ database every scripted register lies within 2 um of its assigned site.
 Clocking
 --------
 
-``clk`` has one tree from its south pin. The SRAM clock pins join the
-register tree, and the clock gates are the ICG cells of the RTL wrappers.
+``clk`` has one tree from its south pin, and the clock gates are the ICG cells
+of the RTL wrappers. Each SRAM clock pin is driven by its own gate, whose clock
+input joins the register tree at the leaf level beside the macro. The gate
+takes the place of a leaf buffer there (it is sized up to ICGx5 for the 25 fF
+clock pin), so the macro is clocked with the registers around it.
 After the tree is built the SDC is read again and timing is repaired at the
 slow and fast corners. ``pclk`` has its own tree for the APB registers only.
 The two clocks are asynchronous, and every crossing goes through ``ifs_sync``

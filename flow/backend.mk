@@ -26,6 +26,9 @@ CTS_INPUT ?= $(PLACE_DB)
 # port buffers, placed ahead of the tree
 export PORT_BUFFER := BUFx4_ASAP7_75t_L
 
+# SRAM clock gates, which stand in for leaf buffers of the register tree
+export SRAM_GATE_CELL := ICGx5_ASAP7_75t_L
+
 # clock tree: LVT buffers, strong enough for 60 ps at the register pins at the typical corner
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
@@ -58,12 +61,12 @@ KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 # the settings that each stage's stamp holds
 STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
 REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY)
-CTS_SETTINGS := $(PORT_BUFFER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
+CTS_SETTINGS := $(PORT_BUFFER) $(SRAM_GATE_CELL) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
 
-# sign-off: the two configurations run side by side
-SIGNOFF_JOBS := 7
+# sign-off
+SIGNOFF_JOBS := 8
 
 # views
 VIEW_CORNERS := slow typical fast
@@ -98,13 +101,21 @@ $(STITCH_DB): build/stitch/inputs.sha
 	  || { tail -20 build/stitch/stitch.log; exit 1; }
 	@grep "SCAN" build/stitch/stitch.log
 
-# clock trees and repair at both corners
+# clock trees, the scan chains ordered again by clock leaf, and repair at both corners
+CHAINS_FILE := build/cts/chains.tsv
 build/cts/inputs.sha: $(CTS_INPUT) FORCE
-	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
+	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/ports.tcl flow/scan_stitch.py flow/cts_repair.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
 
 $(CTS_DB): build/cts/inputs.sha
 	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
 	  || { tail -20 build/cts/cts.log; exit 1; }
+	$(OPENROAD_PY) -exit flow/scan_stitch.py --order leaf \
+	  --input build/cts/tree.odb --output build/cts/ordered.odb --chains-file $(CHAINS_FILE) \
+	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) > build/cts/order.log 2>&1 \
+	  || { tail -20 build/cts/order.log; exit 1; }
+	@grep "SCAN" build/cts/order.log
+	STAGE_DIR=build/cts STAGE_INPUT=build/cts/ordered.odb $(OPENROAD) -exit flow/cts_repair.tcl > build/cts/repair.log 2>&1 \
+	  || { tail -20 build/cts/repair.log; exit 1; }
 	@cat build/cts/summary.rpt
 
 # global routing and repair on its parasitics
@@ -143,10 +154,8 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 	  --output $@ > build/final/stream_gds.log 2>&1 || { cat build/final/stream_gds.log; exit 1; }
 	@grep INFO build/final/stream_gds.log
 
-# hand-off views
-# They come from the port ECO's database (flow/eco.mk), the one that is signed off and handed off.
-ECO_DIR ?= build/eco
-HANDOFF_DIR := $(ECO_DIR)
+# hand-off views, from the release database
+HANDOFF_DIR := build/final
 HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN).odb
 export VIEW_DB := $(HANDOFF_DB)
 export VIEW_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
@@ -192,8 +201,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/$(DESIGN)_%.sdc $(FLOW_S
 	@tail -1 $(VIEWS_DIR)/handoff_$*.log
 
 # scan chain table for the test team, traced in the hand-off netlist
-$(VIEWS_DIR)/scan_chains.rst: $(VIEWS_DIR)/$(DESIGN).v build/stitch/chains.tsv flow/scan_table.py
-	$(PYTHON_EXE) flow/scan_table.py --chains build/stitch/chains.tsv --netlist $(VIEWS_DIR)/$(DESIGN).v --output $@
+$(VIEWS_DIR)/scan_chains.rst: $(VIEWS_DIR)/$(DESIGN).v $(CHAINS_FILE) flow/scan_table.py
+	$(PYTHON_EXE) flow/scan_table.py --chains $(CHAINS_FILE) --netlist $(VIEWS_DIR)/$(DESIGN).v --output $@
 
 # Copies the generated hand-off files into views/ to be committed; the sign-off run compares the two.
 views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
@@ -202,7 +211,7 @@ views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 # The views against the routed block and its sign-off run, which must have run first
 check-views: views
 	@status=0; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff_eco/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
 	exit $$status
@@ -213,26 +222,21 @@ check-views: views
 model-figures: views
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs
 
-# The whole block to GDS, the port ECO and the views, then the sign-off of both databases and the project's own
-# checks. The release database (build/final) is signed off with signoff/kalyke_ifs.toml and the ECO's with
-# signoff/kalyke_ifs_eco.toml, side by side. The own checks of the layout and the views read the ECO's
-# database, which is the one handed off.
+# The whole block to GDS and the views, then the sign-off run and the project's own checks.
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 signoff: views $(FINAL_GDS)
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff > build/signoff.log 2>&1 & release=$$!; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs_eco.toml --out build/signoff_eco > build/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; cat build/signoff.log; \
-	wait $$eco || status=1; cat build/signoff_eco.log; \
-	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(STITCH_DB) --floorplan-db $(FLOORPLAN_DB) \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff > build/signoff.log 2>&1 || status=1; \
+	cat build/signoff.log; \
+	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(HANDOFF_DB) --floorplan-db $(FLOORPLAN_DB) \
 	  --settings flow/settings.mk || status=1; \
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \
 	bash checks/four_state.sh || status=1; \
-	NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHAINS=build/stitch/chains.tsv bash checks/scan_shift.sh || status=1; \
+	NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHAINS=$(CHAINS_FILE) bash checks/scan_shift.sh || status=1; \
 	$(OPENROAD_PY) -exit checks/slice_check.py --db $(HANDOFF_DB) --sites $(SLICE_SITES) || status=1; \
 	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(HANDOFF_DB) || status=1; \
 	$(OPENROAD_PY) -exit checks/port_isolation.py --db $(HANDOFF_DB) || status=1; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff_eco/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs || status=1; \
@@ -250,4 +254,4 @@ hold-classes: $(FINAL_DB)
 	  --buffers build/hold/hold_buffers.tsv | tee build/hold/hold_classes.md
 
 backend-clean:
-	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_eco
+	rm -rf build/stitch build/cts build/route build/final build/views build/signoff

@@ -1,4 +1,4 @@
-# Clock trees for clk and pclk, then timing repair at both corners
+# Clock trees for clk and pclk, with the SRAM clock gates hung on the register leaves
 
 source $::env(FLOW_DIR)/load.tcl
 read_sdc $::env(FLOW_SDC)
@@ -8,68 +8,23 @@ set block [ord::get_db_block]
 # slice registers hold their sites
 source $::env(FLOW_DIR)/slice_hold.tcl
 
-# A buffer at every port
-# Sign-off wants a buffer or an inverter between each switching port and its logic. The scan outputs leave
-# straight from their chains' last flops, and some APB, reset and test inputs reach gates directly.
-set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-set core [$block getCoreArea]
-set port_count 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk pclk}} {
-    continue
-  }
-  set bare 0
-  set constant 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match TIE* [$master getName]]} {
-      set constant 1
-    }
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare || $constant} {
-    continue
-  }
-  incr port_count
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_count]
-  set inner [odb::dbNet_create $block port_buffer_net_$port_count]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set buffer_in $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      set buffer_out $iterm
-    }
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    $buffer_in connect $net
-    $buffer_out connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    $buffer_in connect $net
-    $buffer_out connect $inner
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-puts "Ports buffered: $port_count"
+source $::env(FLOW_DIR)/ports.tcl
 detailed_placement
 
-# SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a separate macro tree that arrives far from the registers,
-# so their pins are taken off before the tree is built and joined to its register leaves afterwards.
-set macro_clocks {}
-set macro_count 0
+# SRAM clock gates off the tree
+# Every macro clock pin has a clock gate of its own. The tree builder would put the macros on a separate tree
+# that arrives far from the registers, so each gate's clock input is taken off before the tree is built and
+# joined to the register leaf level beside its macro afterwards, where the gate stands in for a leaf buffer.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set sram_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -84,16 +39,19 @@ foreach inst [$block getInsts] {
     if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_register_clock]} {
       continue
     }
-    dict lappend macro_clocks [$inst getName] [list $iterm $net]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    lappend sram_gates [list $gate $clock_pin [$clock_pin getNet] $iterm]
   }
 }
-dict for {name pins} $macro_clocks {
-  foreach pin $pins {
-    lassign $pin iterm net
-    $iterm disconnect
-  }
+foreach entry $sram_gates {
+  [lindex $entry 1] disconnect
 }
-puts "Macro clock pins taken off the tree: [dict size $macro_clocks] macros"
+puts "SRAM clock gates taken off the tree: [llength $sram_gates]"
 
 # trees
 # The buffers and dummy loads come from the slow corner's library: a cell taken from the fast corner's has no
@@ -187,9 +145,10 @@ foreach leaf [$block getInsts] {
 }
 puts "Clock leaves split for their width: $split_count"
 
-# SRAM clock pins on the register tree
-# Each macro gets its own buffer beside its clock pin, fed from the net that feeds the nearest register leaf,
-# so it arrives with the registers around it. A fakeram clock pin loads about as much as forty flops.
+# SRAM clock gates on the register tree
+# Each gate stands beside its macro's clock pin, fed from the net that feeds the nearest register leaf, so
+# that the macro is clocked with the registers around it. A macro clock pin loads about as much as forty
+# flops, so the gate takes the strength of a leaf buffer.
 proc register_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -213,9 +172,11 @@ proc register_leaves {net} {
   return $leaves
 }
 
-dict for {name pins} $macro_clocks {
-  set root [lindex $pins 0 1]
-  set box [[lindex $pins 0 0] getBBox]
+set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $sram_gates {
+  lassign $entry gate clock_pin root macro_pin
+  set box [$macro_pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
@@ -229,54 +190,19 @@ dict for {name pins} $macro_clocks {
     }
   }
   if {$nearest eq ""} {
-    error "no register leaf on the clock of $name"
+    error "no register leaf on the clock of [$gate getName]"
   }
   foreach iterm [$nearest getITerms] {
     if {[$iterm isInputSignal]} {
       set feed [$iterm getNet]
     }
   }
-  set loads {}
-  foreach pin $pins {
-    [lindex $pin 0] connect $feed
-    lappend loads [get_pins $name/[[[lindex $pin 0] getMTerm] getName]]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  incr macro_count
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -net [$feed getName] -load_pins $loads \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name clkbuf_macro_$macro_count -net_name clknet_macro_$macro_count
-  puts "Macro $name hangs on the leaf level beside [$nearest getName], [expr {$best / $dbu}] um away"
+  $clock_pin connect $feed
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {min($pin_x, [[$block getCoreArea] xMax] - [$gate_master getWidth])}] $pin_y
+  $gate setPlacementStatus PLACED
+  puts "SRAM gate [$gate getName] hangs on the leaf level beside [$nearest getName], [expr {$best / $dbu}] um away"
 }
 detailed_placement
 
-# timing with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source $::env(FLOW_DIR)/backend_report.tcl
-puts [timing_summary]
-
-# setup first, then hold with margin; the shift paths are in, since scan_en is free in the flow's SDC
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-source $::env(FLOW_DIR)/hold_margin.tcl
-set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-clear_hold_margins $margin_pins
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# reports
-set reports $::env(STAGE_DIR)
-write_path_reports $reports ""
-report_clock_skew > $reports/clock_skew.rpt
-report_clock_skew -hold >> $reports/clock_skew.rpt
-set summary [open $reports/summary.rpt w]
-puts $summary [timing_summary]
-puts $summary [report_clock_arrivals]
-close $summary
-report_design_area >> $reports/summary.rpt
-
-write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_db $::env(STAGE_DIR)/tree.odb

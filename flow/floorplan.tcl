@@ -22,27 +22,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is a 1.6:1 rectangle whose core, one margin in from each edge, holds
-# cells and macros at the starting utilization. The core height is rounded to
-# pairs of rows so that the rails pair up, and the width to whole sites.
-set utilization $::env(CORE_UTILIZATION)
-set ratio $::env(ASPECT_RATIO)
+# The outline was fixed at RTL freeze: a 1.6:1 die whose core, one margin in from each edge, held the
+# frozen netlist's cells and macros at the starting utilization, in whole row pairs and sites.
 set margin $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2.0 * $margin * ($ratio + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-
-set row_pair 0.54
-set site_width 0.054
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_pair) * $row_pair}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [expr {round(($ratio * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 
 puts "outline: standard cells $cell_count, [format %.1f $cell_area] um2"
 puts "outline: macros [format %.1f $macro_area] um2"
-puts "outline: core target ([format %.1f $cell_area] + [format %.1f $macro_area]) / $utilization = [format %.1f $core_target] um2"
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um (ratio [format %.3f [expr {$die_width / $die_height}]])"
 puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um, margin $margin um"
 puts "outline: starting utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"

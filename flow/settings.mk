@@ -46,8 +46,10 @@ export TIE_LO := TIELOx1_ASAP7_75t_L L
 export TIE_HI := TIEHIx1_ASAP7_75t_L H
 
 # floorplan
-export CORE_UTILIZATION := 0.54
-export ASPECT_RATIO := 1.6
+# The outline, fixed at RTL freeze, is the 1.6:1 die that held the frozen netlist at 54% starting
+# utilization (5,318.9 um2 of cells and 3,852.3 um2 of macros in a 165.456 x 102.600 um core).
+export DIE_WIDTH := 167.616
+export DIE_HEIGHT := 104.760
 export CORE_MARGIN := 1.08
 export SITE := asap7sc7p5t
 export TAP_CELL := TAPCELL_ASAP7_75t_L
@@ -63,6 +65,8 @@ export PDN_M9_RES := 8.9e-3
 # placement
 export PLACE_DENSITY := 0.62
 export SLICE_SITES := build/slices/sites.csv
+# ready flops beside their pins, held at their sites like the slices
+export PORT_FLOPS := ref_ready src_ready
 export CLOCK_WIRE_LAYER := M5
 export MAX_FANOUT := 24
 
