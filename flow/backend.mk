@@ -26,8 +26,11 @@ CTS_INPUT ?= $(PLACE_DB)
 # port buffers, placed ahead of the tree
 export PORT_BUFFER := BUFx4_ASAP7_75t_L
 
-# SRAM clock gates, which stand in for leaf buffers of the register tree
-export SRAM_GATE_CELL := ICGx5_ASAP7_75t_L
+# SRAM clock gates, which stand in for leaf buffers of the register tree: one for each clock pin of the
+# eight single-port macros, and two for the register file. They take the leaf gate cell, as does a gate
+# that drives two leaf buffers after a wide leaf is split.
+export LEAF_GATE_CELL := ICGx5_ASAP7_75t_L
+export SRAM_CLOCK_PINS := 10
 
 # clock tree: LVT buffers, strong enough for 60 ps at the register pins at the typical corner
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
@@ -48,6 +51,13 @@ export HOLD_MARGIN := 12
 export HOLD_EXTRA := scan_port 18 sram 5
 # the SDC's hold uncertainty, which the extra margins replace at their capture pins for the repair
 export HOLD_UNCERTAINTY := 8
+# Hold is repaired with the kit's hold buffers, which the platform's xp rule bars from every other use. One
+# HB4xp67 gives about three times the fast-corner delay of a BUFx2 for 1.4 times its area, so the clock-tree
+# stage of backend run 10 placed 842 hold cells where BUFx2 alone took 2,146. Hold repair keeps 15 ps of setup
+# slack, because without it the delay cells landed on setup-critical paths and took setup at SS from +14.2 to
+# +1.4 ps.
+export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_SETUP_MARGIN := 15
 
 # routing
 export ROUTE_THREADS := 8
@@ -60,8 +70,8 @@ KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 
 # the settings that each stage's stamp holds
 STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
-REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY)
-CTS_SETTINGS := $(PORT_BUFFER) $(SRAM_GATE_CELL) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
+REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY) $(HOLD_CELLS) $(HOLD_SETUP_MARGIN)
+CTS_SETTINGS := $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
 

@@ -35,18 +35,20 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
-    if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_register_clock]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] != 2} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    if {[llength [$net getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock gate"
     }
     set gate [$driver getInst]
     set clock_pin [$gate findITerm CLK]
     lappend sram_gates [list $gate $clock_pin [$clock_pin getNet] $iterm]
   }
+}
+if {[llength $sram_gates] != $::env(SRAM_CLOCK_PINS)} {
+  error "[llength $sram_gates] SRAM clock gates found, [set ::env(SRAM_CLOCK_PINS)] expected"
 }
 foreach entry $sram_gates {
   [lindex $entry 1] disconnect
@@ -82,6 +84,7 @@ proc sink_centre {iterms} {
 
 set span_limit [expr {$::env(CTS_MAX_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
 set split_count 0
+set gates_sized 0
 foreach leaf [$block getInsts] {
   if {![string match clkbuf_* [$leaf getName]]} {
     continue
@@ -142,8 +145,16 @@ foreach leaf [$block getInsts] {
   }
   $twin setLocation [expr {int($far_x)}] [expr {int($far_y)}]
   $twin setPlacementStatus PLACED
+
+  # A twin behind a clock gate doubles the gate's load, which made an ICGx1 50 ps slow and its branch the
+  # latest of the tree, so that gate takes the leaf strength too.
+  set gate [driver_of $feed]
+  if {$gate ne "" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    [$gate getInst] swapMaster [[ord::get_db] findMaster $::env(LEAF_GATE_CELL)]
+    incr gates_sized
+  }
 }
-puts "Clock leaves split for their width: $split_count"
+puts "Clock leaves split for their width: $split_count, clock gates sized up for a twin: $gates_sized"
 
 # SRAM clock gates on the register tree
 # Each gate stands beside its macro's clock pin, fed from the net that feeds the nearest register leaf, so
@@ -172,7 +183,7 @@ proc register_leaves {net} {
   return $leaves
 }
 
-set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+set gate_master [[ord::get_db] findMaster $::env(LEAF_GATE_CELL)]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $sram_gates {
   lassign $entry gate clock_pin root macro_pin

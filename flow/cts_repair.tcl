@@ -16,7 +16,9 @@ puts [timing_summary]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(FLOW_DIR)/hold_margin.tcl
 set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 clear_hold_margins $margin_pins
 detailed_placement
 check_placement -verbose

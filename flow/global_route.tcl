@@ -34,7 +34,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(FLOW_DIR)/hold_margin.tcl
 set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 clear_hold_margins $margin_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
