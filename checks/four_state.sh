@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 out=${CHECK_OUT:-build/checks/four_state}
 mkdir -p "$out"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Icarus reads no bind statement, so the bound SRAM gate check stays out of this run.
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("sim/checks/")))')
 
 iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
   checks/models/ICGx1_ASAP7_75t_L.v sim/macros/*.sv "${rtl[@]}" checks/four_state_tb.sv

@@ -156,6 +156,69 @@ foreach leaf [$block getInsts] {
 }
 puts "Clock leaves split for their width: $split_count, clock gates sized up for a twin: $gates_sized"
 
+# Registers on branch nets go to the nearest leaf below
+# The tree builder can leave a lone register on a branch net among its buffers. In backend run 10 one such
+# flop sat 16 ps of wire from a BUFx12 branch and saw 64 ps of clock slew at TT against the kit's 60, so it
+# moves to the nearest leaf net under that branch.
+proc leaf_nets_below {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst getFirstOutput] getNet]
+    set below [leaf_nets_below $out]
+    if {[llength $below]} {
+      lappend leaves {*}$below
+    } else {
+      lappend leaves [list $out $inst]
+    }
+  }
+  return $leaves
+}
+
+set moved_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set branch 1
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branch || ![llength $registers]} {
+    continue
+  }
+  set leaves [leaf_nets_below $net]
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best inf
+    foreach entry $leaves {
+      lassign $entry leaf_net leaf_buffer
+      lassign [$leaf_buffer getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf_net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved_count
+    puts "Register [[$iterm getInst] getName] moved from branch [$net getName] to leaf [$nearest getName]"
+  }
+}
+puts "Registers moved from branch nets to leaves: $moved_count"
+
 # SRAM clock gates on the register tree
 # Each gate stands beside its macro's clock pin, fed from the net that feeds the nearest register leaf, so
 # that the macro is clocked with the registers around it. A macro clock pin loads about as much as forty
