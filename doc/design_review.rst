@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it.
 Each finding below has its failing case, the fix now in the Specification
 and the Interface page, and the test or run that shows the fix. A second review
-of the corrected plan found four more faults (R2-1 to R2-4).
+of the corrected plan found four more faults (R2-1 to R2-4). Release 1.2 put a
+clock gate in front of every SRAM clock pin and ordered the scan chains by clock
+leaf, and a review of that change found G-1 to G-4.
 
 The review also recomputed, and found correct, the arithmetic widths, the
 phase-0 paths, the beat formats and addresses, the absence of single-port
@@ -146,3 +148,43 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
        ``clk`` cycles.
      - run short_reset: six core resets of 3 ``clk`` cycles at six ``pclk``
        phases, in traffic and idle
+   * - G-1
+     - serious
+     - The rule that hangs each SRAM gate beside its macro could pick a leaf
+       net behind another gate, such as the 6:1 select's. The macro clock
+       would then be ``clk`` and the select enable and ``ce``, so the 92
+       writes of ``H(0)`` on an idle engine would reach no macro. Timing and
+       scan shift would not see it.
+     - The gate's clock input joins the net that feeds the nearest register
+       leaf buffer, found from the clock root through buffers only, so no
+       other gate can stand between the root and the SRAM gate.
+     - equivalence between the RTL and the final netlist, and the bench on
+       the final netlist (sign-off gatesim)
+   * - G-2
+     - serious
+     - The gate's clock arrives one leaf level ahead of the launching flops,
+       and its enable setup is about 55 ps, so a ``ce`` that met the macro pin
+       with less than about 65 ps of slack would fail at the gate. With ideal
+       clocks placement and the early check would not show it.
+     - None needed. On the clock tree of backend run 10, before repair, the
+       ten enables had 325 to 540 ps of slack at SS. The enables are timed
+       like any other path from the tree onward.
+     - sign-off timing in ``func`` at SS (the ten ``ENA`` pins are timed
+       endpoints)
+   * - G-3
+     - minor
+     - CI's floorplan and scan check reads the placed database, and the
+       chains are ordered again only after the tree, so a broken order
+       (balance, APB segment, a chain ending on a synchronizer's first stage)
+       would pass it.
+     - ``make signoff`` runs the same check on the final database.
+     - checks/floorplan_check.py on the final database, the scan shift
+       simulation on the final netlist and sign-off ``crossings``
+   * - G-4
+     - minor
+     - The plan still said that the SRAM clock pins join the register tree,
+       counted 92 clock gates and counted each SRAM at its ungated power.
+     - The Specification's Memories, Clocking, Test mode, Power and Sizes
+       sections describe the gates.
+     - this review
+

@@ -6,16 +6,16 @@ has eight encoder cores, each with one instance, so the block is placed eight
 times. Each copy is independent and needs its own clocks, resets, streams, APB
 select and scan chains. Pins and their behaviour are given in the Interface
 page, and the layout in the Specification. The figures here come from the
-database of release 1.1, which is backend run 9 after the port ECO, and its
-whole sign-off run unless a line says otherwise.
+database of release 1.2, which is backend run 10, and its whole sign-off run
+unless a line says otherwise.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from a clean checkout, through every
-stage of the flow and the port ECO (runs/ record eco-ports), and writes them
-to ``build/views/``. Every view comes from the ECO's database, the one that is
-signed off. The two mode SDCs and
+stage of the flow, and writes them to ``build/views/``. Every view comes from
+the release database (``build/final``), the one that is signed off. The two
+mode SDCs and
 the scan chain table are generated from the routed block and also kept in
 ``views/``; ``make views-update`` refreshes that copy, and the sign-off run
 checks that it equals the one just built. ``make check-views`` checks the
@@ -83,13 +83,14 @@ views, model less flat timing of the block from its netlist and SPEF:
 
 - An output's delay table is indexed by the capacitance of the whole net, so
   the block's own wire on that net must be added to the load at the top. It
-  is 8.8 fF on ``ref_ready``, 7.6 fF on ``src_ready``, up to 5.9 fF on
-  ``scan_out``, 2.6 fF on ``apb_`` and 0.7 fF on ``res_``. Read at the 5 fF
-  port load alone, the model is up to 42 ps early at SS (``src_ready``), and
-  with the wire added it is within 4.5 ps of flat timing at every corner.
+  is up to 2.3 fF on ``apb_``, 0.8 fF on ``res_``, 0.6 fF on ``ref_ready``,
+  0.4 fF on ``src_ready`` and 0.2 fF on ``scan_out``, because every output
+  now leaves from a driver at its pin. Read at the 5 fF port load alone, the
+  model is up to 12.3 ps early at SS (``apb_``), and with the wire added it
+  is within 1.1 ps of flat timing at every corner.
 - Each output has only its late clock-to-output, so the earliest
-  clock-to-output at the top is read up to 24 ps (SS), 17 ps (TT) and 13 ps
-  (FF) late, on ``res_data`` and ``scan_out``. Keep that margin on hold at the
+  clock-to-output at the top is read up to 21 ps (SS), 15 ps (TT) and 11 ps
+  (FF) late, on ``res_data``. Keep that margin on hold at the
   receivers, or time the block flat from its netlist and SPEF.
 - ``rst_n`` and ``presetn`` appear as setup arcs against ``clk`` and ``pclk``.
   The top must keep its own bound of 889 ps on each, with
@@ -98,9 +99,11 @@ views, model less flat timing of the block from its netlist and SPEF:
 - Every arc through an SRAM rests on the macros' abstract typical view and is
   an estimate.
 
-Before the port ECO, seven ``apb_prdata`` bits and four ``res_data`` bits
-each shared one net, so their arcs were read at the other ports' 30 fF and
-were up to 82 ps early at SS. That is gone (runs/ record eco-ports).
+In release 1.0 seven ``apb_prdata`` bits and four ``res_data`` bits each
+shared one net, so their arcs were read at the other ports' 30 fF and were up
+to 82 ps early at SS. Release 1.1 mended that by an ECO (runs/ record
+eco-ports), and from release 1.2 on the flow gives every output its own
+driver or tie cell before the clock tree.
 
 Placing the copies
 ------------------
@@ -144,10 +147,14 @@ Power
 -----
 
 At the sustained workload (bench run workload, one block every 471 cycles at
-1.125 GHz) the block draws 47.6 mW at TT, of which 31.5 mW in the nine
-SRAMs. The SRAM figures come from the kit's abstract Liberty, about 3.2 mW a
-macro and twice that for the register file with its two clocks, and are
-estimates. Leakage is 1.2 mW at TT and grows about seven times at SS.
+1.125 GHz) the block draws 24.5 mW at TT, of which 8.95 mW in the nine
+SRAMs and 15.6 mW in the cells. Each SRAM clock pin has a clock gate of its
+own, open only in cycles with an access, between 12% (the source memory's
+write clock) and 59% (its read clock) of the workload. The SRAM figures come
+from the kit's abstract Liberty, which charges every clock edge the same
+energy whatever the enables, so they are estimates and show the most that
+gating can save. A compiled memory spends most of its energy per access.
+Leakage is 1.2 mW at TT and grows about seven times at SS.
 
 Clocks and resets
 -----------------
@@ -160,7 +167,7 @@ Clocks and resets
      - requirement
    * - ``clk``
      - 0.889 ns, one tree inside the block from the south pin. Mean arrival
-       at the registers 268.5 ps after the pin at SS, 166.9 ps at FF.
+       at the registers 263.7 ps after the pin at SS, 163.1 ps at FF.
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
@@ -271,6 +278,17 @@ Upstream obligations
 - The mode decision unit schedules on the result latency limit given in
   the Interface page.
 
+ECOs
+----
+
+The release database is signed off as built, and no ECO stage runs in
+``make signoff``. An ECO on it starts from ``build/final`` of the release
+commit as a script of its own, with its own sign-off configuration that
+includes the same limits and has a [frozen] table whose start is
+``build/final/kalyke_ifs.odb`` and its own goals (cells added, nets
+rerouted). Release 1.1 (commit 55efbd2) holds such a stage, flow/eco.tcl with
+incremental routing that keeps the clock nets' wires, and its configuration.
+
 Scan and test mode
 ------------------
 
@@ -278,7 +296,10 @@ The block has 8 scan chains of 633 to 634 flops on ``scan_in[i]`` and
 ``scan_out[i]``, listed with their clocks, lockup latch and polarity in
 ``scan_chains.rst``. Shift runs at 100 MHz with ``clk`` and ``pclk`` driven in
 phase. Every flop is a QN-only scan flop, so data inverts along a chain, and
-the pattern generator must account for it. The macros are not scanned.
+the pattern generator must account for it. The macros are not scanned, and
+their clock gates are open while ``scan_en`` is 1. The chains are ordered by
+leaf of the clock tree and start and end within 26 um of their pins, so the
+order in ``scan_chains.rst`` changes with every rebuild of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -322,14 +343,16 @@ halo from ``MACRO_HALO`` in ``flow/settings.mk``. It writes the placed
 database and ``build/slices/sites.csv``, the site of every register. The
 registers are FIRM, so that legalisation leaves them where they are, and
 ``flow/slice_hold.tcl`` makes them FIRM again before the clock tree and global
-routing.
+routing. ``flow/port_flops.py`` then puts the ``ref_ready`` and ``src_ready``
+flops on the nearest free sites beside their pins and appends them to the same
+file, so they are held and checked like the slices.
 
 To place them on a new floorplan, change the floorplan and run ``make
 slices`` or any later target. The columns follow the macros wherever they now
 stand, and the script stops with ``no room for a slice`` when a lane's band
 is full. The routed database that is signed off must hold every scripted
 register within 2 um of its site, which ``checks/slice_check.py`` checks in
-``make signoff`` (release 1.1, on the port ECO's database: 0.00 um over all 2,672
+``make signoff`` (release 1.2: 0.00 um over all 2,672
 registers).
 
 What was not analysed

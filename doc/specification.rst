@@ -582,6 +582,22 @@ slow and fast corners. ``pclk`` has its own tree for the APB registers only.
 The two clocks are asynchronous, and every crossing goes through ``ifs_sync``
 or ``ifs_reset_sync`` with its delay bounded by one core period.
 
+Power
+-----
+
+At the sustained workload (one block every 471 cycles) the block draws 24.5 mW
+at TT in backend run 10, 8.95 mW of it in the nine SRAMs. A macro clock pin
+sees an edge only in a cycle with an access of that pin, so the share of
+cycles in which a gate is open follows the Schedule. In steady state a
+reference macro is accessed in about 29 to 39% of the cycles, an intermediate
+macro in about 20% (39% for the winning kernel), the source memory's write
+port in 14% and its read port in 68%.
+
+The SRAM figures are estimates. The kit's abstract Liberty charges 1.345 pJ
+on every rising and falling clock edge whatever the enables are, so a closed
+gate saves all of it. A compiled memory spends most of its energy per access,
+and gating it would save much less.
+
 Power grid
 ----------
 
@@ -675,7 +691,7 @@ corner, 889 ps target, flat, no adder map, scan flops and clock gates never
 inferred). It gave 41,052 cells, below the planned 50,000, and nothing is
 padded or cut to reach that estimate. Four lanes stay, because it is the count
 nearest to 50,000 that the nine macros support (two lanes would be about half
-the size). The current netlist is the one placed in placement run 7.
+the size). The current netlist is release 1.2's, with the SRAM clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -683,22 +699,22 @@ the size). The current netlist is the one placed in placement run 7.
 
    * - figure
      - trial synthesis (runs/ record trial-synthesis)
-     - current netlist (placement run 7 in runs/)
+     - current netlist (backend run 10 in runs/)
    * - lanes
      - 4
      - 4
    * - cells, nine macros included
      - 41,052
-     - 41,139
+     - 40,672
    * - cell area
      - 5,344 um2 (7,700 um2 planned)
-     - 5,356 um2
+     - 5,321 um2
    * - flops
      - 5,023
      - 5,070
    * - clock gates
      - 76
-     - 92
+     - 102, ten of them on SRAM clock pins
    * - scan chain length, 8 chains
      - 627 or 628
      - 633 or 634
@@ -712,5 +728,5 @@ the size). The current netlist is the one placed in placement run 7.
      - 327
      - 327
 
-After placement in run 7 the block holds 41,112 cells plus 3,473 tap cells
-(5,840 um2, 57.1% of the core), 4 of them SLVT.
+After placement in backend run 10 the block holds 40,624 cells with its 3,452
+tap cells (5,802 um2, 56.9% of the core), one of them SLVT.

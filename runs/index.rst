@@ -253,6 +253,24 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,274 (45,519 cells)
      - release-1.1
+   * - backend 10, first
+     - 59e11fb
+     - gated SRAM clocks, ports isolated in the flow, chains ordered by clock leaf, HB delay cells for hold; synthesis to GDS, whole sign-off (FAIL: clock slew 64.3 ps on one flop, four-state fault run)
+     - +10.1 / 0 (sign-off)
+     - +6.1 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,107.8 (42,882 cells)
+     - power-recovery
+   * - backend 10
+     - 59e11fb
+     - same, rebuilt from the clock tree with the register moved off a branch net; whole sign-off
+     - +3.4 / 0 (sign-off)
+     - +5.5 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,106.0 (42,864 cells)
+     - power-recovery
 
 Releases
 --------

@@ -32,3 +32,22 @@ The frozen outline comes from the synthesis of the frozen RTL (run place-freeze,
 
 The cell count stays about 19% below the plan's estimate of 50,000 cells. The lane count stays at four, the
 only accepted count that meets the interval and latency goals with the nine macros.
+
+Release 1.2
+-----------
+
+The RTL is frozen again at commit 59e11fb. The reason is the power report of release 1.1: 31.5 of its 47.6 mW
+were in the nine SRAMs, nearly all of it internal power on their clock pins, which hung on the register tree
+without a gate and so were clocked on every cycle.
+
+The change puts each macro clock pin behind an ``ifs_clock_gate`` of its own inside its wrapper. The gate of a
+single-port macro opens on the chip enable, and the register file's ``wclk`` and ``rclk`` open on its write and
+read enables. The test enable is ``scan_en``, as on every other gate. The three wrappers take ``scan_en`` as a
+new input, and their three instantiations pass it on. The diff is 39 lines in six RTL files (one added line in
+each of ``ifs_cost``, ``ifs_ref_fetch`` and ``kalyke_ifs``, and the wrappers), and nothing in the datapath or
+control changed. A gate check (sim/checks/ifs_sram_gate_check.sv, bound into the wrappers) joined the design's
+file list, and synthesis keeps none of it.
+
+At this freeze the bench passes all 12 runs unchanged (471 cycles a block, 496 cycles of latency), with 100% of
+lines and branches covered. Each of the four planted gate faults fails all 12 runs, with the gate check's
+message in every run (runs/ record power-recovery).
