@@ -51,11 +51,11 @@ export HOLD_MARGIN := 12
 export HOLD_EXTRA := scan_port 18 sram 5
 # the SDC's hold uncertainty, which the extra margins replace at their capture pins for the repair
 export HOLD_UNCERTAINTY := 8
-# Hold is repaired with the kit's hold buffers, which the platform's xp rule bars from every other use. One
-# HB4xp67 gives about three times the fast-corner delay of a BUFx2 for 1.4 times its area, so the clock-tree
-# stage of backend run 10 placed 842 hold cells where BUFx2 alone took 2,146. Hold repair keeps 15 ps of setup
-# slack, because without it the delay cells landed on setup-critical paths and took setup at SS from +14.2 to
-# +1.4 ps.
+# Hold is repaired with the kit's hold buffers, which the platform's xp rule bars from every other use. At the
+# fast corner and a light load an HB4xp67 gives about two and a half times the delay of a BUFx2 for 1.4 times
+# its area, so the clock-tree stage of backend run 10 placed 829 of them where BUFx2 alone had taken 2,146.
+# Hold repair keeps 15 ps of setup slack, because without it the delay cells landed on setup-critical paths and
+# took setup at SS from +14.2 to +1.4 ps.
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_SETUP_MARGIN := 15
 

@@ -35,13 +35,14 @@ the binds find nothing to attach to there, and the mutant runs read the RTL with
 
 Four planted faults on the gate enables are [[fault]] entries of the sign-off configuration, and the bench
 must fail on each. The whole sign-off of backend run 10 passed all 14 fault entries. In trial runs on the RTL
-each gate fault failed all 12 bench runs, and the gate check fired in all 12. For the
-subtle one, a write gate that opens one cycle late, the check named the macro about 580 cycles before the
-first wrong result::
+of commit 59e11fb, with the check still bound from the bench files, each gate fault failed all 12 bench runs
+and the check fired in all 12. With the check in its final form and place, the write gate that opens one
+cycle late again failed all 12 runs, each with the check's message. In the workload run the check named the
+macro about 580 cycles before the first wrong result::
 
     %Error: ifs_sram_gate_check.sv:28: Assertion failed in kalyke_ifs_tb.dut.u_cost.u_source.u_gate_check.g_port[0]: SRAM gate closed on an access at port 0
 
-.. list-table:: Planted gate faults, trial runs on the RTL of commit 59e11fb
+.. list-table:: Planted gate faults, trial runs on the RTL of commit 59e11fb with the check bound from the bench files
    :header-rows: 1
 
    * - fault
@@ -86,6 +87,39 @@ On the clock tree of release 1.1, before repair, the new order took the clock-tr
 to 1,626 hold buffers, 124 of them on scan hops against 1,525. Hops within one leaf need no buffer at the 12 ps
 margin. The serial wire grew from 6,577 to 9,175 um, mostly on the hops from the flops by the pins to the
 sectors that the two reference SRAMs hold away from them.
+
+In backend run 10 the order kept 4,505 hops within one leaf and left 556 between two leaves, 369 of them
+between leaves under one clock buffer. Each chain's first flop lies 9.5 to 14.9 um from its ``scan_in`` pin
+and its last flop 3.5 to 25.9 um from its ``scan_out`` pin, where release 1.1 had up to 112 um and 83 um.
+
+Clock tree and hold repair
+--------------------------
+
+The first clock-tree stage of backend run 10 placed 2,369 BUFx2 hold buffers, with a clock spread at SS of
+89.5 ps against 52.1 ps in release 1.1. The fetch's beat and skid registers arrived 30 ps after the rest,
+because the stage splits a leaf wider than 60 um in two, and here two of those leaves hung straight behind an
+ICGx1 clock gate, whose delay rose from 23 to 51 ps with the twin's load::
+
+    2   7.79   50.86 1109.10 ^ u_fetch.u_cg_beat.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+
+A gate that a split doubles now takes the leaf strength (ICGx5), which brought the spread to 66.7 ps and the
+hold buffers to 2,146. The rest of the spread comes from the tree builder on this placement, for example the
+horizontal lanes' gated branches, and was not tuned further.
+
+The hold buffers were still far above the target, and most of them sat on functional and port paths, so hold
+repair now uses the kit's hold cells (HB1xp67 to HB4xp67), which the platform's ``*xp*`` rule bars from every
+other use. At the fast corner and a light load an HB4xp67 gives about two and a half times the delay of a
+BUFx2 (34 against 14 ps) for 1.4 times its area, so on the same tree the clock-tree stage placed 842 of them
+where BUFx2 alone took 2,146. A first trial put them on setup-critical
+paths (one took 90 ps at SS on the path into ``u_vfilter.coef_lookup_q``) and took setup at SS from +14.2 to
++1.4 ps, so the repair keeps 15 ps of setup slack, which brought setup back to +14.2 ps with the same count.
+The margins by class are release 1.1's.
+
+The first whole sign-off then failed the clock-pin slew of one flop (below). The tree builder had left
+``g_inter[3].u_ram.we$_SDFF_PP0_`` on a branch net among six BUFx12 inputs, so the stage now moves any register
+on a branch net to the nearest leaf below it, and the block was rebuilt from the tree on. That second build
+is backend run 10 as signed off: 892 hold cells in all, setup +3.4 ps at SS and hold +5.5 ps at FF. Its setup
+fell from the first build's +10.1 ps, and the worst path was not traced to one cause.
 
 Ports isolated in the flow
 --------------------------
