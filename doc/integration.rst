@@ -73,8 +73,9 @@ drivers, to 0.0 ps at SS, TT and FF.
 
 Every output pin has a driver of its own and no other port or cell pin on its
 net, and every constant output has a tie cell of its own. Every data input
-ends at one cell within 28 um, and ``scan_en`` at one buffer, so an input's
-Liberty capacitance is one pin. ``clk`` and ``pclk`` each drive the root
+that the block reads ends at one cell within 19 um, and ``scan_en`` at one
+buffer, so an input's Liberty capacitance is one pin. The 20 unread bits
+(``apb_pwdata[31:16]``, ``ref_data[63:60]``) end at nothing. ``clk`` and ``pclk`` each drive the root
 buffer of their tree and one delay buffer, two BUFx24 pins.
 
 Each model says at its head what it leaves out, and the top must make up for
