@@ -271,6 +271,15 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,106.0 (42,864 cells)
      - power-recovery
+   * - release 1.2
+     - 59e11fb
+     - synthesis to GDS and views from a fresh clone of 7078733, whole sign-off and the release run
+     - +3.4 / 0 (sign-off)
+     - +5.5 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,106.0 (42,864 cells)
+     - release-1.2
 
 Releases
 --------
@@ -290,3 +299,6 @@ and judged.
    * - 1.1
      - 55efbd2
      - release-1.1
+   * - 1.2
+     - 7078733
+     - release-1.2

@@ -18,14 +18,17 @@ sits at the north-east corner.
 same function, clock, outline, limits and interfaces. Every SRAM clock pin now has a clock gate of its own,
 the scan chains are ordered by clock leaf after the tree is built, hold is repaired with the kit's delay
 cells, and the flow itself gives every output its own driver, so the release database needs no port ECO and
-is the one signed off and handed off. signoff/pending is empty. The release commit and its fresh-clone record
-are in the table below and in runs/release-1.2.rst.
+is the one signed off and handed off. signoff/pending is empty. Release 1.2 is commit 7078733. `make signoff`
+on a fresh clone of it, with its own empty build folder, ended in `SIGNOFF PASS kalyke_ifs: 31 passed` with
+every own check passing, and `signoff run --release` on that build passed too (runs/release-1.2.rst). The
+figures below come from the working build of the same inputs, whose final DEF the release build reproduced
+byte for byte. Release 1.1 stays buildable from its own commit. Later commits add only the release record.
 
 | release | commit | record |
 |---|---|---|
 | 1.0 | 7ec5ce6 | runs/release-1.0.rst |
 | 1.1 | 55efbd2 | runs/release-1.1.rst |
-| 1.2 | named here once its fresh-clone run has passed | runs/release-1.2.rst |
+| 1.2 | 7078733 | runs/release-1.2.rst |
 
 ## Targets against results
 
@@ -129,8 +132,8 @@ The test command, which CI runs through .ci/run:
 It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
 flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
 macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks. On a fresh clone of commit 95791fa with an empty HOME it passed in
-about eight minutes.
+floorplan, scan and shift-clock checks. On fresh clones of commits 6a9165d and 7078733 with an empty HOME it
+passed in about eight minutes.
 
 `make signoff` builds every stage from a clean checkout to GDS and writes the hand-off views from the release
 database. It then runs the whole `signoff run signoff/kalyke_ifs.toml` on build/final and our own checks on
