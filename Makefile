@@ -136,10 +136,12 @@ ci-checks:
 CI_OUT := build/ci
 ci:
 	signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/signoff
+	signoff run signoff/kalyke_ifs_1g25.toml --only lock -j 4 --out $(CI_OUT)/signoff_1g25
 	python3 -m pytest -q tests/
 	$(MAKE) ci-flow
 	$(MAKE) stitch
 	signoff run signoff/kalyke_ifs.toml --early $(STITCH_DB) --out $(CI_OUT)/early
+	signoff run signoff/kalyke_ifs_1g25.toml --early $(STITCH_DB) --out $(CI_OUT)/early_1g25
 	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(STITCH_DB) --floorplan-db $(FLOORPLAN_DB) --settings flow/settings.mk
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl
 

@@ -14,11 +14,14 @@ from corner_libs import corner_libs
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", default="build/views", help="folder of the hand-off views")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+parser.add_argument("--grade", choices=["1g125", "1g25"], default="1g125",
+                    help="speed grade of the views: 1g125 for the plain names, 1g25 for the 1g25_ ones")
 parser.add_argument("--out", default="build/checks/liberty_ports", help="folder for the logs and port tables")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--nominal", action="store_true",
                     help="time the flat block without uncertainty, derates and input drivers, as the model is written")
 args = parser.parse_args()
+prefix = "" if args.grade == "1g125" else "1g25_"
 
 failures = []
 
@@ -35,8 +38,8 @@ def finish():
 
 netlist = os.path.join(args.views, "kalyke_ifs.v")
 spef = os.path.join(args.views, "kalyke_ifs.spef")
-sdc = os.path.join(args.views, "kalyke_ifs_func.sdc")
-models = {corner: os.path.join(args.views, f"kalyke_ifs_{corner}.lib") for corner in args.corners}
+sdc = os.path.join(args.views, f"kalyke_ifs_{prefix}func.sdc")
+models = {corner: os.path.join(args.views, f"kalyke_ifs_{prefix}{corner}.lib") for corner in args.corners}
 for path in [netlist, spef, sdc, *models.values()]:
     if not os.path.isfile(path):
         fail("setup", f"{path} is missing")

@@ -17,11 +17,17 @@ parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--reference", default="build/signoff/report.json",
                     help="the sign-off run's report.json, or the recorded figures in runs/signoff.csv")
-parser.add_argument("--name", default="kalyke_ifs", help="the configuration whose recorded figures are read")
+parser.add_argument("--grade", choices=["1g125", "1g25"], default="1g125",
+                    help="speed grade of the views: 1g125 for the plain names, 1g25 for the 1g25_ ones")
+parser.add_argument("--name", default=None, help="the configuration whose recorded figures are read "
+                    "(default: kalyke_ifs, or kalyke_ifs_1g25 for the 1.25 GHz grade)")
 parser.add_argument("--tolerance", type=float, default=0.02, help="largest difference, as a share of the period")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--out", default="build/checks/views_sdc", help="folder for the session logs")
 args = parser.parse_args()
+prefix = "" if args.grade == "1g125" else "1g25_"
+if args.name is None:
+    args.name = "kalyke_ifs" if args.grade == "1g125" else "kalyke_ifs_1g25"
 
 failures = []
 
@@ -39,7 +45,7 @@ def finish():
 # inputs
 netlist = os.path.join(args.views, "kalyke_ifs.v")
 spef = os.path.join(args.views, "kalyke_ifs.spef")
-sdcs = {mode: os.path.join(args.views, f"kalyke_ifs_{mode}.sdc") for mode in args.modes}
+sdcs = {mode: os.path.join(args.views, f"kalyke_ifs_{prefix}{mode}.sdc") for mode in args.modes}
 for path in [netlist, spef, args.reference, *sdcs.values()]:
     if not os.path.isfile(path):
         fail("setup", f"{path} is missing")

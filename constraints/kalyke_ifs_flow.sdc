@@ -2,8 +2,38 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The block is signed off at two grades of the core clock on one database. A wrapper names the grade in ifs_grade
+# before it sources this file (constraints/kalyke_ifs_1g25_*.sdc for 1.25 GHz); without one this is the 1.125 GHz
+# grade. The core ports keep the same shares of the period at both grades: 65% for ref_, 45% for src_, 40% for res_
+# and the scan ports; crossings and resets are bounded by one core period.
+if {![info exists ifs_grade]} {
+    set ifs_grade 1g125
+}
+switch -- $ifs_grade {
+    1g125 {
+        set core_period 889
+        set ref_budget 578
+        set src_budget 400
+        set res_budget 356
+        set scan_budget 355.6
+    }
+    1g25 {
+        set core_period 800
+        set ref_budget 520
+        set src_budget 360
+        set res_budget 320
+        set scan_budget 320
+    }
+    default {
+        error "unknown speed grade '$ifs_grade': 1g125 or 1g25"
+    }
+}
+# A later SDC in the same session names its own grade.
+unset ifs_grade
+
 # Clocks
-create_clock -name clk -period 889 -waveform {0 444.5} [get_ports clk]
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
 create_clock -name pclk -period 10000 -waveform {0 5000} [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -30,23 +60,23 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # Reference window, west edge
 set core [at_mean_arrival clk]
 set ref_inputs [get_ports {ref_valid ref_last ref_data* ref_desc*}]
-set_input_delay {*}$core -max 578 $ref_inputs
+set_input_delay {*}$core -max $ref_budget $ref_inputs
 set_input_delay {*}$core -min 0 $ref_inputs
-set_output_delay {*}$core -max 578 [get_ports ref_ready]
+set_output_delay {*}$core -max $ref_budget [get_ports ref_ready]
 set_output_delay {*}$core -min 0 [get_ports ref_ready]
 
 # Source block, north edge
 set src_inputs [get_ports {src_valid src_last src_data*}]
-set_input_delay {*}$core -max 400 $src_inputs
+set_input_delay {*}$core -max $src_budget $src_inputs
 set_input_delay {*}$core -min 0 $src_inputs
-set_output_delay {*}$core -max 400 [get_ports src_ready]
+set_output_delay {*}$core -max $src_budget [get_ports src_ready]
 set_output_delay {*}$core -min 0 [get_ports src_ready]
 
 # Result, east edge
 set res_outputs [get_ports {res_valid res_data*}]
-set_input_delay {*}$core -max 356 [get_ports res_ready]
+set_input_delay {*}$core -max $res_budget [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
-set_output_delay {*}$core -max 356 $res_outputs
+set_output_delay {*}$core -max $res_budget $res_outputs
 set_output_delay {*}$core -min 0 $res_outputs
 
 # APB, south edge
@@ -69,7 +99,7 @@ if {[info exists test_controls_as_shift] && $test_controls_as_shift} {
     set_max_delay 10000 -from $test_controls
 } else {
     # 40% of the core period, as for the scan ports
-    set_input_delay {*}$core -max 355.6 $test_controls
+    set_input_delay {*}$core -max $scan_budget $test_controls
 }
 set_input_delay {*}$core -min 0 $test_controls
 
@@ -85,7 +115,7 @@ foreach port [get_ports {scan_in* scan_out*}] {
         set registers [get_fanin -to $port -flat -startpoints_only -only_cells]
     }
     set arrival $core
-    set budget 355.6
+    set budget $scan_budget
     foreach register $registers {
         if {[get_full_name $register] in $pclk_registers} {
             set arrival $apb
@@ -104,9 +134,9 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # Crossings between clk and pclk
 # clk and pclk are asynchronous. Each path between them ends in a two-flop synchronizer or in a register that a
 # synchronized handshake qualifies, so it is bounded to one core period instead of timed against either clock.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound from the APB side into the core.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no fixed edge to check against; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Hold from pclk into clk is dropped for the same reason.
@@ -119,6 +149,6 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 # Each reset is sampled by its own synchronizer, so its pin is bounded to one core period instead of timed
 # against a clock edge.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous reset has no edge to hold against; the bound above keeps the setup side.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -40,16 +40,23 @@ export CTS_LIBRARY := asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
 # registers span more than 60 um (width plus height) is split in two at its own level.
 export CTS_CLUSTER_DIAMETER := 30
 export CTS_MAX_LEAF_SPAN := 60
-export SETUP_MARGIN := 0
-# Hold is repaired 12 ps past the SDC's uncertainty, and 5 ps more at SRAM inputs and 18 ps more at the first
-# flop of each scan chain. In backend run 7 the hold paths that repair had left within 35 ps of the uncertainty
-# lost at most 3.6 ps (data ports), 7.0 ps (scan hops), 8.4 ps (other register inputs), 9.8 ps (SRAM inputs) and
-# 24.0 ps (scan_in[0], whose first flop lies 112 um from the pin) between the global-route estimate and
-# extraction (runs/hold-classes.rst). The rest covers the few picoseconds by which a top's flat timing reads a
-# block's hold worse than the block alone.
-export HOLD_MARGIN := 12
-export HOLD_EXTRA := scan_port 18 sram 5
-# the SDC's hold uncertainty, which the extra margins replace at their capture pins for the repair
+# Latency balance after the tree (flow/clock_balance.tcl): a group of registers below a gate or delay buffer whose
+# mean arrival at SS lies more than 60% of a buffer's delay from the clock's mean gets a delay buffer fewer or
+# more, and then each leaf more than 10 ps early gets a buffer in front of it. On the first 800 ps tree the
+# groups took the spread at SS from 82 to 42 ps, and the leaves to 27 ps.
+export CLOCK_BALANCE_BUFFER := BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_ROUNDS := 40
+export CLOCK_LEAF_LIMIT := 10
+# Setup is repaired 15 ps past the SDC at the tree and at global route. The 889 ps flow lost 11 ps of setup from
+# the tree to extraction.
+export SETUP_MARGIN := 15
+# Hold margins by class are the largest loss from global route to extraction that release 1.2 measured
+# among paths within 35 ps of the uncertainty (build/hold/hold_classes.md), plus 4 ps: register and scan-hop
+# paths lost at most 10.2 ps (14 ps), port inputs 13.8 (18), SRAM inputs 14.6 (19). The first flop of each
+# chain keeps 30 ps, since scan_in[0] lies 112 um from its pin and lost 24 ps in backend run 7. The margin
+# also covers the few picoseconds by which a top's flat timing reads a block's hold worse than the block alone.
+export HOLD_MARGIN := 14
+export HOLD_EXTRA := port 4 scan_port 16 sram 5
 export HOLD_UNCERTAINTY := 8
 # Hold is repaired with the kit's hold buffers, which the platform's xp rule bars from every other use. At the
 # fast corner and a light load an HB4xp67 gives about two and a half times the delay of a BUFx2 for 1.4 times
@@ -71,7 +78,7 @@ KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 # the settings that each stage's stamp holds
 STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
 REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY) $(HOLD_CELLS) $(HOLD_SETUP_MARGIN)
-CTS_SETTINGS := $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(REPAIR_SETTINGS)
+CTS_SETTINGS := $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_LEAF_LIMIT) $(REPAIR_SETTINGS)
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
 
@@ -82,10 +89,12 @@ SIGNOFF_JOBS := 8
 VIEW_CORNERS := slow typical fast
 VIEWS_DIR := build/views
 VIEW_MODES := func shift
+# The 1.125 GHz grade's views keep the plain names; the 1.25 GHz grade's carry 1g25_.
+VIEW_GRADES := _ _1g25_
 # generated hand-off files that are also kept, committed, in views/
-VIEWS_COMMITTED := $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) scan_chains.rst
+VIEWS_COMMITTED := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(DESIGN)$(grade)$(mode).sdc)) scan_chains.rst
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
-              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+              $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)$(grade)$(corner).lib)) \
               $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 
 BACKEND_INPUTS := $(COMMON_INPUTS) flow/load.tcl
@@ -114,7 +123,7 @@ $(STITCH_DB): build/stitch/inputs.sha
 # clock trees, the scan chains ordered again by clock leaf, and repair at both corners
 CHAINS_FILE := build/cts/chains.tsv
 build/cts/inputs.sha: $(CTS_INPUT) FORCE
-	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/ports.tcl flow/scan_stitch.py flow/cts_repair.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
+	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/clock_balance.tcl flow/ports.tcl flow/scan_stitch.py flow/cts_repair.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
 
 $(CTS_DB): build/cts/inputs.sha
 	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
@@ -176,16 +185,27 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(HANDOFF_DB) flow/abstract.tcl
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # Timing views come from the func mode's SDC without its input driver, which write_timing_model would
-# otherwise count into every arc.
+# otherwise count into every arc. Each grade has its own, since the reset bounds follow the period.
 $(VIEWS_DIR)/$(DESIGN)_views.sdc: constraints/kalyke_ifs_func.sdc constraints/kalyke_ifs_flow.sdc
 	@mkdir -p $(VIEWS_DIR)
 	{ echo "# generated by flow/backend.mk from the func and flow SDCs, without set_driving_cell"; \
 	  grep -v '^\s*set_driving_cell' constraints/kalyke_ifs_flow.sdc; \
 	  grep -v -e '^\s*source .*kalyke_ifs_flow.sdc' constraints/kalyke_ifs_func.sdc; } > $@
 
+$(VIEWS_DIR)/$(DESIGN)_1g25_views.sdc: constraints/kalyke_ifs_func.sdc constraints/kalyke_ifs_flow.sdc
+	@mkdir -p $(VIEWS_DIR)
+	{ echo "# generated by flow/backend.mk from the func and flow SDCs at the 1.25 GHz grade, without set_driving_cell"; \
+	  echo "set ifs_grade 1g25"; \
+	  grep -v '^\s*set_driving_cell' constraints/kalyke_ifs_flow.sdc; \
+	  grep -v -e '^\s*source .*kalyke_ifs_flow.sdc' constraints/kalyke_ifs_func.sdc; } > $@
+
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(VIEWS_DIR)/$(DESIGN)_views.sdc flow/views.tcl
-	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(OPENROAD) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_GRADE=1g125 $(OPENROAD) -exit flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_1g25_%.lib: $(HANDOFF_DB) $(VIEWS_DIR)/$(DESIGN)_1g25_views.sdc flow/views.tcl
+	STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_GRADE=1g25 $(OPENROAD) -exit flow/views.tcl > $(VIEWS_DIR)/views_1g25_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_1g25_$*.log; exit 1; }
 
 # One extraction serves every corner, because the kit has a single set of extraction rules, so it is handed over
 # once under the design's name, with a comment line that says so.
@@ -222,8 +242,11 @@ views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 check-views: views
 	@status=0; \
 	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --reference build/signoff_1g25/report.json \
+	  --out build/checks/views_sdc_1g25 || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out build/checks/liberty_ports_1g25 || status=1; \
 	exit $$status
 
 # The Liberty models' output arcs against flat timing of the block, and each output's own share of its net,
@@ -231,6 +254,7 @@ check-views: views
 .PHONY: model-figures
 model-figures: views
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out build/model_figures_1g25 --inputs
 
 # The whole block to GDS and the views, then the sign-off run and the project's own checks.
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
@@ -238,6 +262,8 @@ signoff: views $(FINAL_GDS)
 	@status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	cat build/signoff.log; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs_1g25.toml --out build/signoff_1g25 > build/signoff_1g25.log 2>&1 || status=1; \
+	cat build/signoff_1g25.log; \
 	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(HANDOFF_DB) --floorplan-db $(FLOORPLAN_DB) \
 	  --settings flow/settings.mk || status=1; \
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \
@@ -247,9 +273,13 @@ signoff: views $(FINAL_GDS)
 	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(HANDOFF_DB) || status=1; \
 	$(OPENROAD_PY) -exit checks/port_isolation.py --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --reference build/signoff_1g25/report.json \
+	  --out build/checks/views_sdc_1g25 || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out build/checks/liberty_ports_1g25 || status=1; \
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs || status=1; \
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out build/model_figures_1g25 --inputs || status=1; \
 	exit $$status
 
 # Hold slack lost between the global-route estimate and sign-off's extraction, by path class
@@ -264,4 +294,4 @@ hold-classes: $(FINAL_DB)
 	  --buffers build/hold/hold_buffers.tsv | tee build/hold/hold_classes.md
 
 backend-clean:
-	rm -rf build/stitch build/cts build/route build/final build/views build/signoff
+	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_1g25

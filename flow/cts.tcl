@@ -277,6 +277,9 @@ foreach entry $sram_gates {
   $gate setPlacementStatus PLACED
   puts "SRAM gate [$gate getName] hangs on the leaf level beside [$nearest getName], [expr {$best / $dbu}] um away"
 }
+
+# latency balance by measurement
+source $::env(FLOW_DIR)/clock_balance.tcl
 detailed_placement
 
 write_db $::env(STAGE_DIR)/tree.odb

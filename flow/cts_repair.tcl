@@ -13,13 +13,8 @@ source $::env(FLOW_DIR)/backend_report.tcl
 puts [timing_summary]
 
 # setup first, then hold with margin; the shift paths are in, since scan_en is free in the flow's SDC
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(FLOW_DIR)/hold_margin.tcl
-set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-clear_hold_margins $margin_pins
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,13 +31,8 @@ puts [timing_summary]
 # repair on the routed estimates, then legalise and reroute what moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 source $::env(FLOW_DIR)/hold_margin.tcl
-set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
-set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-clear_hold_margins $margin_pins
+repair_setup_and_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose

@@ -100,3 +100,14 @@ proc clear_hold_margins {pins} {
     unset_clock_uncertainty -hold [get_pins $pins]
   }
 }
+
+# Setup repair, then hold repair with the margins by class and the kit's hold cells, which the platform bars from
+# every other use. The clock-tree and global-route stages both repair this way.
+proc repair_setup_and_hold {} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  clear_hold_margins $margin_pins
+}

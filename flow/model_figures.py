@@ -17,10 +17,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--views", default="build/views", help="folder of the hand-off views")
 parser.add_argument("--out", default="build/model_figures", help="folder for the logs, port tables and summary")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+parser.add_argument("--grade", choices=["1g125", "1g25"], default="1g125",
+                    help="speed grade of the views: 1g125 for the plain names, 1g25 for the 1g25_ ones")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--inputs", action="store_true",
                     help="also run checks/liberty_ports.py --nominal and summarize its input and clock arcs")
 args = parser.parse_args()
+prefix = "" if args.grade == "1g125" else "1g25_"
 views = os.path.abspath(args.views)
 out_dir = os.path.abspath(args.out)
 os.chdir(ROOT)
@@ -41,8 +44,8 @@ def finish():
 # inputs
 netlist = os.path.join(views, "kalyke_ifs.v")
 spef = os.path.join(views, "kalyke_ifs.spef")
-sdc = os.path.join(views, "kalyke_ifs_func.sdc")
-models = {corner: os.path.join(views, f"kalyke_ifs_{corner}.lib") for corner in args.corners}
+sdc = os.path.join(views, f"kalyke_ifs_{prefix}func.sdc")
+models = {corner: os.path.join(views, f"kalyke_ifs_{prefix}{corner}.lib") for corner in args.corners}
 for path in [netlist, spef, sdc, *models.values()]:
     if not os.path.isfile(path):
         fail("setup", f"{path} is missing")
@@ -165,7 +168,7 @@ if args.inputs:
     ports_out = os.path.join(out_dir, "liberty_ports")
     with open(os.path.join(out_dir, "liberty_ports.log"), "w") as handle:
         code = subprocess.run([sys.executable, "checks/liberty_ports.py", "--views", views, "--out", ports_out,
-                               "--nominal", "--jobs", str(args.jobs), "--corners", *args.corners],
+                               "--nominal", "--grade", args.grade, "--jobs", str(args.jobs), "--corners", *args.corners],
                               stdout=handle, stderr=subprocess.STDOUT).returncode
     if code != 0:
         fail("liberty ports", f"checks/liberty_ports.py --nominal exited {code}, see {out_dir}/liberty_ports.log")

@@ -41,7 +41,7 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQ
 # synthesis, on the RTL in design.json's compile order
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 export RTL_FILES
-export SYNTH_PERIOD_PS := 889
+export SYNTH_PERIOD_PS := 800
 export TIE_LO := TIELOx1_ASAP7_75t_L L
 export TIE_HI := TIEHIx1_ASAP7_75t_L H
 

@@ -30,6 +30,7 @@ module ifs_hfilter_array
 );
 
   localparam int ROW_SAMPLES = BLOCK_SIZE + 7;
+  localparam int SPAN = LANES + 7;
 
   // word assembly position
   logic [1:0] word_q;
@@ -52,15 +53,18 @@ module ifs_hfilter_array
   logic [4:0] row_index_q;
   logic row_slot_q;
   logic [1:0] row_kernel_q;
-  logic row_first_q;
   logic [4*6*SAMPLE_W-1:0] row_full;
 
   // Group issue. The issue and stage valids drive lane ports. They are marked
   // keep so that synthesis names their flops after them rather than after a
   // lane port, where the slice placement would take them for lane registers.
+  // The sample select takes its own copies of the group count, because one
+  // count would drive every select. Keep holds the copies apart as well.
   (* keep *) logic issue_active_q;
-  logic [GROUP_W-1:0] group_q;
-  logic pass_token;
+  (* keep *) logic pass_token_q;
+  (* keep *) logic [GROUP_W-1:0] group_q;
+  (* keep *) logic [LANES-1:0][GROUP_W-1:0] select_group_q;
+  logic [SPAN*SAMPLE_W-1:0] group_samples;
   logic [8*SAMPLE_W-1:0] lane_samples [LANES];
 
   // coefficient lookup
@@ -157,34 +161,45 @@ module ifs_hfilter_array
     row_index_q <= row_q;
     row_slot_q <= pass_slot_q;
     row_kernel_q <= pass_kernel_q;
-    row_first_q <= (row_q == 5'd0);
   end
 
-  // group issue from the row register
+  // Group issue from the row register. The pass token marks the first group
+  // of row 0, registered so that the lane coefficient gates see a flop.
   ifs_clock_gate u_cg_issue (.clk(clk), .enable(row_load || issue_active_q || reset), .test_enable(scan_en), .gclk(issue_clk));
 
   always_ff @(posedge issue_clk) begin
     if (reset) begin
       issue_active_q <= 1'b0;
+      pass_token_q <= 1'b0;
       group_q <= '0;
+      select_group_q <= '0;
     end else if (row_load) begin
       issue_active_q <= 1'b1;
+      pass_token_q <= (row_q == 5'd0);
       group_q <= '0;
+      select_group_q <= '0;
     end else begin
+      pass_token_q <= 1'b0;
       if (group_q == GROUP_W'(GROUPS - 1)) begin
         issue_active_q <= 1'b0;
       end else begin
         group_q <= group_q + 1'b1;
+        select_group_q <= {LANES{GROUP_W'(group_q + 1'b1)}};
       end
     end
   end
 
-  assign pass_token = issue_active_q && row_first_q && (group_q == '0);
-
+  // The lanes take overlapping slices of the LANES + 7 samples under the
+  // group, so we select those samples once, each copy of the group count
+  // selecting about a quarter of them.
   always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_samples[i] = row_samples_q[(LANES * int'(group_q) + i) * SAMPLE_W +: 8*SAMPLE_W];
+    for (int j = 0; j < SPAN; j++) begin
+      group_samples[j*SAMPLE_W +: SAMPLE_W] = row_samples_q[(LANES * int'(select_group_q[j * LANES / SPAN]) + j) * SAMPLE_W +: SAMPLE_W];
     end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_slice
+    assign lane_samples[i] = group_samples[i*SAMPLE_W +: 8*SAMPLE_W];
   end
 
   // lanes
@@ -193,7 +208,7 @@ module ifs_hfilter_array
       .clk(clk),
       .scan_en(scan_en),
       .sample_load(issue_active_q),
-      .pass_token(pass_token),
+      .pass_token(pass_token_q),
       .samples(lane_samples[i]),
       .coef_lookup(coef_lookup_q),
       .product_load(s0_valid_q),

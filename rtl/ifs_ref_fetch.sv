@@ -43,6 +43,7 @@ module ifs_ref_fetch
   localparam int DESC_W = TAG_W + 2 * PHASE_W;
   localparam int BEAT_W = 1 + DESC_W + WORD_W;
   localparam int LAST_BEAT = WINDOW_BEATS - 1;
+  localparam int WORD_SHARE = WORD_W / 4;
 
   // west port flops
   logic port_valid_raw_q;
@@ -116,17 +117,18 @@ module ifs_ref_fetch
   logic stored_ready;
   logic stored_start;
   logic read_issue;
-  logic read_pending_q;
   logic read_first_q;
-  logic read_slot_q;
   logic [1:0] read_kernel_q;
+
+  logic [4:0] read_pending;
+  logic [4:0] read_slot;
 
   // reference macros
   logic [1:0] ram_ce;
   logic [1:0] ram_we;
   logic [1:0][7:0] ram_addr;
   logic [1:0][63:0] ram_rdata;
-  logic [63:0] read_word;
+  logic [WORD_W-1:0] read_word;
   logic [DESC_W-1:0] read_desc;
   logic [63:0] ram_wdata;
 
@@ -161,7 +163,6 @@ module ifs_ref_fetch
     skid_count_d = skid_count_q;
     skid0_load = 1'b0;
     skid1_load = 1'b0;
-    skid0_d = port_beat_q;
     case (skid_count_q)
       2'd0: begin
         if (port_valid && !pop) begin
@@ -182,7 +183,6 @@ module ifs_ref_fetch
       default: begin
         if (pop) begin
           skid0_load = 1'b1;
-          skid0_d = skid1_q;
           skid_count_d = 2'd1;
         end
       end
@@ -198,6 +198,11 @@ module ifs_ref_fetch
       ready_q <= cfg_valid && !ready_clear && ((skid_count_d + 2'(ready_q)) <= 2'd1);
     end
   end
+
+  // Entry 0 loads from entry 1 only when the buffer is full, so the data
+  // select follows the count alone. Pop reaches only the clock gate, and the
+  // wide select stays off the pop path.
+  assign skid0_d = (skid_count_q == 2'd2) ? skid1_q : port_beat_q;
 
   ifs_clock_gate u_cg_skid0 (.clk(clk), .enable(skid0_load), .test_enable(scan_en), .gclk(skid0_clk));
   ifs_clock_gate u_cg_skid1 (.clk(clk), .enable(skid1_load), .test_enable(scan_en), .gclk(skid1_clk));
@@ -318,7 +323,7 @@ module ifs_ref_fetch
   // always sees 92 words a pass.
   assign pad_valid = direct_active_q && complete_q[direct_slot_q] && !beat_stream_valid;
   assign stream_take = h_valid && h_ready;
-  assign direct_take = stream_take && !read_pending_q;
+  assign direct_take = stream_take && !read_pending[4];
   assign stored_ready = busy_q[issue_slot_q] && complete_q[issue_slot_q] && (next_kernel_q[issue_slot_q] != 2'd3);
   assign stored_start = stored_ready && !direct_active_q && !stored_active_q;
 
@@ -402,29 +407,50 @@ module ifs_ref_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (port_reset) begin
-      read_pending_q <= 1'b0;
-    end else begin
-      read_pending_q <= read_issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     read_first_q <= (stored_count_q == 7'd0);
-    read_slot_q <= stored_slot_q;
     read_kernel_q <= stored_kernel_q;
   end
 
-  // stream into the horizontal array
-  assign h_valid = read_pending_q || beat_stream_valid || pad_valid;
-  assign read_word = read_slot_q ? ram_rdata[1] : ram_rdata[0];
-  assign read_desc = read_slot_q ? desc1_q : desc0_q;
+  // The stored-read select and slot drive every bit of the word mux. We keep
+  // five copies of each, one for each quarter of the word and one for the
+  // control fields, so that no copy drives more than about 16 mux inputs.
+  // Each copy is its own scalar flop with keep, because synthesis folds equal
+  // bits of one vector register and merges equal flops without it.
+  for (genvar c = 0; c < 5; c++) begin : g_read_copy
+    (* keep *) logic read_pending_q;
+    (* keep *) logic read_slot_q;
 
-  assign h_word = read_pending_q ? read_word[WORD_W-1:0] : beat_q[WORD_W-1:0];
-  assign h_first = read_pending_q ? read_first_q : (beat_stream_valid && beat_first_q);
-  assign h_slot = read_pending_q ? read_slot_q : direct_slot_q;
-  assign h_kernel = read_pending_q ? read_kernel_q : 2'd0;
-  assign h_phase = read_pending_q ? read_desc[PHASE_W-1:0] : beat_q[WORD_W +: PHASE_W];
+    always_ff @(posedge clk) begin
+      if (port_reset) begin
+        read_pending_q <= 1'b0;
+      end else begin
+        read_pending_q <= read_issue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_slot_q <= stored_slot_q;
+    end
+
+    assign read_pending[c] = read_pending_q;
+    assign read_slot[c] = read_slot_q;
+  end
+
+  // stream into the horizontal array
+  for (genvar c = 0; c < 4; c++) begin : g_word
+    localparam int LSB = c * WORD_SHARE;
+
+    assign read_word[LSB +: WORD_SHARE] = read_slot[c] ? ram_rdata[1][LSB +: WORD_SHARE] : ram_rdata[0][LSB +: WORD_SHARE];
+    assign h_word[LSB +: WORD_SHARE] = read_pending[c] ? read_word[LSB +: WORD_SHARE] : beat_q[LSB +: WORD_SHARE];
+  end
+
+  assign read_desc = read_slot[4] ? desc1_q : desc0_q;
+
+  assign h_valid = read_pending[4] || beat_stream_valid || pad_valid;
+  assign h_first = read_pending[4] ? read_first_q : (beat_stream_valid && beat_first_q);
+  assign h_slot = read_pending[4] ? read_slot[4] : direct_slot_q;
+  assign h_kernel = read_pending[4] ? read_kernel_q : 2'd0;
+  assign h_phase = read_pending[4] ? read_desc[PHASE_W-1:0] : beat_q[WORD_W +: PHASE_W];
 
   // reference macros, one a slot
   assign ram_wdata = {{(64 - WORD_W){1'b0}}, beat_q[WORD_W-1:0]};

@@ -141,7 +141,7 @@ module ifs_search_ctrl
   assign window_waiting = win_busy[seq_slot_q] && win_complete[seq_slot_q] && !answered_q[seq_slot_q];
   assign source_waiting = src_busy[pair_half_q] && src_complete[pair_half_q] && !source_paired_q[pair_half_q];
   assign pair_ready = (state_q == PAIR) && window_waiting && source_waiting;
-  assign pair_match = (tag_distance == '0);
+  assign pair_match = (window_tag == source_tag);
   assign source_older = !pair_match && !tag_distance[TAG_W-1];
   assign pair_search = win_wellformed[seq_slot_q] && src_wellformed[pair_half_q];
 
@@ -173,7 +173,10 @@ module ifs_search_ctrl
   assign run_go = (state_q == RUN) && v_ready && run_ready;
   assign answer_go = (state_q == ANSWER) && (outstanding_q == '0) && (fifo_count_q != 2'd2);
 
-  assign issue_pass = start_go ? 3'd0 : pass_q;
+  // A start in the START state is always pass 0, so the pass number follows
+  // the state and not start_go. This keeps v_ready off the kernel and pair
+  // selects, which feed the coefficient lookup.
+  assign issue_pass = (state_q == START) ? 3'd0 : pass_q;
 
   always_comb begin
     case (issue_pass)

@@ -51,10 +51,14 @@ module ifs_vfilter_array
   logic [5:0] macro_q;
   logic [META_W-1:0] meta_q;
   logic issue_first;
-  logic issue_last;
+  logic issue_last_q;
+  logic ready_q;
+  logic near_end_q;
   logic start_ok;
   logic [4:0] row_next;
   logic [GROUP_W-1:0] group_next;
+  logic last_next;
+  logic near_end_next;
   logic [2:0] start_macro;
   logic start_clk;
   logic issue_clk;
@@ -115,12 +119,13 @@ module ifs_vfilter_array
 
   logic [SAMPLE_W-1:0] lane_pixel [LANES];
 
-  // pass start
+  // Pass start. Ready reaches the search control, and from there the start
+  // and the coefficient lookup, so we register ready, near end and the last
+  // read along with the position they are decoded from.
   assign issue_first = (row_q == 5'd0) && (group_q == '0);
-  assign issue_last = (row_q == 5'(LAST_ROW)) && (group_q == GROUP_W'(GROUPS - 1));
-  assign ready = !active_q || issue_last;
-  assign near_end = !active_q || ((group_q == GROUP_W'(GROUPS - 1)) && (row_q >= 5'(LAST_ROW - 1)));
-  assign start_ok = start && ready;
+  assign ready = ready_q;
+  assign near_end = near_end_q;
+  assign start_ok = start && ready_q;
   assign start_macro = 3'(3 * int'(start_slot) + int'(start_hkernel));
 
   always_comb begin
@@ -133,6 +138,9 @@ module ifs_vfilter_array
     end
   end
 
+  assign last_next = (row_next == 5'(LAST_ROW)) && (group_next == GROUP_W'(GROUPS - 1));
+  assign near_end_next = (group_next == GROUP_W'(GROUPS - 1)) && (row_next >= 5'(LAST_ROW - 1));
+
   ifs_clock_gate u_cg_issue (.clk(clk), .enable(start_ok || active_q || reset), .test_enable(scan_en), .gclk(issue_clk));
 
   always_ff @(posedge issue_clk) begin
@@ -142,6 +150,9 @@ module ifs_vfilter_array
       group_q <= '0;
       rd_enable_q <= '0;
       rd_addr_q <= '0;
+      issue_last_q <= 1'b0;
+      ready_q <= 1'b1;
+      near_end_q <= 1'b1;
     end else if (start_ok) begin
       active_q <= 1'b1;
       row_q <= '0;
@@ -150,14 +161,22 @@ module ifs_vfilter_array
       for (int m = 0; m < 6; m++) begin
         rd_enable_q[m] <= (start_macro == 3'(m));
       end
+      issue_last_q <= 1'b0;
+      ready_q <= 1'b0;
+      near_end_q <= 1'b0;
     end else begin
-      if (issue_last) begin
+      if (issue_last_q) begin
         active_q <= 1'b0;
         rd_enable_q <= '0;
+        ready_q <= 1'b1;
+        near_end_q <= 1'b1;
       end else begin
         row_q <= row_next;
         group_q <= group_next;
         rd_addr_q <= {row_next, 2'(int'(group_next) * LANES / 4)};
+        issue_last_q <= last_next;
+        ready_q <= last_next;
+        near_end_q <= near_end_next;
       end
     end
   end
@@ -193,7 +212,7 @@ module ifs_vfilter_array
 
   always_ff @(posedge clk) begin
     r1_first_q <= issue_first;
-    r1_last_q <= issue_last;
+    r1_last_q <= issue_last_q;
     r1_row_q <= row_q;
     r1_group_q <= group_q;
     r1_macro_q <= macro_q;
