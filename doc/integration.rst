@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Kalyke-IFS is a flat hard block for ASAP7 at 1.125 GHz. The transcoder's die
+Kalyke-IFS is a flat hard block for ASAP7, signed off at two speed grades of
+the core clock, 1.125 GHz (889 ps) and 1.25 GHz (800 ps). The transcoder's die
 has eight encoder cores, each with one instance, so the block is placed eight
 times. Each copy is independent and needs its own clocks, resets, streams, APB
 select and scan chains. Pins and their behaviour are given in the Interface
@@ -105,6 +106,54 @@ shared one net, so their arcs were read at the other ports' 30 fF and were up
 to 82 ps early at SS. Release 1.1 mended that by an ECO (runs/ record
 eco-ports), and from release 1.2 on the flow gives every output its own
 driver or tie cell before the clock tree.
+
+Speed grades
+------------
+
+One database is signed off at both grades, so the GDS, LEF, netlist and SPEF
+are the same for either. What differs is the timing of the core clock and the
+budgets that follow it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``clk`` period at SS
+     - 889 ps
+     - 800 ps
+   * - ``ref_`` outside budget (65%)
+     - 578 ps
+     - 520 ps
+   * - ``src_`` outside budget (45%)
+     - 400 ps
+     - 360 ps
+   * - ``res_`` and ``scan_`` outside budget (40%)
+     - 356 ps
+     - 320 ps
+   * - crossings and resets, bound
+     - 889 ps
+     - 800 ps
+   * - mode SDCs
+     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``
+     - ``kalyke_ifs_1g25_func.sdc``, ``kalyke_ifs_1g25_shift.sdc``
+   * - Liberty models
+     - ``kalyke_ifs_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``kalyke_ifs_1g25_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - sign-off configuration
+     - signoff/kalyke_ifs.toml
+     - signoff/kalyke_ifs_1g25.toml
+
+A top picks its grade by reading that grade's SDCs and Liberty models and by
+holding its own logic to that grade's budgets. The Liberty arcs of the two
+grades are the same except for the reset bounds, because the block's timing
+does not depend on the period, but each model states its grade and the two
+must not be mixed. Scan shift runs at 100 MHz at either grade, so the two
+shift SDCs hold the same constraints. A top binned at 1.125 GHz could read
+the 1.25 GHz views as well, but it would then hold its own logic to budgets
+that are tighter than it needs.
 
 Placing the copies
 ------------------

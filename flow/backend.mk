@@ -42,14 +42,19 @@ export CTS_CLUSTER_DIAMETER := 30
 export CTS_MAX_LEAF_SPAN := 60
 # Latency balance after the tree (flow/clock_balance.tcl): a group of registers below a gate or delay buffer whose
 # mean arrival at SS lies more than 60% of a buffer's delay from the clock's mean gets a delay buffer fewer or
-# more, and then each leaf more than 10 ps early gets a buffer in front of it. On the first 800 ps tree the
-# groups took the spread at SS from 82 to 42 ps, and the leaves to 27 ps.
+# more, and then each leaf more than 10 ps early gets a buffer in front of it. A leaf that captures data inputs
+# gets a BUFx2 (17 ps) only when it is more than 18 ps early and stays before the mean, which keeps the
+# port-register skew under 20 ps without the input hold cells that a leaf at the mean needs. On the first
+# 800 ps tree the groups took the spread at SS from 82 to 42 ps, and the leaves to 32 ps.
 export CLOCK_BALANCE_BUFFER := BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_ROUNDS := 40
 export CLOCK_LEAF_LIMIT := 10
-# Setup is repaired 15 ps past the SDC at the tree and at global route. The 889 ps flow lost 11 ps of setup from
-# the tree to extraction.
-export SETUP_MARGIN := 15
+export CLOCK_INPUT_BUFFER := BUFx2_ASAP7_75t_L
+export CLOCK_INPUT_LIMIT := 18
+# Setup is repaired 30 ps past the SDC at the tree and at global route. In the first 800 ps trial, repair at
+# global route reached its 15 ps margin and the hold cells, legalisation and rerouting after it took 11.8 ps
+# of that back (+3.3 ps), which is about what the 889 ps flow lost from the tree to extraction.
+export SETUP_MARGIN := 30
 # Hold margins by class are the largest loss from global route to extraction that release 1.2 measured
 # among paths within 35 ps of the uncertainty (build/hold/hold_classes.md), plus 4 ps: register and scan-hop
 # paths lost at most 10.2 ps (14 ps), port inputs 13.8 (18), SRAM inputs 14.6 (19). The first flop of each
@@ -78,7 +83,7 @@ KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 # the settings that each stage's stamp holds
 STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
 REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY) $(HOLD_CELLS) $(HOLD_SETUP_MARGIN)
-CTS_SETTINGS := $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_LEAF_LIMIT) $(REPAIR_SETTINGS)
+CTS_SETTINGS := $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_LEAF_LIMIT) $(CLOCK_INPUT_BUFFER) $(CLOCK_INPUT_LIMIT) $(REPAIR_SETTINGS)
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
 

@@ -84,6 +84,35 @@ proc balance_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# A clock buffer named KIND buf_CLOCK_N from FEED to LOADS, placed on top of NEAR for legalisation to move
+proc balance_insert {block kind clock feed loads near {master ""}} {
+  if {$master eq ""} {
+    set master $::env(CLOCK_BALANCE_BUFFER)
+  }
+  set index 0
+  while {[$block findInst ${kind}buf_${clock}_$index] ne "NULL" || [$block findNet ${kind}net_${clock}_$index] ne "NULL"} {
+    incr index
+  }
+  set extra [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${kind}buf_${clock}_$index]
+  set extra_net [odb::dbNet_create $block ${kind}net_${clock}_$index]
+  $extra_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $extra_net
+  }
+  foreach iterm [$extra getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $extra_net
+    }
+  }
+  lassign [$near getLocation] x y
+  $extra setLocation $x $y
+  $extra setPlacementStatus PLACED
+  return $extra
+}
+
 proc balance_clock {block clock buffer_delay} {
   set direction {}
   set added 0
@@ -158,38 +187,19 @@ proc balance_clock {block clock buffer_delay} {
       }
     } else {
       # one buffer more: in front of a gate's clock pin, or between a delay buffer and its loads
-      set index $added
-      while {[$block findInst balancebuf_${clock}_$index] ne "NULL" || [$block findNet balancenet_${clock}_$index] ne "NULL"} {
-        incr index
-      }
-      set extra [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)] \
-        balancebuf_${clock}_$index]
-      set extra_net [odb::dbNet_create $block balancenet_${clock}_$index]
-      $extra_net setSigType CLOCK
       if {$gate} {
         set clock_pin [$inst findITerm CLK]
-        set feed [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $extra_net
+        set extra [balance_insert $block balance $clock [$clock_pin getNet] [list $clock_pin] $inst]
       } else {
         set feed [[$inst getFirstOutput] getNet]
+        set loads {}
         foreach iterm [$feed getITerms] {
           if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $extra_net
+            lappend loads $iterm
           }
         }
+        set extra [balance_insert $block balance $clock $feed $loads $inst]
       }
-      foreach iterm [$extra getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $feed
-        } elseif {[$iterm isOutputSignal]} {
-          $iterm connect $extra_net
-        }
-      }
-      lassign [$inst getLocation] x y
-      $extra setLocation $x $y
-      $extra setPlacementStatus PLACED
       incr added
       dict set direction $worst 1
       dict set direction [$extra getName] 1
@@ -215,11 +225,35 @@ proc balance_buffer_delay {block clock} {
 }
 
 # Leaves
-# Within a group the leaves still differ by up to 30 ps, and the registers at the ports sit on early leaves.
-# Each leaf whose registers arrive more than the limit before the clock's mean gets a buffer in front of it,
-# as long as that brings them nearer the mean, so the leaves end within about half a buffer of it.
-proc balance_leaves {block clock limit} {
-  set step ""
+# Within a group the leaves still differ by up to 30 ps. Each leaf whose registers arrive more than the limit
+# before the clock's mean gets a buffer in front of it, unless that would take it more than half the limit past
+# the mean. Leaves that capture data inputs get a smaller buffer, only beyond the input limit and only while they
+# stay before the mean: at the mean a port input needs about 40 ps of hold delay at FF, which took two hold cells
+# and 173 ps of the input's 280 ps at SS in the first 800 ps tree.
+proc balance_leaves {block clock limit input_limit} {
+  # leaves that capture data inputs
+  set input_leaves {}
+  foreach port [get_ports {ref_* src_* res_ready apb_*}] {
+    if {[get_property $port direction] ne "input"} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin eq ""} {
+        continue
+      }
+      set leaf [balance_clock_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
+      if {$leaf ne ""} {
+        dict set input_leaves [[$leaf getInst] getName] 1
+      }
+    }
+  }
+
+  # other leaves end at most half the limit past the mean, input leaves no later than the mean
+  set steps [dict create other [expr {2 * $limit}] input [expr {2 * $limit}]]
+  set measured {}
+  set first {}
   set added 0
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
@@ -236,16 +270,31 @@ proc balance_leaves {block clock limit} {
       }
       dict lappend leaves [[$leaf getInst] getName] [expr {[get_property $pin arrival_max_rise] - $mean}]
     }
-    # the first buffer's measured step serves for the next rounds
-    if {$step eq "" && $round > 0 && [dict exists $leaves $first_leaf]} {
-      set step [expr {[balance_mean [dict get $leaves $first_leaf]] - $first_offset}]
-      puts [format "clock balance %s: a buffer in front of a leaf adds %.1f ps" $clock $step]
+
+    # the first buffer of each kind gives the step for the next rounds
+    dict for {kind entry} $first {
+      lassign $entry name offset
+      if {![dict exists $measured $kind] && [dict exists $leaves $name]} {
+        dict set steps $kind [expr {[balance_mean [dict get $leaves $name]] - $offset}]
+        dict set measured $kind 1
+        puts [format "clock balance %s: a buffer in front of a%s leaf adds %.1f ps" $clock \
+          [expr {$kind eq "input" ? "n input" : ""}] [dict get $steps $kind]]
+      }
     }
+
     set moved 0
     dict for {name offsets} $leaves {
       set offset [balance_mean $offsets]
-      set expected [expr {$step eq "" ? $limit : $step}]
-      if {$offset > -$limit || abs($offset + $expected) >= abs($offset)} {
+      set kind [expr {[dict exists $input_leaves $name] ? "input" : "other"}]
+      set step [dict get $steps $kind]
+      if {$kind eq "input"} {
+        set master $::env(CLOCK_INPUT_BUFFER)
+        set move [expr {$offset < -$input_limit && $offset + $step <= 0}]
+      } else {
+        set master $::env(CLOCK_BALANCE_BUFFER)
+        set move [expr {$offset < -$limit && $offset + $step <= $limit / 2.0}]
+      }
+      if {!$move} {
         continue
       }
       set leaf [$block findInst $name]
@@ -254,29 +303,9 @@ proc balance_leaves {block clock limit} {
           set input_pin $iterm
         }
       }
-      set feed [$input_pin getNet]
-      set index $added
-      while {[$block findInst leafbuf_${clock}_$index] ne "NULL" || [$block findNet leafnet_${clock}_$index] ne "NULL"} {
-        incr index
-      }
-      set extra [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)] leafbuf_${clock}_$index]
-      set extra_net [odb::dbNet_create $block leafnet_${clock}_$index]
-      $extra_net setSigType CLOCK
-      $input_pin disconnect
-      $input_pin connect $extra_net
-      foreach iterm [$extra getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $feed
-        } elseif {[$iterm isOutputSignal]} {
-          $iterm connect $extra_net
-        }
-      }
-      lassign [$leaf getLocation] x y
-      $extra setLocation $x $y
-      $extra setPlacementStatus PLACED
-      if {$step eq "" && $round == 0 && !$moved} {
-        set first_leaf $name
-        set first_offset $offset
+      balance_insert $block leaf $clock [$input_pin getNet] [list $input_pin] $leaf $master
+      if {![dict exists $first $kind]} {
+        dict set first $kind [list $name $offset]
       }
       incr added
       incr moved
@@ -299,5 +328,5 @@ foreach clock {clk pclk} {
   }
   puts [format "clock balance %s: one delay buffer takes %.1f ps at the slow corner" $clock $buffer_delay]
   balance_clock $block $clock $buffer_delay
-  balance_leaves $block $clock $::env(CLOCK_LEAF_LIMIT)
+  balance_leaves $block $clock $::env(CLOCK_LEAF_LIMIT) $::env(CLOCK_INPUT_LIMIT)
 }

@@ -1,8 +1,8 @@
 # Setup slack by path class on a routed database, at the slow corner alone, with extracted parasitics
 #
 # Times are in the SDC's unit (ps). Environment: STAGE_INPUT (database), SPEF (its slow-corner parasitics), CHECK_SDC (the mode's SDC),
-# SLOW_LIBS and MACRO_LIBS (Liberty), OUT (report file), and optionally WORST (paths shown for each class, 3).
-# Each failing endpoint is put in one class: port in, port out, SRAM input, SRAM output, clock-gate enable, or
+# SLOW_LIBS and MACRO_LIBS (Liberty), OUT (report file), and optionally WORST (paths shown for each class, 3) and
+# SLACK_MAX (ps, 0: the endpoints whose slack is below it are classed). Each such endpoint is put in one class: port in, port out, SRAM input, SRAM output, clock-gate enable, or
 # register to register by the unit of the capturing register. For the worst paths of each class the report gives
 # the launch and capture clock arrival and the split of the data path between cells and wires.
 
@@ -18,6 +18,7 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 set worst_count [expr {[info exists ::env(WORST)] ? $::env(WORST) : 3}]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
 
 proc instance_of {pin} {
@@ -102,7 +103,7 @@ proc clock_arrival {instance which} {
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set records {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   set points [get_property $path points]
@@ -132,18 +133,18 @@ foreach record $records {
 }
 
 set out [open $::env(OUT) w]
-puts $out [format "setup at the slow corner: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
-  $wns $tns [llength $records]]
+puts $out [format "setup at the slow corner: WNS %.1f ps, TNS %.1f ps, %d endpoints with slack below %s ps" \
+  $wns $tns [llength $records] $slack_max]
 puts $out ""
 puts $out [format "%-40s %9s %10s %10s" class endpoints "WNS (ps)" "TNS (ps)"]
 set rows {}
 dict for {class members} $classes {
-  set worst 0.0
+  set worst inf
   set total 0.0
   foreach record $members {
     set slack [dict get $record slack]
     set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + min($slack, 0.0)}]
   }
   lappend rows [list $class [llength $members] $worst $total]
 }

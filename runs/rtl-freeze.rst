@@ -51,3 +51,44 @@ file list, and synthesis keeps none of it.
 At this freeze the bench passes all 12 runs unchanged (471 cycles a block, 496 cycles of latency), with 100% of
 lines and branches covered. Each of the four planted gate faults fails all 12 runs, with the gate check's
 message in every run (runs/ record power-recovery).
+
+Release 1.3
+-----------
+
+The RTL is frozen again at commit 603ead2. The reason is the timing report of the release 1.2 database against
+the 1.25 GHz grade (flow/slack_classes.tcl on sign-off's SS extraction, excerpt in runs/speed-grade.rst):
+WNS -85.6 ps on 234 endpoints. Apart from the clock spread, which the flow now balances, the worst paths had
+causes in the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path at 800 ps (release 1.2 database)
+     - change
+   * - ``u_fetch.read_pending_q`` to ``u_hfilter.row_samples_q``, -85.6 ps, six buffers (about 500 ps) on one
+       select
+     - The read select is duplicated at its fanout stem, five copies in ``g_read_copy``: four drive 15 bits each
+       of the 60-bit word select, the fifth the valid, first, slot, kernel and phase selects. ``read_slot_q``,
+       on the same select with about 65 loads, has five copies too. Each copy is a scalar flop with keep,
+       because synthesis folds equal bits of a kept vector into one flop.
+   * - ``inter_rd_addr[4]`` to ``u_vfilter.coef_lookup_q``, -73.4 ps, and to the ``u_cg_start`` enable, -34.4 ps
+     - ``ready``, ``near_end`` and the last-read flag of the vertical array are registers loaded from the next
+       row and group a cycle early, so the row and group compare (about 260 ps) left the path into the start,
+       the coefficient lookup and the gate enable. In the controller the issued pass is taken from the state
+       (``START``) instead of the start handshake, with the same value whenever a start happens.
+   * - ``u_hfilter.group_q`` to the lanes' ``sample_q``, -58.5 ps, and the lanes' coefficient gate enables
+     - The LANES + 7 samples under the group are selected once, by four kept copies of the group count, and
+       each lane takes its slice. Per-lane counts were tried first and added about 850 cells, because the lanes'
+       slices overlap. The pass token is a register, so the lane gates see a flop.
+   * - ``u_ctrl.seq_slot_q`` to ``cfg_allow`` and ``block_half_q``, -47.6 and -14.1 ps
+     - The tag match is an equality compare instead of a 16-bit subtraction tested for zero.
+   * - ``u_fetch.expect_first_q`` to ``u_fetch.skid0_q``, -27.3 ps
+     - The first skid entry's data select depends on the count alone, since it loads from the second entry only
+       when both are full and the pop still drives its gate.
+
+The diff is 107 added and 44 removed lines in four RTL files, and the cycle behaviour at every port is the
+same. The multiply paths (``u_cost.rate_sel_q`` to ``rate_low_q``, the vertical lanes' ``coef_q`` to
+``product_q``) are left to the cell mix, since only faster cells shorten them. Synthesis at 800 ps gives
+39,861 cells and 5,248.9 um2 where the release 1.2 RTL gives 40,672 and 5,321.2 with the same settings, and
+19 more flops (5,089). The bench passes all 12 runs unchanged, at 471 cycles a block and 496 of latency.

@@ -4,25 +4,26 @@ Kalyke-IFS is the AV1 dual-filter interpolation search engine of a transcoder's 
 luma block at a fractional motion vector it filters a 23x24-sample reference window with the AV1 8-tap
 kernels, costs five of the nine horizontal and vertical kernel pairs (sum of squared differences plus lambda
 times a rate) in a two-stage greedy search, and returns the cheapest pair with its cost and the block's tag.
-The block is hardened flat on ASAP7 at 1.125 GHz (889 ps) with four filter lanes and nine SRAM macros, and
-ships in eight copies per die.
+The block is hardened flat on ASAP7 with four filter lanes and nine SRAM macros, ships in eight copies per
+die, and is signed off at two speed grades of the core clock on one database: 1.125 GHz (889 ps) and
+1.25 GHz (800 ps).
 
 ![Routed layout](runs/img/routed.png)
 
-The routed database of release 1.2 (backend run 10), drawn by flow/finish.tcl without the supply mesh. Data
+The routed database of release 1.3 (backend run 11), drawn by flow/finish.tcl without the supply mesh. Data
 flows from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in two
 columns, the vertical array and the distortion lanes to the result port at the east; the source register file
 sits at the north-east corner.
 
-**Status: release 1.2, SIGNOFF PASS.** Release 1.2 is a power and area recovery on the same block, with the
-same function, clock, outline, limits and interfaces. Every SRAM clock pin now has a clock gate of its own,
-the scan chains are ordered by clock leaf after the tree is built, hold is repaired with the kit's delay
-cells, and the flow itself gives every output its own driver, so the release database needs no port ECO and
-is the one signed off and handed off. signoff/pending is empty. Release 1.2 is commit 7078733. `make signoff`
-on a fresh clone of it, with its own empty build folder, ended in `SIGNOFF PASS kalyke_ifs: 31 passed` with
-every own check passing, and `signoff run --release` on that build passed too (runs/release-1.2.rst). The
-figures below come from the working build of the same inputs, whose final DEF the release build reproduced
-byte for byte. Release 1.1 stays buildable from its own commit. Later commits add only the release record.
+**Status: release 1.3 candidate.** Release 1.3 adds the 1.25 GHz grade. One database (backend run 11) is
+signed off by signoff/kalyke_ifs.toml at 889 ps and by signoff/kalyke_ifs_1g25.toml at 800 ps, with the same
+outline, function, bench and cycle counts. The time came from the clock tree, which is now balanced by
+measurement after it is built, and from five RTL fixes at the causes of the longest paths; setup at SS went
+from -85.6 ps (release 1.2 timed at 800 ps) to +38.2 ps. Both recording sign-off runs of the working build
+passed every check but the planted-fault check of the hand-off SDC, which compares against the record that
+those runs were writing (runs/speed-grade.rst). One target of the job is missed: 442 hold cells sit on scan
+hops where release 1.2 had 116 and the target is 300 (What is closed and what is open). Releases 1.0 to 1.2
+stay buildable from their commits.
 
 | release | commit | record |
 |---|---|---|
@@ -32,74 +33,68 @@ byte for byte. Release 1.1 stays buildable from its own commit. Later commits ad
 
 ## Targets against results
 
-The figures come from the whole sign-off run of backend run 10 (RTL frozen at 59e11fb), recorded in
-runs/signoff.csv, unless the row says otherwise. SRAM timing and power rest on the kit's abstract views and
-are estimates.
+The figures come from the two recording sign-off runs of backend run 11 (RTL frozen at 603ead2), one for each
+grade, recorded in runs/signoff.csv, unless the row says otherwise. SRAM timing and power rest on the kit's
+abstract views and are estimates. The before and after table of every figure is in runs/speed-grade.rst.
 
-| target | specification | result | from |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C | 889 ps, 5% OCV, 27 ps uncertainty | +3.4 ps (func), +4.74 ns (shift) | sign-off run |
-| hold at SS, TT and FF | 8 ps uncertainty | +24.7 / +18.2 / +5.5 ps (func), +5.5 ps at FF (shift) | sign-off run |
-| modes | func and shift at 100 MHz | both timed at SS, TT and FF | sign-off run |
-| sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | bench run workload |
-| result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles (489 with half-rate sources) | bench runs workload, latency |
-| power (goal of release 1.2) | at most 34.0 mW at the workload | 24.5 mW, 8.95 mW of it in the SRAMs (47.6 and 31.5 in release 1.1) | sign-off run (goals) |
-| cell power (goal) | no more than release 1.1's 16.14 mW | 15.59 mW | sign-off run (goals) |
-| cell area (goal) | at most 6,200 um2 (6,274.5 in release 1.1) | 6,106.0 um2 | sign-off run (goals) |
-| hold buffers | at most 1,900, at most 300 on scan hops (3,397 and 1,859 in release 1.1) | 892 HB4xp67 hold cells, 116 on scan hops | make hold-classes |
-| cells | planned 41,000, at most 1.5 times | 40,663 synthesized, 39,384 logic cells, 42,864 placed cells | sign-off run |
-| outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um (17,559.45 um2), core 165.456 x 102.600 um | sign-off run |
-| port budgets and skew | ref_ 578, src_ 400, res_ 356 ps, apb_ 4 ns | met; port-register skew 34.8 ps | sign-off run |
-| port drivers | (integration) a driver of its own at every output | 109 of 109 outputs; 22 tie cells, 20 of them each on one constant output | checks/port_isolation.py |
-| ready flops | beside their pins (Specification, Timing budgets) | `ref_ready` 1.9 um and `src_ready` 1.7 um from their pins, held on sites | flow/port_flops.py, checks/slice_check.py |
-| clock | 60 ps clock-pin slew at TT (ASAP7) | 32.6 ps; skew 65.5 ps; insertion 263.7 ps at SS | sign-off run |
-| SLVT share | at most 28% of cells | 0.5% | checks/slvt_share.py |
-| slice registers | within 2 um of their sites in the routed database | 0.00 um (2,672 registers and the two ready flops) | checks/slice_check.py |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 222 mm of wire | sign-off run |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | sign-off run |
-| static IR drop | 2% per rail | 0.44%, one 16 um bump per rail every 50 um | sign-off run |
-| bench coverage | 90% of lines and branches | 100% lines, 100% branches | sign-off run |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off run |
-| hand-off views | read alone, as signed off | SDC slack within 3.8 ps of sign-off (func hold at TT, lower in the views); LEF pins 327 of 327 on their edge and layer | checks in make signoff |
-| timing model | (integration) | outputs within 1.1 ps of flat timing with the block's own wire added (at most 2.3 fF); inputs and clock insertion equal | make model-figures |
-
-The SRAM saving rests on the kit's abstract Liberty, which charges 1.345 pJ on every clock edge whatever the
-enables are, so a gated cycle saves all of it: 22.5 mW here, with each gate open for 12 to 59% of the workload.
-A compiled memory spends most of its energy on each access, and gating it would save much less. The cells'
-own saving is 0.55 mW (16.14 to 15.59 mW), from fewer hold cells and a smaller clock tree load. The before and
-after figures, macro by macro and by power group, are in runs/power-recovery.rst.
+| target | specification | 1.125 GHz (889 ps) | 1.25 GHz (800 ps) | from |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +82.7 ps (func), +4.75 ns (shift) | +38.2 ps (func), +4.75 ns (shift); -85.6 ps in release 1.2 | sign-off runs |
+| hold at SS, TT and FF | 8 ps uncertainty | +10.6 / +10.2 / +5.8 ps (func), +5.9 ps at FF (shift) | the same edges, the same slack | sign-off runs |
+| modes | func and shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off runs |
+| sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | 471 cycles | bench run workload |
+| result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles | 496 cycles | bench runs workload, latency |
+| power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 24.8 mW, 8.95 mW of it in the SRAMs | 27.2 mW, 9.79 mW of it in the SRAMs | sign-off runs (goals) |
+| cell area (goal) | at most 6,400 um2 | 6,166.3 um2 (6,106.0 in release 1.2) | the same database | sign-off runs (goals) |
+| clock spread at SS | at most 52 ps (job target) | 42.5 ps (65.5 in release 1.2) | the same tree | sign-off runs |
+| port-register skew | at most 20 ps (job target; the limit is 5% or 30 ps) | 15.6 ps (34.8 in release 1.2) | the same tree | sign-off runs |
+| SLVT share | at most 28% of cells | 2.5% (0.5% in release 1.2); leakage 1.226 mW at TT (1.216) | the same database | checks/slvt_share.py, sign-off runs |
+| hold cells | at most 1,900, at most 300 on scan hops | 1,087 hold cells, **442 on scan hops (missed)** | the same database | make hold-classes |
+| cells | planned 41,000, at most 1.5 times | 39,852 synthesized, 38,605 logic cells, 43,182 placed cells | the same database | sign-off runs |
+| outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um, core 165.456 x 102.600 um | the same outline | sign-off runs |
+| port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | ref_ 578, src_ 400, res_ 356 ps: met | ref_ 520, src_ 360, res_ 320 ps: met | sign-off runs |
+| port drivers | (integration) a driver of its own at every output | 109 of 109 outputs | the same database | checks/port_isolation.py |
+| ready flops, slices | beside their pins; slice registers within 2 um of their sites | 0.00 um over 2,674 registers and the two ready flops | the same database | checks/slice_check.py |
+| clock | 60 ps clock-pin slew at TT (ASAP7) | 37.0 ps; insertion 267.9 ps at SS | the same tree | sign-off runs |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 219 mm of wire | the same database | sign-off runs |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | the same database | sign-off runs |
+| static IR drop | 2% per rail | 0.46% | 0.51% | sign-off runs |
+| bench coverage | 90% of lines and branches | 100% lines, 100% branches | the same RTL | sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off runs |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (doc/specification.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, with the review of the SRAM clock gates) and the integration notes
-  (doc/integration.rst).
+  (doc/design_review.rst) and the integration notes (doc/integration.rst, with how a top picks its grade).
 - The bit-exact Python model (model/) with 51 tests, and the cross-check vectors in tests/cases/.
-- The RTL at four lanes with gated SRAM clocks, frozen at commit 59e11fb (runs/rtl-freeze.rst).
+- The RTL at four lanes, frozen at commit 603ead2 after five timing fixes that keep every cycle count
+  (runs/rtl-freeze.rst).
 - The self-checking bench (tb/), unchanged: 12 runs, all passing on the RTL, the synthesized netlist and the
-  routed netlist, with 100% line and branch coverage (runs/bench-gaps.rst). A bound gate check
-  (sim/checks/ifs_sram_gate_check.sv) fails any RTL run in which a macro access meets a closed gate, and four
-  planted gate faults each fail the bench.
-- The flow from synthesis to GDS (`make signoff`): ports isolated at the clock-tree stage, the ready flops
-  beside their pins, SRAM gates hung on the register leaf level, the scan chains (8 chains of 633 to 634
-  flops) ordered by clock leaf after the tree, hold repaired with the kit's delay cells at release 1.1's
-  margins by class, and every sign-off check with the specification's limits; signoff/pending is empty.
-- The hand-off views in build/views, all from the release database, with the mode SDCs and the scan chain
-  table also in views/ (runs/handoff-views.rst), and the timing model measured against flat timing
-  (doc/integration.rst, Timing model).
+  routed netlist, with 100% line and branch coverage.
+- The flow from synthesis to GDS (`make signoff`), working to 800 ps: the tree balanced by measurement after
+  it is built (flow/clock_balance.tcl), setup repaired 30 ps past the SDC, hold margins by class from measured
+  losses, one repair procedure for the tree and global-route stages, ports isolated, the ready flops beside
+  their pins, SRAM gates on the register leaf level, and 8 scan chains of 636 to 637 flops ordered by clock
+  leaf with the APB lockup latch.
+- Both grades' sign-off configurations, with the specification's limits for each.
+- The hand-off views in build/views, from the release database, with each grade's mode SDCs and Liberty
+  models; the mode SDCs and the scan chain table are also in views/.
 
-Open: nothing for release 1.2.
+Open:
+- 442 hold cells on scan hops against the target of 300 (116 in release 1.2). The base hold margin went from
+  12 to 14 ps, set from the largest loss of the functional paths (10.2 ps) plus 4 ps, and scan hops take the
+  base margin although their own loss was at most 7.8 ps. The total, 1,087, is within its 1,900.
 
-Known weaknesses, also listed in runs/: setup at SS is +3.4 ps where release 1.1 had +15.3 ps, and hold at FF
-+5.5 ps where it had +7.4 ps; the clock spread at SS grew from 52 to 66 ps and the port-register skew from 19
-to 35 ps; the port inputs lost up to 13.8 ps of hold from global route to extraction against a 12 ps repair
-margin (runs/power-recovery.rst); the gate check runs only on the RTL, since the netlists are flat; one mutant
-(survivor 27) survives because no port can see it; the shift SDC disables the scan flops' D-pin checks (its
-reason stands beside it); the Liberty models leave out each output's own wire (at most 2.3 fF) and the early
-clock-to-output, so a top keeps 21 ps (SS) or 11 ps (FF) of hold margin at the receivers, or times the block
-flat (doc/integration.rst, Timing model); the IR figure assumes the bump grid above, and the chip grid's own
-drop comes on top; only R0 was analysed; no ATPG pattern set exists.
+Known weaknesses, also listed in runs/: hold at FF is +5.8 ps (func) and +5.9 ps (shift), as thin as in
+release 1.2; the input-port leaves are kept 0 to 20 ps before the mean on purpose, so that port inputs need
+one hold cell and not two; the gate check runs only on the RTL, since the netlists are flat; one mutant
+(survivor 28, a bit of the holding rate's reset constant) survives because no port can see it; the bench
+measures the block interval but does not bound it, so a mutant that slows it by two cycles within the 480 limit
+would pass; the shift SDC disables the scan flops' D-pin checks (its reason stands beside it); the Liberty
+models leave out each output's own wire and the early clock-to-output (doc/integration.rst, Timing model);
+the IR figure assumes the bump grid of the configuration, and the chip grid's own drop comes on top; only R0
+was analysed; no ATPG pattern set exists.
 
 ## Layout of the repository
 
@@ -111,11 +106,11 @@ drop comes on top; only R0 was analysed; no ATPG pattern set exists.
 | tb/ | the top-level self-checking bench |
 | model/ | the bit-exact Python reference model |
 | tests/ | model tests, generated vectors (tests/cases/) and the planted faults that show our own checks failing (tests/faults/) |
-| constraints/ | SDC: the flow's (`kalyke_ifs_impl.sdc`, which reads the shared `kalyke_ifs_flow.sdc`), and one per sign-off mode (`func`, `shift`) |
+| constraints/ | SDC: the flow's (`kalyke_ifs_impl.sdc`, which reads the shared `kalyke_ifs_flow.sdc`), and one per sign-off mode (`func`, `shift`) and grade (`1g25_` for 1.25 GHz) |
 | flow/ | our OpenROAD stages, settings by stage, and Python on OpenDB for floorplan, pins, slices, port flops, scan and the GDS |
 | checks/ | our own checks: floorplan and scan targets, shift clocks, four-state, scan shift, slices, SLVT share, port isolation, hand-off SDC, LEF and Liberty |
-| views/ | generated hand-off files kept in the repository: the two mode SDCs and the scan chain table |
-| signoff/ | the sign-off configuration, the specification's limits and the pending list |
+| views/ | generated hand-off files kept in the repository: the mode SDCs of both grades and the scan chain table |
+| signoff/ | the sign-off configurations of both grades, the specification's limits for each, and the pending list |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the runs table, a record of each run that decided something, the recorded sign-off figures |
 
