@@ -6,7 +6,9 @@ Each finding below has its failing case, the fix now in the Specification
 and the Interface page, and the test or run that shows the fix. A second review
 of the corrected plan found four more faults (R2-1 to R2-4). Release 1.2 put a
 clock gate in front of every SRAM clock pin and ordered the scan chains by clock
-leaf, and a review of that change found G-1 to G-4.
+leaf, and a review of that change found G-1 to G-4. Release 1.3 added the
+1.25 GHz grade, and its trial runs and a review of its changes found S-1 to
+S-4.
 
 The review also recomputed, and found correct, the arithmetic widths, the
 phase-0 paths, the beat formats and addresses, the absence of single-port
@@ -187,4 +189,39 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
      - The Specification's Memories, Clocking, Test mode, Power and Sizes
        sections describe the gates.
      - this review
-
+   * - S-1
+     - serious
+     - Balancing every clock leaf to the mean arrival also moved the port
+       registers there. A port input's minimum delay is 0 at the mean, so
+       each input then needed about 40 ps of hold delay at FF, which took two
+       HB4xp67 on many inputs, 173 ps of the 280 ps an input has at SS. The
+       first 1.3 build failed ``ref_data`` inputs by 22.7 ps at global route.
+     - Leaves that capture data inputs get a smaller buffer, only when they
+       are more than 18 ps early, and stay before the mean
+       (flow/clock_balance.tcl).
+     - sign-off timing at 800 ps (port inputs +51.7 ps at SS) and the
+       port-register skew (15.6 ps)
+   * - S-2
+     - serious
+     - The duplicated read select was first written as a kept five-bit
+       vector, and synthesis folded its equal bits back into one flop, so the
+       six-buffer select tree would have come back.
+     - Each copy is a scalar flop with keep, in a generate block.
+     - the synthesized netlist holds ``u_fetch.g_read_copy[0..4]`` flops, and
+       equivalence between the RTL and the final netlist
+   * - S-3
+     - minor
+     - Hold repair checks its setup margin against the slack before it adds a
+       cell, so a path can end one cell's delay (87 ps at SS for an
+       HB4xp67) below the margin.
+     - Setup is repaired 30 ps past the SDC at the tree and at global route,
+       and the port inputs no longer need two cells (S-1).
+     - sign-off timing at 800 ps
+   * - S-4
+     - minor
+     - The hold-class table counts a hold cell in the class of the first pin
+       its chain reaches, so cells that serve a functional path on a net that
+       also feeds a scan-in pin are counted as scan hops.
+     - The README and the record give both counts: 442 by the table, 233 that
+       delay only scan-in pins (flow/hold_scan_cells.py).
+     - the two counts on the final databases of releases 1.2 and 1.3

@@ -7,7 +7,7 @@ has eight encoder cores, each with one instance, so the block is placed eight
 times. Each copy is independent and needs its own clocks, resets, streams, APB
 select and scan chains. Pins and their behaviour are given in the Interface
 page, and the layout in the Specification. The figures here come from the
-database of release 1.2, which is backend run 10, and its whole sign-off run
+database of release 1.3, which is backend run 11, and its whole sign-off runs
 unless a line says otherwise.
 
 Views
@@ -15,8 +15,8 @@ Views
 
 ``make views`` builds the hand-off views from a clean checkout, through every
 stage of the flow, and writes them to ``build/views/``. Every view comes from
-the release database (``build/final``), the one that is signed off. The two
-mode SDCs and
+the release database (``build/final``), the one that is signed off. The mode
+SDCs of both grades and
 the scan chain table are generated from the routed block and also kept in
 ``views/``; ``make views-update`` refreshes that copy, and the sign-off run
 checks that it equals the one just built. ``make check-views`` checks the
@@ -41,10 +41,11 @@ handoff-views).
        straps, and obstructions on M1 to M9 over the whole outline
    * - Liberty
      - ``kalyke_ifs_slow.lib``, ``kalyke_ifs_typical.lib``,
-       ``kalyke_ifs_fast.lib``
-     - timing model of the routed block at each corner, in the functional
-       mode, each written in a session with that corner alone (see Timing
-       model below)
+       ``kalyke_ifs_fast.lib``, and the same with ``1g25_`` after
+       ``kalyke_ifs_``
+     - timing model of the routed block at each corner and grade, in the
+       functional mode, each written in a session with that corner alone
+       (see Timing model below)
    * - netlist
      - ``kalyke_ifs.v``
      - final netlist with the scan chains stitched, without fill and tap cells
@@ -53,10 +54,11 @@ handoff-views).
      - parasitics of the routed block. The kit has one set of extraction
        rules, so one extraction serves SS, TT and FF.
    * - SDC
-     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``
-     - constraints of the two modes, each complete in itself. Port delays are
-       given against the clock pin of a register at the mean clock arrival
-       (Interface, Ports).
+     - ``kalyke_ifs_func.sdc``, ``kalyke_ifs_shift.sdc``,
+       ``kalyke_ifs_1g25_func.sdc``, ``kalyke_ifs_1g25_shift.sdc``
+     - constraints of the two modes at each grade, each complete in itself.
+       Port delays are given against the clock pin of a register at the mean
+       clock arrival (Interface, Ports).
    * - scan chains
      - ``scan_chains.rst``
      - ports, length, clocks, lockup latch and polarity of each of the 8 chains
@@ -95,7 +97,7 @@ views, model less flat timing of the block from its netlist and SPEF:
   (FF) late, on ``res_data``. Keep that margin on hold at the
   receivers, or time the block flat from its netlist and SPEF.
 - ``rst_n`` and ``presetn`` appear as setup arcs against ``clk`` and ``pclk``.
-  The top must keep its own bound of 889 ps on each, with
+  The top must keep its own bound of one core period on each (889 or 800 ps), with
   ``set_max_delay -ignore_clock_latency`` as the block's SDC has it.
 - The scan shift mode is not modelled. Time it flat with the shift SDC.
 - Every arc through an SRAM rests on the macros' abstract typical view and is
@@ -191,14 +193,15 @@ feeds the straps through its own metal all raise the drop, and none of them
 was analysed. The chip grid's own drop down to the M9 pins comes on top and
 needs its own share of the die's limit. SLVT is limited to 28% of cells to
 keep the eight copies inside the die's leakage budget, and the block uses
-0.5%.
+2.5%.
 
 Power
 -----
 
-At the sustained workload (bench run workload, one block every 471 cycles at
-1.125 GHz) the block draws 24.5 mW at TT, of which 8.95 mW in the nine
-SRAMs and 15.6 mW in the cells. Each SRAM clock pin has a clock gate of its
+At the sustained workload (bench run workload, one block every 471 cycles)
+the block draws 24.8 mW at TT at 1.125 GHz, of which 8.95 mW in the nine
+SRAMs and 15.9 mW in the cells, and 27.2 mW at 1.25 GHz, of which 9.79 mW in
+the SRAMs and 17.4 mW in the cells. Each SRAM clock pin has a clock gate of its
 own, open only in cycles with an access, between 12% (the source memory's
 write clock) and 59% (its read clock) of the workload. The SRAM figures come
 from the kit's abstract Liberty, which charges every clock edge the same
@@ -216,8 +219,9 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 0.889 ns, one tree inside the block from the south pin. Mean arrival
-       at the registers 263.7 ps after the pin at SS, 163.1 ps at FF.
+     - 0.889 ns (1.125 GHz) or 0.800 ns (1.25 GHz), one tree inside the block
+       from the south pin. Mean arrival at the registers 267.9 ps after the
+       pin at SS, 165.9 ps at FF.
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
@@ -257,7 +261,8 @@ Port timing
 -----------
 
 Budgets are the time that the logic outside the block may use, counted from
-the mean clock arrival at the block's registers (Interface, Ports). Every
+the mean clock arrival at the block's registers (Interface, Ports). Figures
+are for 1.125 GHz, with those of 1.25 GHz in parentheses. Every
 input is driven by BUFx4_ASAP7_75t_L and every output loads 5 fF. Pins are in
 bit order on their edge. The block itself uses the rest of the period, less
 27 ps of setup uncertainty, and meets it at SS.
@@ -276,20 +281,20 @@ bit order on their edge. The block itself uses the rest of the period, less
      - west
      - M4
      - clk
-     - 578 ps
-     - 311 ps (a port flop and its wire)
+     - 578 ps (520)
+     - 311 ps (280), a port flop and its wire
    * - ``src_``
      - north
      - M5
      - clk
-     - 400 ps
-     - 489 ps
+     - 400 ps (360)
+     - 489 ps (440)
    * - ``res_``
      - east
      - M4
      - clk
-     - 356 ps
-     - 533 ps. ``res_ready`` is used unregistered.
+     - 356 ps (320)
+     - 533 ps (480). ``res_ready`` is used unregistered.
    * - ``apb_``
      - south
      - M5
@@ -311,7 +316,7 @@ bit order on their edge. The block itself uses the rest of the period, less
 
 The outside logic must meet these delays at the slow corner. ``res_ready`` is
 the one input that reaches logic other than a port flop, so the mode decision
-unit must not drive it later than 356 ps.
+unit must not drive it later than 356 ps (320 ps at 1.25 GHz).
 
 Upstream obligations
 --------------------

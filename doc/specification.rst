@@ -10,8 +10,9 @@ keeps the winning horizontal kernel and costs smooth and sharp vertical
 passes. That is five of the nine pairs, and every vertical candidate reuses
 the horizontal rows already stored.
 
-The block is hardened flat on ASAP7 at 1.125 GHz (0.889 ns), with nine SRAM
-macros and about 41,000 standard cells at four filter lanes. Ports, registers and their
+The block is hardened flat on ASAP7 with nine SRAM macros and about 41,000
+standard cells at four filter lanes, and one database is signed off at two
+speed grades of the core clock, 1.125 GHz (0.889 ns) and 1.25 GHz (0.800 ns). Ports, registers and their
 cycle-level behaviour are in the Interface page.
 
 Arithmetic
@@ -577,16 +578,26 @@ of the RTL wrappers. Each SRAM clock pin is driven by its own gate, whose clock
 input joins the register tree at the leaf level beside the macro. The gate
 takes the place of a leaf buffer there (it is sized up to ICGx5 for the 25 fF
 clock pin), so the macro is clocked with the registers around it.
-After the tree is built the SDC is read again and timing is repaired at the
-slow and fast corners. ``pclk`` has its own tree for the APB registers only.
+The tree builder balances the gated and free parts of the tree with chains of
+delay buffers from its own wire model, and in release 1.2 that left the free
+registers 40 to 75 ps after the gated ones that they feed. The flow therefore
+measures the built tree at the slow corner and corrects it: every group of
+registers under a gate or delay buffer is brought within 17 ps of the mean
+arrival by removing or adding one delay buffer at a time, and then every leaf
+more than 10 ps early gets a buffer in front of it. Leaves that capture data
+inputs are left before the mean, so that a port input needs one hold cell
+and not two. After the tree is built the SDC is read again and timing is
+repaired at the slow and fast corners, 30 ps past the SDC for setup.
+``pclk`` has its own tree for the APB registers only.
 The two clocks are asynchronous, and every crossing goes through ``ifs_sync``
 or ``ifs_reset_sync`` with its delay bounded by one core period.
 
 Power
 -----
 
-At the sustained workload (one block every 471 cycles) the block draws 24.5 mW
-at TT in backend run 10, 8.95 mW of it in the nine SRAMs. A macro clock pin
+At the sustained workload (one block every 471 cycles) the block draws 24.8 mW
+at TT at 1.125 GHz and 27.2 mW at 1.25 GHz in backend run 11, 8.95 and 9.79 mW
+of it in the nine SRAMs. A macro clock pin
 sees an edge only in a cycle with an access of that pin, so the share of
 cycles in which a gate is open follows the Schedule. In steady state a
 reference macro is accessed in about 29 to 39% of the cycles, an intermediate
@@ -624,7 +635,8 @@ this run counts each SRAM at its Liberty power plus the 3 mW, 6.5 mW each in
 all, so the drop at the estimate above is lower. The chip grid above the M9
 pins adds its own drop.
 
-LVT is the base flavour, and SLVT is used only by timing repair, on at most 28% of cells.
+LVT is the base flavour, and SLVT is used only by timing repair, on at most 28% of cells
+(2.5% in backend run 11).
 
 Timing budgets
 --------------
@@ -634,8 +646,12 @@ clock to QN about 75 ps), the 27 ps setup uncertainty, 5% OCV, and port
 registers within 30 ps of the mean clock arrival, which is where the port
 budgets count from. The placed and routed timing replaces them.
 
-A register-to-register stage leaves 889 - 27 - 75 - 25 = 762 ps, and about
-40 ps of derate and slew take it to roughly 700 ps of logic.
+A register-to-register stage leaves 889 - 27 - 75 - 25 = 762 ps at 1.125 GHz
+and 800 - 27 - 75 - 25 = 673 ps at 1.25 GHz, and about 40 ps of derate and
+slew take these to roughly 700 and 630 ps of logic. The table gives the port
+paths at 1.125 GHz. At 1.25 GHz every outside budget is the same share of
+the period, so a ``ref_`` port keeps 800 - 520 = 280 ps inside the block and
+``res_ready`` 800 - 320 = 480 ps, 31 and 53 ps less than below.
 
 .. list-table:: Port paths (ps)
    :header-rows: 1
@@ -691,7 +707,8 @@ corner, 889 ps target, flat, no adder map, scan flops and clock gates never
 inferred). It gave 41,052 cells, below the planned 50,000, and nothing is
 padded or cut to reach that estimate. Four lanes stay, because it is the count
 nearest to 50,000 that the nine macros support (two lanes would be about half
-the size). The current netlist is release 1.2's, with the SRAM clock gates.
+the size). The current netlist is release 1.3's, synthesized for 800 ps, with
+the read select and the group count duplicated at their fanout stems.
 
 .. list-table::
    :header-rows: 1
@@ -699,25 +716,25 @@ the size). The current netlist is release 1.2's, with the SRAM clock gates.
 
    * - figure
      - trial synthesis (runs/ record trial-synthesis)
-     - current netlist (backend run 10 in runs/)
+     - current netlist (backend run 11 in runs/)
    * - lanes
      - 4
      - 4
    * - cells, nine macros included
      - 41,052
-     - 40,672
+     - 39,861
    * - cell area
      - 5,344 um2 (7,700 um2 planned)
-     - 5,321 um2
+     - 5,249 um2
    * - flops
      - 5,023
-     - 5,070
+     - 5,089
    * - clock gates
      - 76
      - 102, ten of them on SRAM clock pins
    * - scan chain length, 8 chains
      - 627 or 628
-     - 633 or 634
+     - 636 or 637
    * - macro area
      - 3,852 um2
      - 3,852 um2

@@ -280,6 +280,60 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,106.0 (42,864 cells)
      - release-1.2
+   * - 1.2 at 800 ps
+     - 59e11fb
+     - release 1.2's database timed at 800 ps (``--only timing,power`` of the 1.25 GHz configuration)
+     - -85.6 / -5,850 (sign-off)
+     - +5.5 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,106.0 (42,864 cells)
+     - speed-grade
+   * - 11a
+     - 59e11fb
+     - flow at 800 ps, no clock balance; clock-tree stage
+     - -8.4 / -27.4
+     - +11.7
+     -
+     -
+     -
+     - speed-grade
+   * - 11b
+     - 59e11fb
+     - flow at 800 ps, group balance; synthesis to GDS, both sign-offs (record and views not yet committed)
+     - +8.5 / 0 (sign-off, 800 ps)
+     - +7.1 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,195.1 (43,712 cells)
+     - speed-grade
+   * - 11c
+     - 603ead2
+     - release 1.3 RTL, groups and every leaf balanced to the mean; stopped after global route
+     - -22.7 / -240.0 (global route)
+     - +14.0
+     - 0
+     -
+     -
+     - speed-grade
+   * - 11d
+     - 603ead2
+     - input leaves kept before the mean; global route
+     - +3.3 / 0 (global route)
+     - +14.0
+     - 0
+     -
+     -
+     - speed-grade
+   * - backend 11
+     - 603ead2
+     - setup repaired 30 ps past the SDC; synthesis to GDS, both sign-offs with --record
+     - +38.2 / 0 at 800 ps, +82.7 / 0 at 889 ps (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,166.3 (43,182 cells)
+     - speed-grade
 
 Releases
 --------

@@ -150,3 +150,373 @@ Floorplan
 The outline, the macros, the pins and the slice grid stay as in release 1.2. After the clock and RTL fixes no
 failing or near-failing path at 800 ps crosses between macro columns or reaches a pin (the classes below), so
 nothing in the data flow called for a move.
+
+Result
+------
+
+Backend run 11 is the flow above on the release 1.3 RTL (commit 2e5fda2). Its two recording sign-off runs
+(signoff/kalyke_ifs.toml and signoff/kalyke_ifs_1g25.toml with ``--record``) passed 28 checks each. The one
+failure in each was the planted-fault check of the hand-off SDC, whose clean run compares the views with
+runs/signoff.csv while that same run was writing the file; the release build below runs it against the
+record. Slack by path class at 800 ps, worst endpoint of each class within 150 ps, release 1.2's database
+against run 11's, both from flow/slack_classes.tcl on sign-off's SS extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - release 1.2, endpoints
+     - release 1.2, worst (ps)
+     - release 1.3, endpoints
+     - release 1.3, worst (ps)
+   * - register to register, u_hfilter
+     - 655
+     - -85.6
+     - 293
+     - +43.4
+   * - register to register, u_vfilter
+     - 458
+     - -73.4
+     - 393
+     - +38.2
+   * - register to register, u_cost
+     - 143
+     - -61.4
+     - 117
+     - +41.5
+   * - register to register, top
+     - 37
+     - -47.6
+     - 30
+     - +49.9
+   * - clock-gate enable
+     - 9
+     - -34.4
+     - 3
+     - +65.4
+   * - register to register, u_fetch
+     - 55
+     - -27.3
+     - 0
+     - above 150
+   * - register to register, u_ctrl
+     - 16
+     - -14.1
+     - 10
+     - +69.5
+   * - port in
+     - 94
+     - +53.5
+     - 86
+     - +51.7
+   * - SRAM output
+     - 13
+     - +78.6
+     - 12
+     - +96.6
+   * - port out
+     - 1
+     - +126.4
+     - 1
+     - +116.4
+   * - SRAM input
+     - 3
+     - +143.4
+     - 10
+     - +119.1
+
+The limiting paths are now the multiplies inside the lanes:
+
+.. code-block:: text
+
+   38.2  u_vfilter.g_lane[1].u_lane.line_q[35]/QN -> u_vfilter.g_lane[1].u_lane.product_q[66]/D
+         launch 283.4, capture 241.9, cells 669.3, wires 10.3
+   41.5  cfg_lambda[1]/QN -> u_cost.rate_low_q[21]/D
+         launch 308.7, capture 243.2, cells 632.6, wires 17.6
+   43.4  u_hfilter.g_lane[2].u_lane.sample_q[32]/QN -> u_hfilter.g_lane[2].u_lane.product_q[88]/D
+         launch 293.5, capture 253.4, cells 665.2, wires 11.6
+
+The launch and capture arrivals still differ by 40 to 65 ps on these paths, but the derates alone (late 1.05
+against early 0.95 on about 270 ps of insertion) account for 27 ps of that.
+
+Cell mix
+--------
+
+LVT stays the base flavour, and timing repair swaps to SLVT where a path needs it. Run 11 has 2.5% SLVT cells
+(checks/slvt_share.py, limit 28%) where release 1.2 had 0.5%. The repair at the tree swapped 88 cells and the
+repair at global route 384. Leakage at TT went from 1.216 to 1.226 mW, since the swapped cells are few and
+small.
+
+Hold
+----
+
+Hold is repaired at the tree and at global route with the kit's HB cells, 14 ps past the SDC's uncertainty,
+18 ps at port inputs, 19 ps at SRAM inputs and 30 ps at the first flop of each chain. These margins are
+release 1.2's largest losses from global route to extraction among paths within 35 ps of the uncertainty,
+plus 4 ps. ``make hold-classes`` on run 11 measured the losses again (endpoints under 35 ps at global route,
+fast corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - class
+     - endpoints
+     - largest loss (ps)
+     - margin (ps)
+     - worst hold after (ps)
+     - hold cells
+   * - port input
+     - 114
+     - 15.7
+     - 18
+     - +5.9
+     - 153
+   * - SRAM input
+     - 116
+     - 9.7
+     - 19
+     - +14.8
+     - 92
+   * - functional
+     - 1,310
+     - 7.7
+     - 14
+     - +9.1
+     - 8
+   * - scan hop, one leaf
+     - 4,043
+     - 5.8
+     - 14
+     - +13.4
+     - 248
+   * - scan hop, two leaves
+     - 345
+     - 14.2
+     - 14
+     - +5.9
+     - 194
+   * - scan input
+     - 0
+     - 
+     - 30
+     - +33.8
+     - 16
+   * - test control
+     - 3
+     - 6.7
+     - 14
+     - +27.2
+     - 0
+
+376 more hold cells are unmatched, because their chain reaches the input of a gate rather than an endpoint.
+In all there are 1,087 hold cells, within the target of 1,900. The table counts a cell in the class of the
+first pin that its chain reaches, as release 1.2's record did, and by that count 442 sit on scan hops, where
+the target is 300 and release 1.2 had 116. The count is coarse: a cell on a net that feeds a scan-in pin and a
+functional pin is counted as a scan hop when the scan-in pin comes first. Counted by the cells whose every
+load is a scan-in pin, run 11 has 233 and release 1.2 had 108 (flow/hold_scan_cells.py on both final
+databases). The one-leaf hops that the table charges with 248 cells mostly sit on the output nets of port
+registers, which also feed the skid buffers (39 on ``clknet_leaf_20_clk_regs`` alone, all
+``u_fetch.port_beat_q``), and those hops keep 49 to 90 ps of hold at FF, far above their margin, so the cells
+serve the functional paths. A trial at the tree stage that repaired the scan-in checks of class-margin
+registers at the base margin only moved the scan-in-only cells from 216 to 200, so the class margins are not
+the cause. Why the port registers' functional paths need more hold cells than in release 1.2 was not
+traced further, and the target stays open by the table's count.
+
+Port inputs lost up to 15.7 ps against their 18 ps margin and kept +5.9 ps.
+
+Power at both periods
+---------------------
+
+Power is taken at the workload, each grade at its own period (the bench's ``+period_ns=0.8`` for 800 ps). At
+889 ps run 11 draws 24.83 mW where release 1.2 drew 24.55 mW. The balance buffers add 0.12 mW of clock power,
+the hold cells and the sized and swapped cells 0.30 mW of combinational power, and the sequential power falls
+0.14 mW. At 800 ps it draws 27.23 mW (release 1.2's database: 26.94 mW). Both are within the goals of
+27.0 and 30.0 mW, and the cell area of 6,166.3 um2 within 6,400 (release 1.2: 6,106.0). The extra 60 um2 are
+the balance buffers, the hold cells and repair's sizing, less the 72 um2 that the RTL fixes saved in synthesis.
+
+Before and after
+----------------
+
+Generated by flow/signoff_table.py from the report.json of each sign-off run: release 1.2's whole run, release
+1.2's database timed at 800 ps (``--only timing,power``, other figures from its whole run), and the two
+recording runs of backend run 11.
+
+.. list-table:: Sign-off figures before and after
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, 889 ps
+     - release 1.2, 800 ps
+     - release 1.3, 889 ps
+     - release 1.3, 800 ps
+   * - clock period (ps)
+     - 889
+     - 800
+     - 889
+     - 800
+   * - setup, func, SS (ps)
+     - +3.4
+     - -85.6
+     - +82.7
+     - +38.2
+   * - setup, func, TT (ps)
+     - +143.9
+     - +112.9
+     - +139.0
+     - +108.0
+   * - setup, func, FF (ps)
+     - +176.9
+     - +145.9
+     - +169.4
+     - +138.4
+   * - setup, shift, SS (ps)
+     - +4739.5
+     - +4739.5
+     - +4745.9
+     - +4745.9
+   * - hold, func, SS (ps)
+     - +24.7
+     - +24.7
+     - +10.6
+     - +10.6
+   * - hold, func, TT (ps)
+     - +18.2
+     - +18.2
+     - +10.2
+     - +10.2
+   * - hold, func, FF (ps)
+     - +5.5
+     - +5.5
+     - +5.8
+     - +5.8
+   * - hold, shift, SS (ps)
+     - +30.8
+     - +30.8
+     - +22.3
+     - +22.3
+   * - hold, shift, TT (ps)
+     - +19.3
+     - +19.3
+     - +12.6
+     - +12.6
+   * - hold, shift, FF (ps)
+     - +5.5
+     - +5.5
+     - +5.9
+     - +5.9
+   * - clock spread (ps)
+     - 65.5
+     - 65.5
+     - 42.5
+     - 42.5
+   * - port-register skew (ps)
+     - 34.8
+     - 34.8
+     - 15.6
+     - 15.6
+   * - clock insertion delay (ps)
+     - 263.7
+     - 263.7
+     - 267.9
+     - 267.9
+   * - clock-pin slew at TT (ps)
+     - 32.6
+     - 32.6
+     - 37.0
+     - 37.0
+   * - power at the workload (mW)
+     - 24.55
+     - 26.94
+     - 24.83
+     - 27.23
+   * - clock power (mW)
+     - 4.65
+     - 5.15
+     - 4.77
+     - 5.28
+   * - sequential power (mW)
+     - 4.99
+     - 5.44
+     - 4.85
+     - 5.30
+   * - combinational power (mW)
+     - 5.96
+     - 6.56
+     - 6.26
+     - 6.87
+   * - SRAM power (mW)
+     - 8.95
+     - 9.78
+     - 8.95
+     - 9.79
+   * - leakage power (mW)
+     - 1.216
+     - 1.216
+     - 1.226
+     - 1.226
+   * - cells, synthesized
+     - 40,663
+     - 40,663
+     - 39,852
+     - 39,852
+   * - cells, placed
+     - 42,864
+     - 42,864
+     - 43,182
+     - 43,182
+   * - cell area (um2)
+     - 6,106.0
+     - 6,106.0
+     - 6,166.3
+     - 6,166.3
+   * - wire length (um)
+     - 222,254
+     - 222,254
+     - 219,211
+     - 219,211
+   * - static IR drop (%)
+     - 0.44
+     - 0.44
+     - 0.46
+     - 0.51
+   * - block interval (cycles)
+     - 471
+     - 471
+     - 471
+     - 471
+   * - result latency (cycles)
+     - 496
+     - 496
+     - 496
+     - 496
+   * - SLVT share (checks/slvt_share.py)
+     - 0.5%
+     - 0.5%
+     - 2.5%
+     - 2.5%
+   * - hold cells (make hold-classes)
+     - 892
+     - 892
+     - 1,087
+     - 1,087
+   * - hold cells on scan hops
+     - 116
+     - 116
+     - 442
+     - 442
+
+What failed or was not checked
+------------------------------
+
+- The first build of the 1.3 flow (every leaf at the mean) failed port inputs at the tree and at global
+  route and was stopped before detailed routing; its cause and fix are under Clock tree.
+- 442 hold cells on scan hops against the target of 300 stay open (Hold).
+- Hold at FF is +5.8 ps (func) and +5.9 ps (shift), as thin as release 1.2's +5.5 ps.
+- The port-input leaves are clocked 0 to 20 ps before the mean on purpose; the port-register skew of 15.6 ps
+  includes them.
+- The trace of release 1.2's drop from +10.1 to +3.4 ps rests on the two sign-off reports and the flow's logs.
+  The first build's database was not kept, so its buffering of the select net was not compared cell by cell.
+- The power figures come from a zero-delay simulation of the workload, without glitches, and the SRAMs'
+  power from their abstract Liberty, as before.

@@ -21,7 +21,7 @@ outline, function, bench and cycle counts. The time came from the clock tree, wh
 measurement after it is built, and from five RTL fixes at the causes of the longest paths; setup at SS went
 from -85.6 ps (release 1.2 timed at 800 ps) to +38.2 ps. Both recording sign-off runs of the working build
 passed every check but the planted-fault check of the hand-off SDC, which compares against the record that
-those runs were writing (runs/speed-grade.rst). One target of the job is missed: 442 hold cells sit on scan
+those runs were writing (runs/speed-grade.rst). One target of release 1.3 is missed: 442 hold cells sit on scan
 hops where release 1.2 had 116 and the target is 300 (What is closed and what is open). Releases 1.0 to 1.2
 stay buildable from their commits.
 
@@ -46,10 +46,10 @@ abstract views and are estimates. The before and after table of every figure is 
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles | 496 cycles | bench runs workload, latency |
 | power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 24.8 mW, 8.95 mW of it in the SRAMs | 27.2 mW, 9.79 mW of it in the SRAMs | sign-off runs (goals) |
 | cell area (goal) | at most 6,400 um2 | 6,166.3 um2 (6,106.0 in release 1.2) | the same database | sign-off runs (goals) |
-| clock spread at SS | at most 52 ps (job target) | 42.5 ps (65.5 in release 1.2) | the same tree | sign-off runs |
-| port-register skew | at most 20 ps (job target; the limit is 5% or 30 ps) | 15.6 ps (34.8 in release 1.2) | the same tree | sign-off runs |
+| clock spread at SS | at most 52 ps (release 1.3 target) | 42.5 ps (65.5 in release 1.2) | the same tree | sign-off runs |
+| port-register skew | at most 20 ps (release 1.3 target; the limit is 5% or 30 ps) | 15.6 ps (34.8 in release 1.2) | the same tree | sign-off runs |
 | SLVT share | at most 28% of cells | 2.5% (0.5% in release 1.2); leakage 1.226 mW at TT (1.216) | the same database | checks/slvt_share.py, sign-off runs |
-| hold cells | at most 1,900, at most 300 on scan hops | 1,087 hold cells, **442 on scan hops (missed)** | the same database | make hold-classes |
+| hold cells | at most 1,900, at most 300 on scan hops | 1,087 hold cells; **442 on scan hops by the hold-class count (missed)**, 233 that delay only scan-in pins | the same database | make hold-classes, flow/hold_scan_cells.py |
 | cells | planned 41,000, at most 1.5 times | 39,852 synthesized, 38,605 logic cells, 43,182 placed cells | the same database | sign-off runs |
 | outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um, core 165.456 x 102.600 um | the same outline | sign-off runs |
 | port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | ref_ 578, src_ 400, res_ 356 ps: met | ref_ 520, src_ 360, res_ 320 ps: met | sign-off runs |
@@ -82,9 +82,12 @@ Closed:
   models; the mode SDCs and the scan chain table are also in views/.
 
 Open:
-- 442 hold cells on scan hops against the target of 300 (116 in release 1.2). The base hold margin went from
-  12 to 14 ps, set from the largest loss of the functional paths (10.2 ps) plus 4 ps, and scan hops take the
-  base margin although their own loss was at most 7.8 ps. The total, 1,087, is within its 1,900.
+- Hold cells on scan hops: 442 against the target of 300 by the hold-class table, which counts a cell in the
+  class of the first pin its chain reaches (116 in release 1.2 by the same count). Cells whose every load is a
+  scan-in pin number 233 (108 in release 1.2). Most of the rest sit on the output nets of port registers,
+  which feed the next scan flop and the skid buffers, and serve the functional paths. Why those paths need
+  more hold cells than in release 1.2 was not traced (runs/speed-grade.rst, Hold). The total, 1,087, is
+  within its 1,900.
 
 Known weaknesses, also listed in runs/: hold at FF is +5.8 ps (func) and +5.9 ps (shift), as thin as in
 release 1.2; the input-port leaves are kept 0 to 20 ps before the mean on purpose, so that port inputs need
@@ -124,18 +127,18 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the
-flow through global placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal
-macros, unconnected supplies), the scan stitch, `signoff run --early` on the stitched database, and the
-floorplan, scan and shift-clock checks. On fresh clones of commits 6a9165d and 7078733 with an empty HOME it
-passed in about eight minutes.
+It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants` and the lock check of
+signoff/kalyke_ifs_1g25.toml, the model tests, the flow through global placement with its checks
+(unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), the scan
+stitch, `signoff run --early` on the stitched database for both configurations, and the floorplan, scan and
+shift-clock checks.
 
 `make signoff` builds every stage from a clean checkout to GDS and writes the hand-off views from the release
-database. It then runs the whole `signoff run signoff/kalyke_ifs.toml` on build/final and our own checks on
-that database and its views, the port isolation check and the timing-model figures among them. Each stage
-saves its database under build/ and reruns only when the content of its inputs changes. On this machine it
-takes about an hour and a half, about 40 minutes of it in detailed routing. build/ is not part of the
-repository.
+database. It then runs the whole `signoff run` of both configurations, signoff/kalyke_ifs.toml (889 ps) and
+signoff/kalyke_ifs_1g25.toml (800 ps), on build/final, and our own checks on that database and its views,
+for both grades where they differ. Each stage saves its database under build/ and reruns only when the
+content of its inputs changes. On this machine it takes about an hour and three quarters, about 40 minutes
+of it in detailed routing and 25 in the two sign-off runs. build/ is not part of the repository.
 
 The hand-off views land in build/views:
 
@@ -143,12 +146,16 @@ The hand-off views land in build/views:
 |---|---|
 | kalyke_ifs.gds | layout, kit cells merged, the SRAMs as empty cells of their own names |
 | kalyke_ifs.lef | abstract with 327 signal pins and the M9 supply straps |
-| kalyke_ifs_slow.lib, _typical.lib, _fast.lib | timing model per corner, functional mode |
+| kalyke_ifs_slow.lib, _typical.lib, _fast.lib | timing model per corner, functional mode, 1.125 GHz |
+| kalyke_ifs_1g25_slow.lib, _typical.lib, _fast.lib | the same at 1.25 GHz |
 | kalyke_ifs.v | final netlist with the scan chains |
 | kalyke_ifs.spef | the one extraction, for every corner |
-| kalyke_ifs_func.sdc, kalyke_ifs_shift.sdc | constraints of each mode, complete in themselves |
+| kalyke_ifs_func.sdc, kalyke_ifs_shift.sdc | constraints of each mode at 1.125 GHz, complete in themselves |
+| kalyke_ifs_1g25_func.sdc, kalyke_ifs_1g25_shift.sdc | the same at 1.25 GHz |
 | scan_chains.rst | scan-in and scan-out ports, length, clocks and lockup latch of each chain |
 
-`make views-update` copies the generated SDCs and scan table into views/, and the sign-off run checks that the
-committed copies equal the ones just built. `make hold-classes` writes the hold-loss table of
-runs/hold-classes.rst for the current build, and `make model-figures` measures the Liberty models against flat timing of the views.
+`make views-update` copies the generated SDCs and scan table into views/, and each sign-off run checks that
+the committed copies equal the ones just built. `make hold-classes` writes the hold-loss table for the
+current build, and `make model-figures` measures the Liberty models of both grades against flat timing of the
+views. flow/slack_classes.tcl sorts the setup paths of a database by class, and flow/signoff_table.py writes a
+before and after table from the report.json of sign-off runs (runs/speed-grade.rst).
