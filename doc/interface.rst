@@ -34,7 +34,7 @@ and the reset multiplexers.
      - 1
      - south
      - clk
-     - core clock, 0.889 ns
+     - core clock, 0.889 ns (1.125 GHz) or 0.800 ns (1.25 GHz)
    * - ``rst_n``
      - in
      - 1
@@ -188,14 +188,15 @@ and the reset multiplexers.
 
 The port budgets of the Integration notes (Port timing) count from the mean
 clock arrival at the block's registers, which moves with the corner. In the
-routed block of backend run 9 the ``clk`` tree reaches its registers 268.0 ps
-after the pin on average at SS, 203.3 ps at TT and 166.5 ps at FF, and the
-``pclk`` tree 203.0, 150.4 and 120.9 ps. The hand-off SDCs give every port
+routed block of backend run 11 the ``clk`` tree reaches its registers 267.9 ps
+after the pin on average at SS, 202.7 ps at TT and 165.9 ps at FF, and the
+``pclk`` tree 198.4, 147.6 and 119.0 ps. The hand-off SDCs give every port
 delay against the clock pin of the register nearest that mean at all three
 corners (``-reference_pin``), so that one file holds at every corner. A delay
 for one corner is the budget plus that corner's mean. For example, a ``ref_``
-input at SS must arrive no later than 578 + 268.0 = 846.0 ps after the ``clk``
-edge at the block's ``clk`` pin.
+input at SS must arrive no later than 578 + 267.9 = 845.9 ps after the ``clk``
+edge at the block's ``clk`` pin at 1.125 GHz, and 520 + 267.9 = 787.9 ps at
+1.25 GHz.
 
 Streams
 -------
