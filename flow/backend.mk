@@ -298,5 +298,19 @@ hold-classes: $(FINAL_DB)
 	$(PYTHON_EXE) flow/hold_loss.py --grt build/route/grt_hold_paths.tsv --final build/hold/hold_paths.tsv \
 	  --buffers build/hold/hold_buffers.tsv | tee build/hold/hold_classes.md
 
+# Hold cells by the register that launches into them and the pins that they delay, with the clock arrival of
+# those registers, at the fast corner: by default on the final database and sign-off's extraction; any database
+# before detailed routing with HOLD_SOURCES_SPEF empty, on placement estimates.
+HOLD_SOURCES_DB ?= $(FINAL_DB)
+HOLD_SOURCES_SPEF ?= $(HOLD_SIGNOFF)/parasitics/FF.spef
+HOLD_SOURCES_OUT ?= build/hold/hold_sources.txt
+.PHONY: hold-sources
+hold-sources: $(HOLD_SOURCES_DB)
+	@mkdir -p $(dir $(HOLD_SOURCES_OUT))
+	STAGE_INPUT=$(HOLD_SOURCES_DB) SPEF=$(HOLD_SOURCES_SPEF) CHECK_SDC=constraints/$(DESIGN)_func.sdc \
+	  OUT=$(HOLD_SOURCES_OUT) $(OPENROAD) -exit flow/hold_sources.tcl > $(HOLD_SOURCES_OUT:.txt=.log) 2>&1 \
+	  || { tail -20 $(HOLD_SOURCES_OUT:.txt=.log); exit 1; }
+	cat $(HOLD_SOURCES_OUT)
+
 backend-clean:
 	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_1g25

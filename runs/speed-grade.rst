@@ -316,13 +316,78 @@ first pin that its chain reaches, as release 1.2's record did, and by that count
 the target is 300 and release 1.2 had 116. The count is coarse: a cell on a net that feeds a scan-in pin and a
 functional pin is counted as a scan hop when the scan-in pin comes first. Counted by the cells whose every
 load is a scan-in pin, run 11 has 233 and release 1.2 had 108 (flow/hold_scan_cells.py on both final
-databases). The one-leaf hops that the table charges with 248 cells mostly sit on the output nets of port
-registers, which also feed the skid buffers (39 on ``clknet_leaf_20_clk_regs`` alone, all
-``u_fetch.port_beat_q``), and those hops keep 49 to 90 ps of hold at FF, far above their margin, so the cells
-serve the functional paths. A trial at the tree stage that repaired the scan-in checks of class-margin
-registers at the base margin only moved the scan-in-only cells from 216 to 200, so the class margins are not
-the cause. Why the port registers' functional paths need more hold cells than in release 1.2 was not
-traced further, and the target stays open by the table's count.
+databases). A trial at the tree stage that repaired the scan-in checks of class-margin registers at the base
+margin only moved the scan-in-only cells from 216 to 200, so the class margins are not the cause.
+
+Where the hold cells come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-sources`` (flow/hold_sources.tcl) follows each hold cell back, through hold cells, buffers and
+inverters, to the cell that drives it, and forward to the pins that it delays, and gives the clock arrival of
+the launching and capturing registers. It was run on the global-route databases of release 1.2 (a fresh clone
+of 7078733, rebuilt to global route on this machine) and of run 11 (the release build of 2e5fda2), both at FF
+on placement estimates with the func SDC (``HOLD_SOURCES_SPEF`` empty):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - hold cells at global route, by what they delay
+     - release 1.2
+     - run 11
+   * - all
+     - 892
+     - 1,080
+   * - loads include a scan-in pin
+     - 133
+     - 458
+   * - scan-in pins alone
+     - 117
+     - 242
+   * - scan-in and logic pins
+     - 13
+     - 211
+   * - SRAM pins alone
+     - 267
+     - 219
+   * - logic alone (input ports' first cells, register data pins, gates)
+     - 487
+     - 398
+   * - SRAM pins with scan-in or logic pins
+     - 8
+     - 10
+
+Three groups make the difference:
+
+- The port registers' nets. ``u_fetch.port_beat_q`` carries 81 cells in release 1.2 and 99 in run 11,
+  ``u_apb_regs.rate`` 88 and 108, ``u_cost.port_beat_q`` 6 and 52. In release 1.2 nearly all of them delayed
+  logic alone; in run 11, 199 of them also delay the next flop's scan-in pin, since that hop needed hold delay
+  as well when repair ran, and repair put one cell ahead of both loads. The table charges all of them to scan
+  hops. ``u_fetch.port_beat_q`` sits on an input leaf, which the balance keeps before the mean: its registers
+  are clocked at 152.2 ps at FF and the skid registers that capture from them at 164.2 ps (release 1.2: 162.0
+  and 160.7 ps), and the worst of those paths keep +16.7 ps after their cells.
+- The horizontal array's stage registers (``row_full``, 180 flops that feed ``row_samples_q`` without logic):
+  0 cells in release 1.2, 110 in run 11, all on logic. In release 1.2 these registers were clocked 18.8 ps
+  after their captures (162.3 against 143.5 ps at FF), which left those direct paths mostly 22 to 34 ps of hold
+  slack. The balance brought both to the mean (152.7 and 155.0 ps), and the paths then needed cells.
+  This is hold that the unbalanced tree gave by chance, and the balance took it back.
+- Scan-in-only cells: 117 to 242. The largest new group is the result-port registers (``res_data``, 41 cells,
+  none in release 1.2); the rest are spread over many registers, none with more than 12. The base
+  margin that these hops are repaired to went from 12 ps (release 1.2) to 14 ps (release 1.3's margins from
+  measured losses).
+
+On run 11's final database with sign-off's FF extraction the counts are the same. It has 1,080 HB4xp67 cells;
+the hold-class table's 1,087 also takes in 7 cells that hold repair inserted and setup repair then resized to
+BUFx4. Of the 242 scan-in-only cells, 16 sit behind the ``scan_in`` ports; flow/hold_scan_cells.py counts 233,
+since it stops at the first cell that is not a hold cell, where this report follows buffers and inverters too.
+There the port registers of ``u_fetch`` are clocked at 147.8 ps and their skid registers at 161.6 ps, and the
+worst of those paths keeps +13.6 ps of hold.
+
+So the scan-hop count grew for two reasons that have no common fix: the functional cells of the port
+registers now also sit ahead of a scan-in pin, and the scan-in-only cells doubled. Fixing either would mean
+another database: clocking the skid registers with their port registers, giving the stage registers their
+old lag back on purpose (useful skew on a path that a report shows), or re-ordering the chains around the
+registers that need hold delay. None of these was tried, and the target of 300 stays open.
 
 Port inputs lost up to 15.7 ps against their 18 ps margin and kept +5.9 ps.
 
