@@ -82,19 +82,21 @@ buffer, so an input's Liberty capacitance is one pin. The 20 unread bits
 buffer of their tree and one delay buffer, two BUFx24 pins.
 
 Each model says at its head what it leaves out, and the top must make up for
-these points. The figures come from ``make model-figures`` on the release's
-views, model less flat timing of the block from its netlist and SPEF:
+these points. The figures come from ``make model-figures`` on the views of
+release 1.3 (backend run 11), model less flat timing of the block from its
+netlist and SPEF. The output figures are the same at both grades, since an
+output's arcs do not depend on the period:
 
 - An output's delay table is indexed by the capacitance of the whole net, so
   the block's own wire on that net must be added to the load at the top. It
-  is up to 2.3 fF on ``apb_``, 0.8 fF on ``res_``, 0.6 fF on ``ref_ready``,
-  0.4 fF on ``src_ready`` and 0.2 fF on ``scan_out``, because every output
-  now leaves from a driver at its pin. Read at the 5 fF port load alone, the
-  model is up to 12.3 ps early at SS (``apb_``), and with the wire added it
-  is within 1.1 ps of flat timing at every corner.
+  is up to 3.3 fF on ``apb_``, 1.2 fF on ``src_ready``, 0.7 fF on
+  ``ref_ready``, 0.5 fF on ``res_`` and 0.2 fF on ``scan_out``, because every
+  output leaves from a driver at its pin. Read at the 5 fF port load alone,
+  the model is up to 17.4 ps early at SS (``apb_``), and with the wire added
+  it is within 1.4 ps of flat timing at every corner.
 - Each output has only its late clock-to-output, so the earliest
-  clock-to-output at the top is read up to 21 ps (SS), 15 ps (TT) and 11 ps
-  (FF) late, on ``res_data``. Keep that margin on hold at the
+  clock-to-output at the top is read up to 23.2 ps (SS), 16.4 ps (TT) and
+  12.2 ps (FF) late, on ``res_data``. Keep that margin on hold at the
   receivers, or time the block flat from its netlist and SPEF.
 - ``rst_n`` and ``presetn`` appear as setup arcs against ``clk`` and ``pclk``.
   The top must keep its own bound of one core period on each (889 or 800 ps), with

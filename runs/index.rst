@@ -334,6 +334,25 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,166.3 (43,182 cells)
      - speed-grade
+   * - 1.2 to global route
+     - 59e11fb
+     - a fresh clone of 7078733 rebuilt to global route on this machine, for the hold-source trace
+       (``make hold-sources`` against run 11's global-route database)
+     - +2.4 / 0 (global route)
+     - +12.1
+     -
+     -
+     -
+     - speed-grade
+   * - release 1.3
+     - 603ead2
+     - synthesis to GDS and views from a fresh clone of 2e5fda2, both sign-offs and both release runs
+     - +38.2 / 0 at 800 ps, +82.7 / 0 at 889 ps (sign-off)
+     - +5.8 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,166.3 (43,182 cells)
+     - release-1.3
 
 Releases
 --------
@@ -356,3 +375,6 @@ and judged.
    * - 1.2
      - 7078733
      - release-1.2
+   * - 1.3
+     - 2e5fda2
+     - release-1.3

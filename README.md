@@ -15,26 +15,34 @@ flows from the reference SRAMs at the west through the horizontal array, the six
 columns, the vertical array and the distortion lanes to the result port at the east; the source register file
 sits at the north-east corner.
 
-**Status: release 1.3 candidate.** Release 1.3 adds the 1.25 GHz grade. One database (backend run 11) is
-signed off by signoff/kalyke_ifs.toml at 889 ps and by signoff/kalyke_ifs_1g25.toml at 800 ps, with the same
-outline, function, bench and cycle counts. The time came from the clock tree, which is now balanced by
-measurement after it is built, and from five RTL fixes at the causes of the longest paths; setup at SS went
-from -85.6 ps (release 1.2 timed at 800 ps) to +38.2 ps. Both recording sign-off runs of the working build
-passed every check but the planted-fault check of the hand-off SDC, which compares against the record that
-those runs were writing (runs/speed-grade.rst). One target of release 1.3 is missed: 442 hold cells sit on scan
-hops where release 1.2 had 116 and the target is 300 (What is closed and what is open). Releases 1.0 to 1.2
-stay buildable from their commits.
+**Status: release 1.3 (commit 2e5fda2), signed off at both grades.** Release 1.3 adds the 1.25 GHz grade. One
+database (backend run 11) is signed off by signoff/kalyke_ifs.toml at 889 ps and by
+signoff/kalyke_ifs_1g25.toml at 800 ps, with the same outline, function, bench and cycle counts. A fresh clone
+of 2e5fda2, built from an empty folder with `make signoff` and then run with `signoff run --release` for both
+configurations, gave (runs/release-1.3.rst):
+
+    SIGNOFF PASS kalyke_ifs: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kalyke_ifs_1g25: 31 passed; not applicable: frozen, antenna, levels
+
+and every own check passed. The time came from the clock tree, which is now balanced by measurement after it
+is built, and from five RTL fixes at the causes of the longest paths; setup at SS went from -85.6 ps (release
+1.2 timed at 800 ps) to +38.2 ps. One target of release 1.3 is missed: 442 hold cells sit on scan hops where
+release 1.2 had 116 and the target is 300 (What is closed and what is open). Releases 1.0 to 1.2 stay
+buildable from their commits; commits after 2e5fda2 add records, the interface's figures and a hold report,
+and change no stage of the flow.
 
 | release | commit | record |
 |---|---|---|
 | 1.0 | 7ec5ce6 | runs/release-1.0.rst |
 | 1.1 | 55efbd2 | runs/release-1.1.rst |
 | 1.2 | 7078733 | runs/release-1.2.rst |
+| 1.3 | 2e5fda2 | runs/release-1.3.rst |
 
 ## Targets against results
 
-The figures come from the two recording sign-off runs of backend run 11 (RTL frozen at 603ead2), one for each
-grade, recorded in runs/signoff.csv, unless the row says otherwise. SRAM timing and power rest on the kit's
+The figures come from the two recording sign-off runs of backend run 11 (RTL frozen at 603ead2, flow at
+commit 2e5fda2), one for each grade, recorded in runs/signoff.csv, unless the row says otherwise. The release
+build of 2e5fda2 measured every recorded figure again with the same value. SRAM timing and power rest on the kit's
 abstract views and are estimates. The before and after table of every figure is in runs/speed-grade.rst.
 
 | target | specification | 1.125 GHz (889 ps) | 1.25 GHz (800 ps) | from |
@@ -49,7 +57,7 @@ abstract views and are estimates. The before and after table of every figure is 
 | clock spread at SS | at most 52 ps (release 1.3 target) | 42.5 ps (65.5 in release 1.2) | the same tree | sign-off runs |
 | port-register skew | at most 20 ps (release 1.3 target; the limit is 5% or 30 ps) | 15.6 ps (34.8 in release 1.2) | the same tree | sign-off runs |
 | SLVT share | at most 28% of cells | 2.5% (0.5% in release 1.2); leakage 1.226 mW at TT (1.216) | the same database | checks/slvt_share.py, sign-off runs |
-| hold cells | at most 1,900, at most 300 on scan hops | 1,087 hold cells; **442 on scan hops by the hold-class count (missed)**, 233 that delay only scan-in pins | the same database | make hold-classes, flow/hold_scan_cells.py |
+| hold cells | at most 1,900, at most 300 on scan hops | 1,087 hold cells; **442 on scan hops by the hold-class count (missed)**, 233 that delay only scan-in pins | the same database | make hold-classes, flow/hold_scan_cells.py, make hold-sources |
 | cells | planned 41,000, at most 1.5 times | 39,852 synthesized, 38,605 logic cells, 43,182 placed cells | the same database | sign-off runs |
 | outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um, core 165.456 x 102.600 um | the same outline | sign-off runs |
 | port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | ref_ 578, src_ 400, res_ 356 ps: met | ref_ 520, src_ 360, res_ 320 ps: met | sign-off runs |
@@ -77,17 +85,22 @@ Closed:
   losses, one repair procedure for the tree and global-route stages, ports isolated, the ready flops beside
   their pins, SRAM gates on the register leaf level, and 8 scan chains of 636 to 637 flops ordered by clock
   leaf with the APB lockup latch.
-- Both grades' sign-off configurations, with the specification's limits for each.
+- Both grades' sign-off configurations, with the specification's limits for each: SIGNOFF PASS for both on
+  the release build of 2e5fda2, with the release run (runs/release-1.3.rst).
 - The hand-off views in build/views, from the release database, with each grade's mode SDCs and Liberty
-  models; the mode SDCs and the scan chain table are also in views/.
+  models, each model written in a session with its corner alone; the mode SDCs and the scan chain table are
+  also in views/. Both grades' models were measured again against flat timing of the release build
+  (doc/integration.rst, Timing model).
 
 Open:
 - Hold cells on scan hops: 442 against the target of 300 by the hold-class table, which counts a cell in the
   class of the first pin its chain reaches (116 in release 1.2 by the same count). Cells whose every load is a
-  scan-in pin number 233 (108 in release 1.2). Most of the rest sit on the output nets of port registers,
-  which feed the next scan flop and the skid buffers, and serve the functional paths. Why those paths need
-  more hold cells than in release 1.2 was not traced (runs/speed-grade.rst, Hold). The total, 1,087, is
-  within its 1,900.
+  scan-in pin number 233 (108 in release 1.2). `make hold-sources` traced the growth on the global-route
+  databases of both releases (runs/speed-grade.rst, Hold): 199 of the port registers' cells, which release 1.2
+  also had but only on logic, now also delay the next flop's scan-in pin, and the scan-in-only cells doubled
+  (117 to 242, 41 of the new ones behind the result-port registers). A fix needs another database (skid
+  registers clocked with their port registers, or chains re-ordered around the registers that need hold
+  delay) and was not tried. The total, 1,087, is within its 1,900.
 
 Known weaknesses, also listed in runs/: hold at FF is +5.8 ps (func) and +5.9 ps (shift), as thin as in
 release 1.2; the input-port leaves are kept 0 to 20 ps before the mean on purpose, so that port inputs need
@@ -137,8 +150,8 @@ shift-clock checks.
 database. It then runs the whole `signoff run` of both configurations, signoff/kalyke_ifs.toml (889 ps) and
 signoff/kalyke_ifs_1g25.toml (800 ps), on build/final, and our own checks on that database and its views,
 for both grades where they differ. Each stage saves its database under build/ and reruns only when the
-content of its inputs changes. On this machine it takes about an hour and three quarters, about 40 minutes
-of it in detailed routing and 25 in the two sign-off runs. build/ is not part of the repository.
+content of its inputs changes. On this machine it takes about an hour and a quarter: the release 1.3 build
+took 76 minutes, 35 of them in detailed routing and 22 in the two sign-off runs. build/ is not part of the repository.
 
 The hand-off views land in build/views:
 
@@ -156,6 +169,7 @@ The hand-off views land in build/views:
 
 `make views-update` copies the generated SDCs and scan table into views/, and each sign-off run checks that
 the committed copies equal the ones just built. `make hold-classes` writes the hold-loss table for the
-current build, and `make model-figures` measures the Liberty models of both grades against flat timing of the
+current build, `make hold-sources` sorts the hold cells by the register that launches into them and the pins
+that they delay, and `make model-figures` measures the Liberty models of both grades against flat timing of the
 views. flow/slack_classes.tcl sorts the setup paths of a database by class, and flow/signoff_table.py writes a
 before and after table from the report.json of sign-off runs (runs/speed-grade.rst).
