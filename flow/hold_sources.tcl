@@ -123,6 +123,7 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 
 # every chain of hold cells, from its head
 set counts {}
+set mixed_scan_pins {}
 set on_scan 0
 set scan_only 0
 set stems {}
@@ -161,6 +162,7 @@ foreach inst [$block getInsts] {
   # forward through hold cells to the pins delayed
   set pins {}
   set captures {}
+  set scan_pins {}
   set pending [list $inst]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -177,6 +179,7 @@ foreach inst [$block getInsts] {
       } else {
         if {[[$load getMTerm] getName] eq "SI"} {
           dict set pins scan-in 1
+          lappend scan_pins "[[$load getInst] getName]/SI"
         } elseif {[string match fake* [[[$load getInst] getMaster] getName]]} {
           dict set pins SRAM 1
         } else {
@@ -191,6 +194,11 @@ foreach inst [$block getInsts] {
   set sinks [join [lsort [dict keys $pins]] " + "]
   if {$sinks eq ""} {
     set sinks "none"
+  }
+  if {[dict exists $pins scan-in] && [dict size $pins] > 1} {
+    foreach pin $scan_pins {
+      dict set mixed_scan_pins $pin 1
+    }
   }
   if {[dict exists $pins scan-in]} {
     incr on_scan
@@ -221,6 +229,24 @@ puts $out ""
 puts $out "driver class\tloads\thold cells"
 foreach key [lsort [dict keys $counts]] {
   puts $out "$key\t[dict get $counts $key]"
+}
+
+# The scan-in pins behind cells that also delay logic: their hold slack with the cells in place tells whether
+# the scan hop needed the delay too.
+set slacks {}
+foreach pin [dict keys $mixed_scan_pins] {
+  set value [get_property [get_pins $pin] slack_min]
+  if {$value ne "" && $value < 1e6} {
+    lappend slacks $value
+  }
+}
+puts $out ""
+if {[llength $slacks]} {
+  set slacks [lsort -real $slacks]
+  puts $out [format "scan-in pins behind hold cells that also delay logic: %d, hold slack at FF %+.1f (least), %+.1f (median), %+.1f ps (most)" \
+    [llength $slacks] [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]] [lindex $slacks end]]
+} else {
+  puts $out "scan-in pins behind hold cells that also delay logic: none timed"
 }
 
 # the drivers with the most hold cells

@@ -381,7 +381,10 @@ the hold-class table's 1,087 also takes in 7 cells that hold repair inserted and
 BUFx4. Of the 242 scan-in-only cells, 16 sit behind the ``scan_in`` ports; flow/hold_scan_cells.py counts 233,
 since it stops at the first cell that is not a hold cell, where this report follows buffers and inverters too.
 There the port registers of ``u_fetch`` are clocked at 147.8 ps and their skid registers at 161.6 ps, and the
-worst of those paths keeps +13.6 ps of hold.
+worst of those paths keeps +13.6 ps of hold. The 199 scan-in pins that sit behind cells which also delay logic
+keep +17.5 ps of hold at the least, +52.1 ps at the median and +89.6 ps at the most, where one HB4xp67 gives
+28 to 71 ps at FF (32.8 ps at the median over the 1,080 cells, read on the same extraction): the median hop
+would keep its 14 ps margin without its cell, which is there for the logic load, and the least would not.
 
 So the scan-hop count grew for two reasons that have no common fix: the functional cells of the port
 registers now also sit ahead of a scan-in pin, and the scan-in-only cells doubled. Fixing either would mean
