@@ -231,6 +231,30 @@ foreach key [lsort [dict keys $counts]] {
   puts $out "$key\t[dict get $counts $key]"
 }
 
+# the delay of one hold cell at this corner, input to output on the earliest rising edge
+set delays {}
+foreach inst [$block getInsts] {
+  if {![is_hold_cell $inst]} {
+    continue
+  }
+  set in_pin [get_pins -quiet [$inst getName]/A]
+  set out_pin [get_pins -quiet [$inst getName]/Y]
+  if {$in_pin ne "" && $out_pin ne ""} {
+    set in_arrival [get_property $in_pin arrival_min_rise]
+    set out_arrival [get_property $out_pin arrival_min_rise]
+    if {$in_arrival ne "" && $out_arrival ne ""} {
+      lappend delays [expr {$out_arrival - $in_arrival}]
+    }
+  }
+}
+if {[llength $delays]} {
+  set delays [lsort -real $delays]
+  set cell_delay [format "hold cell delay at FF over %d cells: %.1f (least), %.1f (median), %.1f ps (most)" \
+    [llength $delays] [lindex $delays 0] [lindex $delays [expr {[llength $delays] / 2}]] [lindex $delays end]]
+} else {
+  set cell_delay "hold cell delay at FF: none timed"
+}
+
 # The scan-in pins behind cells that also delay logic: their hold slack with the cells in place tells whether
 # the scan hop needed the delay too.
 set slacks {}
@@ -241,6 +265,7 @@ foreach pin [dict keys $mixed_scan_pins] {
   }
 }
 puts $out ""
+puts $out $cell_delay
 if {[llength $slacks]} {
   set slacks [lsort -real $slacks]
   puts $out [format "scan-in pins behind hold cells that also delay logic: %d, hold slack at FF %+.1f (least), %+.1f (median), %+.1f ps (most)" \

@@ -386,6 +386,29 @@ keep +17.5 ps of hold at the least, +52.1 ps at the median and +89.6 ps at the m
 28 to 71 ps at FF (32.8 ps at the median over the 1,080 cells, read on the same extraction): the median hop
 would keep its 14 ps margin without its cell, which is there for the logic load, and the least would not.
 
+Excerpt of ``make hold-sources`` on the release build of 2e5fda2 (final database, sign-off's FF extraction):
+
+::
+
+    hold cells 1080, clk registers' mean clock arrival at FF 153.1 ps
+    hold cells whose loads include a scan-in pin 458, of them with scan-in pins alone 242
+    driver class                 loads            hold cells
+    input port                   logic            157
+    input port                   scan-in          16
+    logic                        SRAM             6
+    logic                        logic            9
+    register, input leaf         logic            15
+    register, input leaf         logic + scan-in  48
+    register, input leaf         scan-in          6
+    register, other leaf         SRAM             213
+    register, other leaf         SRAM + logic     5
+    register, other leaf         SRAM + scan-in   5
+    register, other leaf         logic            217
+    register, other leaf         logic + scan-in  163
+    register, other leaf         scan-in          220
+    hold cell delay at FF over 1080 cells: 28.0 (least), 32.8 (median), 71.1 ps (most)
+    scan-in pins behind hold cells that also delay logic: 199, hold slack at FF +17.5 (least), +52.1 (median), +89.6 ps (most)
+
 So the scan-hop count grew for two reasons that have no common fix: the functional cells of the port
 registers now also sit ahead of a scan-in pin, and the scan-in-only cells doubled. Fixing either would mean
 another database: clocking the skid registers with their port registers, giving the stage registers their
