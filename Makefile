@@ -132,11 +132,13 @@ ci-checks:
 	  echo "FAIL: the SDC names objects that do not exist" >&2; exit 1; fi
 	@echo "ci-flow: checks passed"
 
-# CI: .ci/run installs the tools and runs this target
+# CI: .ci/run installs the tools and runs this target. The design and bench checks run once, for the
+# 1.125 GHz configuration; the lock check of both configurations runs with their early checks below, so
+# that no run consists of the lock check alone, which judges nothing where the lock is not beside the
+# checkout.
 CI_OUT := build/ci
 ci:
 	signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/signoff
-	signoff run signoff/kalyke_ifs_1g25.toml --only lock -j 4 --out $(CI_OUT)/signoff_1g25
 	python3 -m pytest -q tests/
 	$(MAKE) ci-flow
 	$(MAKE) stitch

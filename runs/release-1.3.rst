@@ -97,4 +97,8 @@ bound, and the mode SDCs are what sign-off and the hand-off use.
 The DRC check ran the kit's deck on 38 of the die's 187 windows, as it does on every run. The SRAM figures rest
 on the kit's abstract views. CI (.ci/run with an empty HOME) passed on a fresh clone of 2e5fda2 on the machine
 that built run 11, and on a fresh clone of 54658c6, which adds only the interface's figures to the release, on
-this one.
+this one, both with the locked limits beside the checkout. A fresh clone of ca028f6 without them failed
+``make ci``: the lock check of the 1.25 GHz configuration ran alone there, found no lock to compare, judged
+nothing, and such a run fails. The release commit has the same ``make ci``. A later commit drops that run: the
+lock check of both configurations now runs with their early checks, which judge the stitched database with or
+without the lock beside the checkout.

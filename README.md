@@ -140,11 +140,10 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants` and the lock check of
-signoff/kalyke_ifs_1g25.toml, the model tests, the flow through global placement with its checks
+It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the flow through global placement with its checks
 (unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), the scan
-stitch, `signoff run --early` on the stitched database for both configurations, and the floorplan, scan and
-shift-clock checks.
+stitch, `signoff run --early` on the stitched database for both configurations (each with its lock check),
+and the floorplan, scan and shift-clock checks.
 
 `make signoff` builds every stage from a clean checkout to GDS and writes the hand-off views from the release
 database. It then runs the whole `signoff run` of both configurations, signoff/kalyke_ifs.toml (889 ps) and
