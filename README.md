@@ -28,8 +28,9 @@ and every own check passed. The time came from the clock tree, which is now bala
 is built, and from five RTL fixes at the causes of the longest paths; setup at SS went from -85.6 ps (release
 1.2 timed at 800 ps) to +38.2 ps. One target of release 1.3 is missed: 442 hold cells sit on scan hops where
 release 1.2 had 116 and the target is 300 (What is closed and what is open). Releases 1.0 to 1.2 stay
-buildable from their commits; commits after 2e5fda2 add records, the interface's figures and a hold report,
-and change no stage of the flow.
+buildable from their commits. Commits after 2e5fda2 add records, the interface's figures and a hold report,
+and move the 1.25 GHz lock check of `make ci` into that grade's early run, because at 2e5fda2 it ran alone and
+failed where the lock is not beside the checkout (runs/release-1.3.rst); they change no stage of the flow.
 
 | release | commit | record |
 |---|---|---|
