@@ -101,4 +101,7 @@ this one, both with the locked limits beside the checkout. A fresh clone of ca02
 ``make ci``: the lock check of the 1.25 GHz configuration ran alone there, found no lock to compare, judged
 nothing, and such a run fails. The release commit has the same ``make ci``. A later commit drops that run: the
 lock check of both configurations now runs with their early checks, which judge the stitched database with or
-without the lock beside the checkout.
+without the lock beside the checkout. CI then passed on two fresh clones of 6026324 (13:12 to 13:20 UTC), one
+with the lock beside it (lock 3 of 3 passed in each configuration) and one without (lock not applicable), with
+51 model tests, the flow and early checks of both configurations, and the floorplan, scan and shift-clock
+checks.
