@@ -123,6 +123,7 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 
 # every chain of hold cells, from its head
 set counts {}
+set scan_hops {}
 set mixed_scan_pins {}
 set on_scan 0
 set scan_only 0
@@ -204,6 +205,14 @@ foreach inst [$block getInsts] {
     incr on_scan
     if {[dict size $pins] == 1} {
       incr scan_only
+      # a scan-in-only cell behind a register: the hop's leaves, for the skew between them below
+      if {$kind eq "inst" && [clock_leaf $driver] ne ""} {
+        foreach pin $scan_pins {
+          set capture [string range $pin 0 end-3]
+          lappend scan_hops [list [$driver getName] $capture \
+            [expr {[clock_leaf $driver] eq [clock_leaf [$block findInst $capture]] ? "one leaf" : "two leaves"}]]
+        }
+      }
     }
   }
   dict incr counts "$source\t$sinks"
@@ -272,6 +281,32 @@ if {[llength $slacks]} {
     [llength $slacks] [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]] [lindex $slacks end]]
 } else {
   puts $out "scan-in pins behind hold cells that also delay logic: none timed"
+}
+
+# Scan hops with scan-in-only cells, within one leaf or between two, with the capture clock's lead over the
+# launch clock: a hop between two leaves that runs from an earlier to a later leaf needs that much more hold.
+puts $out ""
+puts $out "scan hops behind scan-in-only hold cells: leaves, hops, capture clock less launch clock (least, median, most, ps)"
+foreach kind {"one leaf" "two leaves"} {
+  set skews {}
+  foreach hop [lsort -unique $scan_hops] {
+    lassign $hop launch capture hop_kind
+    if {$hop_kind ne $kind} {
+      continue
+    }
+    set launch_clock [get_property [get_pins $launch/CLK] arrival_min_rise]
+    set capture_clock [get_property [get_pins $capture/CLK] arrival_min_rise]
+    if {$launch_clock ne "" && $capture_clock ne ""} {
+      lappend skews [expr {$capture_clock - $launch_clock}]
+    }
+  }
+  if {[llength $skews]} {
+    set skews [lsort -real $skews]
+    puts $out [format "%s\t%d\t%+.1f\t%+.1f\t%+.1f" $kind [llength $skews] [lindex $skews 0] \
+      [lindex $skews [expr {[llength $skews] / 2}]] [lindex $skews end]]
+  } else {
+    puts $out "$kind\t0"
+  }
 }
 
 # the drivers with the most hold cells

@@ -408,6 +408,14 @@ Excerpt of ``make hold-sources`` on the release build of 2e5fda2 (final database
     register, other leaf         scan-in          220
     hold cell delay at FF over 1080 cells: 28.0 (least), 32.8 (median), 71.1 ps (most)
     scan-in pins behind hold cells that also delay logic: 199, hold slack at FF +17.5 (least), +52.1 (median), +89.6 ps (most)
+    scan hops behind scan-in-only hold cells: leaves, hops, capture clock less launch clock (least, median, most, ps)
+    one leaf     62    -0.6   +0.0   +1.0
+    two leaves   163   -17.0  +0.6   +21.1
+
+The scan hops behind scan-in-only cells are not, as a rule, hops from an earlier leaf to a later one: between
+two leaves the capture clock leads the launch clock by +0.6 ps at the median (-17.0 to +21.1 ps), and within
+one leaf by nothing. Ordering each chain's leaves by clock arrival would therefore remove only the part of them
+with a positive lead; the rest need their cells at about zero skew, against the 14 ps base margin.
 
 So the scan-hop count grew for two reasons that have no common fix: the functional cells of the port
 registers now also sit ahead of a scan-in pin, and the scan-in-only cells doubled. Fixing either would mean
