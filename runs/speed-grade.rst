@@ -157,8 +157,8 @@ Result
 Backend run 11 is the flow above on the release 1.3 RTL (commit 2e5fda2). Its two recording sign-off runs
 (signoff/kalyke_ifs.toml and signoff/kalyke_ifs_1g25.toml with ``--record``) passed 28 checks each. The one
 failure in each was the planted-fault check of the hand-off SDC, whose clean run compares the views with
-runs/signoff.csv while that same run was writing the file; the release build below runs it against the
-record. Slack by path class at 800 ps, worst endpoint of each class within 150 ps, release 1.2's database
+runs/signoff.csv while that same run was writing the file. The release build runs it against the record, and
+there it passed in both configurations (14 of 14 and 2 of 2 fault entries, runs/release-1.3.rst). Slack by path class at 800 ps, worst endpoint of each class within 150 ps, release 1.2's database
 against run 11's, both from flow/slack_classes.tcl on sign-off's SS extraction:
 
 .. list-table::
