@@ -8,7 +8,9 @@ of the corrected plan found four more faults (R2-1 to R2-4). Release 1.2 put a
 clock gate in front of every SRAM clock pin and ordered the scan chains by clock
 leaf, and a review of that change found G-1 to G-4. Release 1.3 added the
 1.25 GHz grade, and its trial runs and a review of its changes found S-1 to
-S-4.
+S-4. Release 1.4 made revision B as a metal-only ECO on a base with spare
+cells, and a review of its plan against the Specification, before any patch
+was written, found E-1 to E-6.
 
 The review also recomputed, and found correct, the arithmetic widths, the
 phase-0 paths, the beat formats and addresses, the absence of single-port
@@ -225,3 +227,63 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
      - The README and the record give both counts: 442 by the table, 233 that
        delay only scan-in pins (flow/hold_scan_cells.py).
      - the two counts on the final databases of releases 1.2 and 1.3
+   * - E-1
+     - moderate
+     - The revision B plan named base registers that the base netlist does
+       not have. ``mismatch_q`` is the flop ``tag_mismatch_event``, the
+       sequencer is one-hot (ANSWER is ``state_q[3]``), and bit 47 is stored
+       once with bits 31:29. A decode of two ``state_q`` bits is always 0, so
+       ``newer_q`` never set, and the patched bench's framing run failed at
+       cycle 37,397 on a delayed answer without bit 46.
+     - The plan is written in the netlist's names, and the ECO stage finds
+       every base signal by its function (random simulation of both
+       netlists), never by a name that it expects.
+     - changed-logic report of the ECO stage, equivalence of the ECO's
+       netlist with the patched RTL, and the patched bench on it
+   * - E-2
+     - moderate
+     - The plan drove ``res_data[46]`` from the flop through a buffer, but the
+       kit's scan flop has only QN, so the pin would read inverted, and
+       0x0000_4000_0000_0000 would show while ``res_valid`` is 0.
+     - Each new register stores its next state and reads out through QN as
+       the synthesized netlist of the patched RTL does; the pin is driven by
+       a spare INVx1 from QN, like every other result bit.
+     - patched bench (``res_data`` zero while ``res_valid`` is low) on the
+       ECO's routed netlist
+   * - E-3
+     - minor
+     - The plan said six spare flops a chain, but the chains are cut by clock
+       leaf in sectors around the scan pins, and the first spare placement
+       gave 1 to 16 a chain.
+     - Forty spare flops are placed five to each of eight sectors cut as the
+       stitcher cuts its chains, and the stitcher stops the flow if a chain
+       holds fewer than five.
+     - spare flops by chain in the tree stage's log of the base build
+   * - E-4
+     - minor
+     - The net count of the plan (35) left out the old D nets of the ID bits
+       and the hold cells' nets, and undercounted the spare tie nets; about 41
+       nets could change, against a goal of 45.
+     - The plan counts each kind of net once, at most 39, and the goal is 50
+       rerouted nets, which leaves room for neighbours that the router moves.
+     - the ``nets_rerouted`` goal of both ECO configurations
+   * - E-5
+     - minor
+     - The sign-off allowance still named ``res_data[46]`` as a constant
+       output, so an ECO that left the pin on its tie cell would pass the
+       structure check, and the locked bench expects bits 46:36 zero and ID
+       0x4B4901xx.
+     - The ECO configurations have their own allowance without
+       ``res_data[46]``. The bench patch checks bit 46 of every result against
+       the bench's pairing model, bits 45:36 zero and ID 0x4B49_0204 exactly.
+     - structure check of the ECO configurations, and the planted fault that
+       inverts bit 46 in the RTL patch
+   * - E-6
+     - minor
+     - The Specification says that control registers are reset
+       synchronously, and ``newer_q`` has no reset.
+     - The Resets section says why it needs none: it only holds bit 46 in
+       ANSWER, and the PAIR state that a reset forces clears it one cycle
+       later.
+     - four-state check of the patched RTL, and the core reset runs of the
+       patched bench

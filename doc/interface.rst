@@ -9,6 +9,9 @@ table. This page gives everything that is seen at the pins, cycle by cycle,
 and is the reference for the testbench. The arithmetic behind ``pair`` and
 ``cost`` is in the Specification.
 
+This page describes revision B. Revision A differs only in result bit 46 and in
+the ID register, as noted under `Results`_ and `APB registers`_.
+
 Ports
 -----
 
@@ -355,7 +358,10 @@ Results
    * - 47
      - ``error``
      - 1 for a malformed or mismatched block
-   * - 46:36
+   * - 46
+     - ``tag_mismatch``
+     - 1 when the window was answered as malformed for a newer source block
+   * - 45:36
      -
      - 0
    * - 35:32
@@ -364,6 +370,27 @@ Results
    * - 31:0
      - ``cost``
      - winning cost, below 2^29 (0xFFFF_FFFF when ``error`` is 1)
+
+Bit 46 is 1 in the result of a window that is answered as malformed because
+the oldest complete source block is newer, which is ``d`` from 32768 to 65535
+in the pairing table. This holds whether the window itself was well formed or
+not. Bit 46 is 0 in every other result. That includes every normal result and
+every result answered as malformed at ``d`` = 0 because the window, the source
+block or both were framed wrong. With ``error`` at 1, bit 46 therefore tells a
+lost source block from a framing fault.
+
+In the slip example of `Pairing by tag`_, window 7 is answered with
+0x0007_8000_FFFF_FFFF (bit 46 at 0, because it met source block 7 at ``d`` =
+0), window 8 with 0x0008_C000_FFFF_FFFF (bit 46 at 1), and window 9 with a
+normal result and bit 46 at 0.
+
+Note that the STATUS bit of the same name covers more cases. It is set by
+every pairing at ``d`` other than 0, including a source block discarded as
+older, which produces no result.
+
+In revision A (releases 1.0 to 1.3 and the 1.4 base) bit 46 is 0 in every
+result, so bits 46:36 are all 0. Every other result bit is the same in both
+revisions.
 
 The pair index is three times the vertical kernel plus the horizontal kernel.
 
@@ -436,8 +463,8 @@ example) is unmapped.
    * - 0x000
      - ID
      - RO
-     - 0x4B49_0104
-     - 0x4B49_0100 + LANES
+     - 0x4B49_0204
+     - 0x4B49_0200 + LANES, see below
    * - 0x004
      - STATUS
      - RO, W1C
@@ -465,6 +492,22 @@ example) is unmapped.
      - reads 0, writes ignored, no error
 
 Bits not listed read 0 and ignore writes.
+
+.. list-table:: ID
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - contents
+   * - 31:16
+     - 0x4B49
+   * - 15:8
+     - revision, 2 for revision B
+   * - 7:0
+     - LANES, 4 in the hardened block
+
+Revision A reads 0x4B49_0104, with 1 in bits 15:8. Software that relies on
+result bit 46 should check bits 15:8 first.
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -358,6 +358,11 @@ the logic behind them is reset. On the APB side ``apb_reset`` is registered
 once more into ``apb_logic_reset``, which resets the registers, and into
 ``apb_pready`` as its inverse.
 
+Revision B adds one control register without a reset, ``newer_q`` in the
+search control. It only holds the answer's bit 46 while the sequencer stays in
+ANSWER, and a core reset forces PAIR, which clears it one cycle later. No
+pairing and no answer can happen in that cycle.
+
 The table gives, for each output, the ``clk`` edge counted from the change at
 ``rst_n`` at which it takes its reset value, and how long it keeps it after the
 pin rises. The synchronizer's output rises at the 3rd edge after ``rst_n``
@@ -466,6 +471,42 @@ whose test enable is held at 1, and every flop behind a gate would then have
 no clock and no scan path checked. The shift run fails if any scan flop is
 unclocked. The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, so
 that hold repair after stitching also sees the shift paths.
+
+Spare cells
+-----------
+
+The base of release 1.4 carries spare cells, so that a change of function
+after the base layers are fixed can be made in metal alone. A metal-only change
+cannot add a cell, so every kind that such a change is likely to need is
+placed in advance, with its inputs on tie cells and its outputs open. The
+spares are added after global placement by ``flow/spares.py``, placed and
+legalized with the logic, and are dont_touch gates that repair never sizes or
+removes.
+
+Gates come in groups of 15: two INVx1, one BUFx4, one HB2xp67, two NAND2x1,
+two NOR2x1 and one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1,
+XNOR2x1 and AO22x1. NAND2 and NOR2 come twice, because most patches are built
+from them. The inverters fix polarity, which matters here because every flop
+reads out through QN. BUFx4 is the flow's output port driver, HB2xp67 is the
+kit's hold delay cell for a new short path, and AO22 stands in for a 2-to-1
+mux, which the library lacks. The x1 sizes follow the flow's rule that keeps
+the weak xp cells out. There are 19 groups, 285 gates or 1% of the 28,463 logic
+cells after global placement. Twelve groups are spread over a grid of 6 by 4
+regions in proportion to each region's logic cells. Seven more sit beside the
+units that a change of function most likely touches: three beside the result
+FIFO and output register, two beside the APB registers and two beside the
+search control.
+
+The spare flops are SDFHx1 scan flops with D tied low. Their clock pins are
+connected in the base, because connecting a clock pin in metal would change the
+clock tree after it was signed off. Four hang on each of the three clock gates
+of the result path (FIFO entry 0, FIFO entry 1 and the output register), six on
+``pclk`` beside the APB registers and six on ``clk`` beside the search control.
+Forty more on ``clk`` are placed five to a chain: the core flops are cut into
+eight sectors around the scan pins, as the stitcher cuts its chains, and each
+sector gets five spares at the centroids of its flops. All 64 are stitched and
+ordered by clock leaf like every other flop, and the stitcher stops the flow if
+a chain holds fewer than five. The spares add about 56 um2 of cells.
 
 Floorplan
 ---------
@@ -747,3 +788,17 @@ the read select and the group count duplicated at their fanout stems.
 
 After placement in backend run 10 the block holds 40,624 cells with its 3,452
 tap cells (5,802 um2, 56.9% of the core), one of them SLVT.
+
+Revisions
+---------
+
+Revision B is made from the release 1.4 base as a metal-only ECO, so the
+arithmetic, schedule and floorplan above hold for both revisions.
+It changes two things seen at the ports (Interface, Results and APB
+registers). Result bit 46, ``tag_mismatch``, is 1 when a window is answered as
+malformed because the oldest complete source block is newer, and 0 in every
+other result. ID carries the revision in bits 15:8 and reads 0x4B49_0204 at
+four lanes. Revision A (releases 1.0 to 1.3 and the 1.4 base) leaves bit 46 at
+0 in every result and reads 0x4B49_0104. The search control already decides
+which pairings answer a window for a newer source block, so revision B only
+carries that decision through the result FIFO to the port.

@@ -86,10 +86,30 @@ PAIRS = 9
 COST_MASK = 0xFFFFFFFF
 MALFORMED_COST = 0xFFFFFFFF
 SERIAL_HALF = 0x8000
+TAG_MISMATCH_BIT = 46
+
+# revisions and the ID register
+REVISION_A = 1
+REVISION_B = 2
+REVISIONS = (REVISION_A, REVISION_B)
+LANES = 4
+ID_BASE = 0x4B49_0000
 
 WINDOW_IGNORED_MASK = 0xF << 60
 SOURCE_FIRST_IGNORED_MASK = (0x3 << 46) | (0x3F << 58)
 SOURCE_OTHER_IGNORED_MASK = sum(0x3F << (16 * field + 10) for field in range(4))
+
+
+def check_revision(revision: int):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision} is neither A ({REVISION_A}) nor B ({REVISION_B})")
+
+
+def id_value(revision: int = REVISION_A, lanes: int = LANES) -> int:
+    check_revision(revision)
+    if not 1 <= lanes <= 0xFF:
+        raise ValueError(f"{lanes} lanes do not fit in ID bits 7:0")
+    return ID_BASE | (revision << 8) | lanes
 
 
 def pair_index(vertical: int, horizontal: int) -> int:
@@ -309,13 +329,18 @@ def unpack_source(beats: Sequence[int]) -> Tuple[int, List[List[int]]]:
     return source_tag(beats[0]), source
 
 
-def pack_result(tag: int, error: bool, pair: int, cost: int) -> int:
-    return ((tag & TAG_MASK) << 48) | (int(bool(error)) << 47) | ((pair & 0xF) << 32) | (cost & COST_MASK)
+def pack_result(tag: int, error: bool, pair: int, cost: int, tag_mismatch: bool = False) -> int:
+    return (((tag & TAG_MASK) << 48) | (int(bool(error)) << 47) | (int(bool(tag_mismatch)) << TAG_MISMATCH_BIT)
+            | ((pair & 0xF) << 32) | (cost & COST_MASK))
 
 
 def unpack_result(word: int) -> Tuple[int, bool, int, int]:
     """(tag, error, pair, cost) of a res_data word."""
     return (word >> 48) & TAG_MASK, bool((word >> 47) & 1), (word >> 32) & 0xF, word & COST_MASK
+
+
+def result_tag_mismatch(word: int) -> bool:
+    return bool((word >> TAG_MISMATCH_BIT) & 1)
 
 
 # stream level
@@ -352,10 +377,11 @@ class Result:
     pair: int
     cost: int
     costs: Optional[Tuple[int, ...]] = None
+    tag_mismatch: bool = False
 
     @property
     def word(self) -> int:
-        return pack_result(self.tag, self.error, self.pair, self.cost)
+        return pack_result(self.tag, self.error, self.pair, self.cost, self.tag_mismatch)
 
 
 @dataclass
@@ -369,8 +395,8 @@ class StreamOutcome:
     tag_mismatch: bool
 
 
-def malformed_result(tag: int) -> Result:
-    return Result(tag & TAG_MASK, True, 0, MALFORMED_COST)
+def malformed_result(tag: int, tag_mismatch: bool = False) -> Result:
+    return Result(tag & TAG_MASK, True, 0, MALFORMED_COST, tag_mismatch=tag_mismatch)
 
 
 def serial_distance(window_tag: int, source_tag_value: int) -> int:
@@ -378,7 +404,9 @@ def serial_distance(window_tag: int, source_tag_value: int) -> int:
 
 
 def run_stream_detailed(windows: Sequence[Window], sources: Sequence[SourceBlock],
-                        lam: int = 0, rates: Sequence[int] = (0,) * PAIRS) -> StreamOutcome:
+                        lam: int = 0, rates: Sequence[int] = (0,) * PAIRS,
+                        revision: int = REVISION_A) -> StreamOutcome:
+    check_revision(revision)
     results = []
     discarded = []
     tag_mismatch = False
@@ -411,7 +439,7 @@ def run_stream_detailed(windows: Sequence[Window], sources: Sequence[SourceBlock
                 continue
 
             # source newer than the window: the window is answered, the source waits
-            results.append(malformed_result(window.tag))
+            results.append(malformed_result(window.tag, tag_mismatch=revision == REVISION_B))
             resolved = True
             break
 
@@ -431,9 +459,10 @@ def run_stream_detailed(windows: Sequence[Window], sources: Sequence[SourceBlock
 
 
 def run_stream(windows: Sequence[Window], sources: Sequence[SourceBlock],
-               lam: int = 0, rates: Sequence[int] = (0,) * PAIRS) -> List[int]:
+               lam: int = 0, rates: Sequence[int] = (0,) * PAIRS,
+               revision: int = REVISION_A) -> List[int]:
     """res_data words in order for the windows that a source block has resolved."""
-    return [result.word for result in run_stream_detailed(windows, sources, lam, rates).results]
+    return [result.word for result in run_stream_detailed(windows, sources, lam, rates, revision).results]
 
 
 # framing of raw beat streams

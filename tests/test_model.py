@@ -467,3 +467,146 @@ def test_vector_records_decode_to_their_results(name):
     outcome = m.run_stream_detailed(windows, sources)
     assert [result.word for result in outcome.results] == expected
     assert outcome.pending_windows == 0 and outcome.buffered_sources == 0
+
+
+# revision B
+
+def test_id_value_of_each_revision():
+    assert m.id_value() == m.id_value(m.REVISION_A) == 0x4B49_0104
+    assert m.id_value(m.REVISION_B) == 0x4B49_0204
+    assert m.id_value(m.REVISION_B, lanes=2) == 0x4B49_0202
+    assert (m.id_value(m.REVISION_B) >> 8) & 0xFF == 2
+    with pytest.raises(ValueError):
+        m.id_value(3)
+
+
+def test_revision_a_id_matches_rtl():
+    # The frozen RTL is revision A and builds the value from LANES.
+    text = (ROOT / "rtl" / "ifs_apb_regs.sv").read_text()
+    assert "ID_VALUE = 32'h4B49_0100 + 32'(LANES);" in text
+    assert m.id_value(m.REVISION_A) == 0x4B49_0100 + m.LANES
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        m.run_stream([], [], revision=0)
+
+
+def test_tag_mismatch_bit_in_result_words():
+    assert m.pack_result(5, True, 0, 0xFFFFFFFF, tag_mismatch=True) == 0x0005_C000_FFFF_FFFF
+    assert m.malformed_result(5, tag_mismatch=True).word == 0x0005_C000_FFFF_FFFF
+    assert m.result_tag_mismatch(0x0005_C000_FFFF_FFFF)
+    assert not m.result_tag_mismatch(0x0005_8000_FFFF_FFFF)
+    assert m.unpack_result(0x0005_C000_FFFF_FFFF) == (5, True, 0, 0xFFFFFFFF)
+
+
+def test_revision_b_normal_result_has_bit_46_clear():
+    rng = random.Random(31)
+    window, source = block(rng, 0x0042)
+    words_a = m.run_stream([window], [source], 12, list(range(9)))
+    words_b = m.run_stream([window], [source], 12, list(range(9)), revision=m.REVISION_B)
+    assert words_b == words_a
+    assert not m.result_tag_mismatch(words_b[0]) and not m.unpack_result(words_b[0])[1]
+
+
+@pytest.mark.parametrize("ref_beats, src_beats", [(91, 64), (93, 64), (92, 63), (92, 65), (90, 66)])
+def test_revision_b_malformed_at_zero_distance_has_bit_46_clear(ref_beats, src_beats):
+    rng = random.Random(32)
+    window, source = block(rng, 0x0100, ref_beats, src_beats)
+    outcome = m.run_stream_detailed([window], [source], revision=m.REVISION_B)
+    assert [result.word for result in outcome.results] == [0x0100_8000_FFFF_FFFF]
+    assert not outcome.tag_mismatch
+
+
+@pytest.mark.parametrize("window_tag, source_tag", [
+    (0x0009, 0x000A),
+    (0xFFFF, 0x0000),
+    (0x0000, 0x8000),
+    (0x8000, 0x0000),
+    (0x1234, 0x9233),
+])
+@pytest.mark.parametrize("ref_beats", [92, 91])
+def test_revision_b_newer_source_sets_bit_46(window_tag, source_tag, ref_beats):
+    # A window that is itself malformed still reports the newer source, because that is what answered it.
+    rng = random.Random(33)
+    window = block(rng, window_tag, ref_beats=ref_beats)[0]
+    source = block(rng, source_tag)[1]
+    assert m.serial_distance(window_tag, source_tag) >= 0x8000
+    word_a = m.run_stream([window], [source])
+    word_b = m.run_stream([window], [source], revision=m.REVISION_B)
+    assert word_a == [m.malformed_result(window_tag).word]
+    assert word_b == [word_a[0] | 1 << 46]
+    assert word_b == [(window_tag << 48) | 0xC000_FFFF_FFFF]
+
+
+def test_revision_b_older_source_is_discarded_without_a_mark():
+    rng = random.Random(34)
+    stale = block(rng, 0x0009)[1]
+    window, source = block(rng, 0x000A)
+    outcome = m.run_stream_detailed([window], [stale, source], revision=m.REVISION_B)
+    assert outcome.discarded_sources == [0] and outcome.tag_mismatch
+    assert len(outcome.results) == 1
+    assert not outcome.results[0].error and not outcome.results[0].tag_mismatch
+
+
+def test_revision_b_slip_example():
+    rng = random.Random(28)
+    blocks = [block(rng, tag) for tag in (7, 8, 9)]
+    src_beats = []
+    for _, source in blocks:
+        src_beats += [(data, n == 63) for n, data in enumerate(m.pack_source(source.samples, source.tag))]
+    src_beats[63] = (src_beats[63][0], False)
+    sources = m.frame_sources(src_beats)
+    windows = [window for window, _ in blocks]
+
+    words = m.run_stream(windows, sources, revision=m.REVISION_B)
+    assert [m.result_tag_mismatch(word) for word in words] == [False, True, False]
+    assert words[:2] == [0x0007_8000_FFFF_FFFF, 0x0008_C000_FFFF_FFFF]
+    assert words[2] == m.run_stream(windows, sources)[2]
+    assert not m.unpack_result(words[2])[1]
+
+
+def replay_vectors(name, revision):
+    _, words = read_vectors(ROOT / "tests" / "cases" / name)
+    count, length = words[0], words[1]
+    windows, sources, expected = [], [], []
+    for number in range(count):
+        record = words[2 + number * length: 2 + (number + 1) * length]
+        control, ref, desc, src = record[0], record[1:93], record[93], record[94:158]
+        ref_count, src_count = control & 0xFFFF, (control >> 16) & 0xFFFF
+        if ref_count:
+            tag, phase_y, phase_x = m.unpack_descriptor(desc)
+            windows.append(m.Window(tag, phase_x, phase_y, m.unpack_window(ref), beats=ref_count,
+                                    config=(record[158], tuple(record[159:168]))))
+            expected.append(record[168])
+        if src_count:
+            tag, samples = m.unpack_source(src)
+            sources.append(m.SourceBlock(tag, samples, beats=src_count))
+    return m.run_stream(windows, sources, revision=revision), expected
+
+
+def test_revision_b_vector_file_is_current(tmp_path):
+    gen_vectors.main(["--out", str(tmp_path), "--revision", "B"])
+    assert sorted(path.name for path in tmp_path.iterdir()) == ["ifs_vectors_b.hex"]
+    committed = (ROOT / "tests" / "cases" / "ifs_vectors_b.hex").read_text()
+    assert committed == (tmp_path / "ifs_vectors_b.hex").read_text(), "rerun gen_vectors.py --revision B"
+    assert committed.startswith("// Generated by tests/cases/gen_vectors.py --revision B")
+
+
+def test_revision_b_vectors_differ_only_in_bit_46():
+    # The one window answered for a newer source is the record left without its source block.
+    _, words_a = read_vectors(ROOT / "tests" / "cases" / "ifs_vectors.hex")
+    _, words_b = read_vectors(ROOT / "tests" / "cases" / "ifs_vectors_b.hex")
+    assert len(words_a) == len(words_b)
+    differences = [(a, b) for a, b in zip(words_a, words_b) if a != b]
+    assert differences == [(0x0006_8000_FFFF_FFFF, 0x0006_C000_FFFF_FFFF)]
+
+    results, expected = replay_vectors("ifs_vectors_b.hex", m.REVISION_B)
+    assert results == expected
+
+
+def test_workload_results_do_not_depend_on_revision():
+    for revision in m.REVISIONS:
+        results, expected = replay_vectors("ifs_workload.hex", revision)
+        assert results == expected
+        assert not any(m.result_tag_mismatch(word) for word in results)

@@ -1,0 +1,239 @@
+Revision B as a metal-only ECO
+==============================
+
+Revision B changes two things that software and the result consumer see. Result bit 46 becomes
+``tag_mismatch``, set in the result of a window that is answered as malformed because the oldest
+complete source block is newer (``d`` from 32768 to 65535), and ID reads 0x4B49_0204, with the
+revision in bits 15:8. The base layers are those of the base with spare cells, so the change is
+made with spare cells and new metal only. The RTL stays frozen at 603ead2, and revision B's RTL
+and bench changes are patches in eco/ that make applies to a copy under build/eco/.
+
+Plan
+----
+
+This plan was written before any patch, and was corrected after its review (below). Registers are named
+as in the frozen RTL and, where synthesis renamed or merged them, as in the base netlist.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The search control already has the fact that bit 46 needs. ``mismatch_q`` (in the netlist
+``tag_mismatch_event``, since it also drives the sticky bit's event) is high in the cycle after a
+pairing whose tags differ. When the source block is newer, that pairing moves the sequencer to
+ANSWER, so ``mismatch_q`` is high in the first ANSWER cycle. When the source block is older, the
+sequencer stays in PAIR and no answer follows. A pairing at ``d`` = 0 leaves ``mismatch_q`` low.
+The answer itself can wait in ANSWER for the FIFO or for an outstanding block, so one new register
+holds the fact until the answer is written:
+
+.. code-block:: systemverilog
+
+   assign answer_newer = mismatch_q || newer_q;
+
+   always_ff @(posedge clk) begin
+     newer_q <= answer_newer && (state_q == ANSWER);
+   end
+
+``newer_q`` is low in the first cycle of every ANSWER state, because the cycle before was PAIR.
+It needs no reset: a core reset forces PAIR, which clears it one cycle later, and no pairing and no
+answer can happen in that cycle. The answer's FIFO entry takes ``answer_newer`` in bit 46, and a
+searched block's entry takes 0. The ID constant becomes 0x4B49_0200 plus LANES. No other register
+changes.
+
+New and changed registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis recoded the sequencer one-hot, so ANSWER is the single flop ``state_q[3]``. Bit 47 of a
+result always equals bits 31:29 (an error result has cost 0xFFFF_FFFF, and a normal one is below
+2^29), so the base stores the four bits once, in ``fifo0_q[29]``, ``fifo1_q[29]`` and ``res_data[29]``,
+and its FIFO entry net ``u_ctrl.fifo_entry[29]`` is "not ``final_valid``". The FIFO entries and the
+output register hold 50 flops each and grow to 51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - register
+     - clock
+     - next state, in base signals
+   * - ``u_ctrl.newer_q`` (new)
+     - ``clk``
+     - (``tag_mismatch_event`` or ``newer_q``) and ``state_q[3]``
+   * - ``u_ctrl.fifo0_q[46]`` (new)
+     - gate ``u_ctrl.u_cg_fifo0``
+     - ``answer_newer`` and ``u_ctrl.fifo_entry[29]``
+   * - ``u_ctrl.fifo1_q[46]`` (new)
+     - gate ``u_ctrl.u_cg_fifo1``
+     - the same entry bit, on the same net
+   * - ``res_data[46]`` (new)
+     - gate ``u_ctrl.u_cg_out``
+     - the output register's select and clear, as for ``res_data[29]``, on ``fifo0_q[46]`` and
+       ``fifo1_q[46]``
+   * - ``apb_prdata[8]`` (changed)
+     - ``pclk``
+     - the old next state, low when ID is read
+   * - ``apb_prdata[9]`` (changed)
+     - ``pclk``
+     - the old next state, high when ID is read
+
+Every flop of the kit's scan cell drives only QN, so each register stores its next state and reads
+out inverted, and an output pin is driven by an inverter from QN, as on every other result bit. The
+new registers follow the synthesized netlist of the patched RTL in this.
+
+Bits 31:16 of ID are the only source of ``apb_prdata[16]`` (every other register is 16 bits wide or
+less), so the next-state net of ``apb_prdata[16]`` is "ID is read". Both ID bits are then their old
+next state XOR that net. The ECO stage does not take this from the plan: for each changed register
+it searches the base for one net whose XOR with the old next state gives the new one, and otherwise
+copies the new netlist's logic down to base nets of equal function. Equivalence of the result with
+the patched RTL is proved at sign-off.
+
+Spares
+~~~~~~
+
+The base holds 64 spare scan flops and 19 groups of 15 gates (``views/spare_cells.rst``). The ECO
+takes the following, each the free spare of its kind nearest to the pins that it joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - spare
+     - count
+     - use
+   * - scan flop on ``clk``, beside the search control
+     - 1
+     - ``newer_q``
+   * - scan flop on the FIFO entry 0 gate
+     - 1
+     - ``fifo0_q[46]``
+   * - scan flop on the FIFO entry 1 gate
+     - 1
+     - ``fifo1_q[46]``
+   * - scan flop on the output register gate
+     - 1
+     - ``res_data[46]``
+   * - INVx1
+     - 1 to 4
+     - the ``res_data[46]`` pin, from QN, and polarity where the mapping needs it
+   * - NAND2, NOR2, AOI21, OAI21, AOI22, AO22
+     - up to 5
+     - ``answer_newer``, ``newer_q``'s next state, the FIFO entry bit and the output register's next state
+   * - XOR2 or XNOR2
+     - 2
+     - ``apb_prdata[8]`` and ``apb_prdata[9]``
+   * - HB2xp67
+     - up to 2
+     - hold on the new register inputs, if the fast corner needs it
+
+That is 4 flops and at most 13 gates. The ECO stage maps the patch onto the spare kinds only and
+fails if a kind runs out within 40 um of the logic that it joins.
+
+Clocking
+~~~~~~~~
+
+A metal-only ECO cannot connect a clock pin, because that changes the tree that the base signed off.
+The base therefore builds its tree with the spare flops on it. Four spare flops hang on each of the
+three gated clocks of the result path (FIFO entry 0, FIFO entry 1, output register), six on ``pclk``
+beside the APB registers, six on ``clk`` beside the search control, and 40 more on ``clk``. The clock
+tree stage balances them with their neighbours, so each new register has a clock arrival like the
+bits beside it, and the ECO touches no clock net. The ECO stage stops if a clock net would lose its
+wires.
+
+Scan
+~~~~
+
+The 40 flops on ``clk`` are placed five to a chain: the core flops are cut into eight sectors around
+the scan pins, as the stitcher cuts its chains, and each sector gets five spares. The stitcher stops
+the flow if a chain ordered by clock leaf holds fewer than five spares. The ECO changes only the D
+pins of the spares that it takes. Every chain keeps its length, order and lockup latch, so the scan
+table is unchanged and the scan shift check runs through the same chains.
+
+Ports and paths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - port
+     - change
+   * - ``res_data[46]``
+     - was a tie cell of its own; becomes ``res_data[46]`` flop, spare INVx1, pin. The output budget
+       is 356 ps at 889 ps and 320 ps at 800 ps, as for the other result bits.
+   * - ``apb_prdata[8]``, ``apb_prdata[9]``
+     - the same flop and pin driver; one XOR more in front of the flop, on ``pclk`` (10 ns)
+   * - every other port
+     - unchanged
+
+The new internal paths are ``tag_mismatch_event`` and ``state_q[3]`` to ``newer_q``; ``newer_q``,
+``tag_mismatch_event`` and ``fifo_entry[29]`` to ``fifo0_q[46]`` and ``fifo1_q[46]``; those two, the
+read pointer and the clear to ``res_data[46]``. All are one to three gates between flops of one
+clock and are timed at both grades. Hold at FF is the risk, as on the other output register bits,
+and is what the hold spares are for.
+
+Nets
+~~~~
+
+Nets whose pins change, counted once each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12
+
+   * - nets
+     - count
+   * - D nets of the four new flops (the two FIFO flops share one)
+     - 3
+   * - new nets between patch gates, and the XOR outputs to the two APB flops
+     - up to 6
+   * - old D nets of ``apb_prdata[8]`` and ``[9]``, now XOR inputs
+     - 2
+   * - base nets that gain a load: ``tag_mismatch_event``, ``state_q[3]``, ``fifo_entry[29]``, the read
+       pointer, the output register's clear, the ID strobe, and the QN nets of the four new flops
+     - up to 10
+   * - the ``res_data[46]`` port net, and the net of its old tie cell
+     - 2
+   * - spare tie nets that lose pins (two a gate group, one for each group of spare flops)
+     - up to 12
+   * - hold cells' nets
+     - up to 4
+
+That is at most 39 nets. The router may move a few neighbours' wires, which count too, so the ECO's
+goal is 50 rerouted nets.
+
+Review
+------
+
+The plan was reviewed against the Specification before any patch was written, by working each sequence
+through it cycle by cycle and by a scratch simulation of its RTL with the bench's model extended for bit
+46. The logic for bit 46 held in every sequence tried: an answer held in ANSWER for a full FIFO or an
+outstanding block, a discard of an older source followed by a malformed pairing at ``d`` = 0, mismatches
+back to back, ``final_valid`` arriving during ANSWER, core resets and power-up with X. The ID patch was
+confirmed on the base netlist (the next state of ``apb_prdata[16]`` is the ID read strobe, and XOR, not
+XNOR, is right). The review found six faults, in the plan's mapping onto the base netlist and in its
+counts, and the plan above is the corrected one. They are rows E-1 to E-6 of the design review page:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - row
+     - severity
+     - finding
+   * - E-1
+     - moderate
+     - base names: ``tag_mismatch_event``, one-hot ``state_q``, bit 47 stored with bits 31:29
+   * - E-2
+     - moderate
+     - QN polarity of the new registers and of the ``res_data[46]`` pin
+   * - E-3
+     - minor
+     - spare flops by chain (five a chain, checked by the stitcher)
+   * - E-4
+     - minor
+     - net count and the ``nets_rerouted`` goal
+   * - E-5
+     - minor
+     - the constant-output allowance and the bench's checks of bits 46:36 and ID
+   * - E-6
+     - minor
+     - ``newer_q`` has no reset
