@@ -31,9 +31,10 @@ SCAN_DB := build/scan/$(DESIGN).odb
 SLICES_DB := build/slices/$(DESIGN).odb
 GPL_DB := build/gpl/$(DESIGN).odb
 STITCH_DB := build/stitch/$(DESIGN).odb
+SPARES_DB := build/spares/$(DESIGN).odb
 PLACE_DB := build/place/$(DESIGN).odb
 
-.PHONY: all synth floorplan pdn scan slices gpl place ci ci-flow ci-checks clean FORCE bump-sources
+.PHONY: all synth floorplan pdn scan slices gpl spares place ci ci-flow ci-checks clean FORCE bump-sources
 
 all: place
 synth: $(NETLIST)
@@ -42,6 +43,7 @@ pdn: $(PDN_DB)
 scan: $(SCAN_DB)
 slices: $(SLICES_DB)
 gpl: $(GPL_DB)
+spares: $(SPARES_DB)
 place: $(PLACE_DB)
 
 # content stamp: $(call stamp,STAGE,FILES,TEXT)
@@ -102,6 +104,18 @@ build/gpl/inputs.sha: $(SLICES_DB) FORCE
 $(GPL_DB): build/gpl/inputs.sha $(SLICES_DB)
 	STAGE_DIR=build/gpl STAGE_INPUT=$(SLICES_DB) $(OPENROAD) -exit -log build/gpl/global_place.log flow/global_place.tcl
 
+# Spare cells for metal-only changes, placed with the logic before the chains are stitched, so that the
+# spare flops join the chains and the clock tree
+SPARE_SETTINGS := $(SPARE_SHARE) $(SPARE_BINS) $(SPARE_FLOPS_PER_CHAIN) $(SCAN_CHAINS)
+build/spares/inputs.sha: $(GPL_DB) FORCE
+	$(call stamp,spares,$(COMMON_INPUTS) flow/spares.py $(GPL_DB),$(SPARE_SETTINGS))
+
+$(SPARES_DB): build/spares/inputs.sha $(GPL_DB)
+	$(OPENROAD_PY) -exit flow/spares.py --input $(GPL_DB) --output $@ --table build/spares/spares.tsv \
+	  --share $(SPARE_SHARE) --bins $(SPARE_BINS) --chains $(SCAN_CHAINS) --flops-per-chain $(SPARE_FLOPS_PER_CHAIN) > build/spares/spares.log 2>&1 \
+	  || { tail -20 build/spares/spares.log; exit 1; }
+	@grep "SPARES" build/spares/spares.log
+
 # Repair, detailed placement and placed timing. The scan chains are stitched
 # after global placement (flow/backend.mk), so that repair buffers the scan
 # enable and detailed placement legalises the lockup latch.
@@ -132,14 +146,16 @@ ci-checks:
 	  echo "FAIL: the SDC names objects that do not exist" >&2; exit 1; fi
 	@echo "ci-flow: checks passed"
 
-# CI: .ci/run installs the tools and runs this target. The design and bench checks run once, for the
-# 1.125 GHz configuration; the lock check of both configurations runs with their early checks below, so
-# that no run consists of the lock check alone, which judges nothing where the lock is not beside the
-# checkout.
+# CI: .ci/run installs the tools and runs this target. The design and bench checks run once for the base,
+# at the 1.125 GHz configuration, and once for revision B on the patched copy, which fails where a patch no
+# longer applies; the lock check of both grades runs with their early checks below, so that no run consists of
+# the lock check alone, which judges nothing where the lock is not beside the checkout.
 CI_OUT := build/ci
 ci:
 	signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/signoff
 	python3 -m pytest -q tests/
+	$(MAKE) eco-src
+	signoff run signoff/kalyke_ifs_eco.toml --only design,bench -j 4 --out $(CI_OUT)/signoff_eco
 	$(MAKE) ci-flow
 	$(MAKE) stitch
 	signoff run signoff/kalyke_ifs.toml --early $(STITCH_DB) --out $(CI_OUT)/early
@@ -148,7 +164,8 @@ ci:
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl
 
 clean:
-	rm -rf build/synth build/floorplan build/pdn build/scan build/slices build/gpl build/place build/ci
+	rm -rf build/synth build/floorplan build/pdn build/scan build/slices build/gpl build/spares build/place build/ci
 
 include flow/backend.mk
+include flow/eco.mk
 

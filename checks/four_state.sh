@@ -6,7 +6,9 @@ cd "$(dirname "$0")/.."
 out=${CHECK_OUT:-build/checks/four_state}
 mkdir -p "$out"
 # Icarus reads no bind statement, so the bound SRAM gate check stays out of this run.
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("sim/checks/")))')
+# DESIGN_JSON names another design file, such as the patched copy of revision B.
+design=${DESIGN_JSON:-design.json}
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if "sim/checks/" not in f))' "$design")
 
 iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb \
   checks/models/ICGx1_ASAP7_75t_L.v sim/macros/*.sv "${rtl[@]}" checks/four_state_tb.sv

@@ -20,7 +20,7 @@ FINAL_GDS := build/final/$(DESIGN).gds
 # scan: the stitch follows global placement, and placement legalises and repairs what it adds
 SCAN_CHAINS := 8
 SCAN_LOCKUP := DLLx1_ASAP7_75t_L
-STITCH_INPUT ?= $(GPL_DB)
+STITCH_INPUT ?= $(SPARES_DB)
 CTS_INPUT ?= $(PLACE_DB)
 
 # port buffers, placed ahead of the tree
@@ -83,12 +83,13 @@ KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 # the settings that each stage's stamp holds
 STITCH_SETTINGS := $(SCAN_CHAINS) $(SCAN_LOCKUP)
 REPAIR_SETTINGS := $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_EXTRA) $(HOLD_UNCERTAINTY) $(HOLD_CELLS) $(HOLD_SETUP_MARGIN)
-CTS_SETTINGS := $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_LEAF_LIMIT) $(CLOCK_INPUT_BUFFER) $(CLOCK_INPUT_LIMIT) $(REPAIR_SETTINGS)
+CTS_SETTINGS := $(SPARE_FLOPS_PER_CHAIN) $(PORT_BUFFER) $(LEAF_GATE_CELL) $(SRAM_CLOCK_PINS) $(STITCH_SETTINGS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_LIBRARY) $(CTS_CLUSTER_DIAMETER) $(CTS_MAX_LEAF_SPAN) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_ROUNDS) $(CLOCK_LEAF_LIMIT) $(CLOCK_INPUT_BUFFER) $(CLOCK_INPUT_LIMIT) $(REPAIR_SETTINGS)
 ROUTE_SETTINGS := $(ROUTE_THREADS)
 FINAL_SETTINGS := $(FILL_CELLS) $(TYPICAL_LIBS)
 
 # sign-off
 SIGNOFF_JOBS := 8
+SIGNOFF_PAIR_JOBS := 7
 
 # views
 VIEW_CORNERS := slow typical fast
@@ -97,7 +98,8 @@ VIEW_MODES := func shift
 # The 1.125 GHz grade's views keep the plain names; the 1.25 GHz grade's carry 1g25_.
 VIEW_GRADES := _ _1g25_
 # generated hand-off files that are also kept, committed, in views/
-VIEWS_COMMITTED := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(DESIGN)$(grade)$(mode).sdc)) scan_chains.rst
+VIEWS_COMMITTED := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(DESIGN)$(grade)$(mode).sdc)) scan_chains.rst \
+                   spare_cells.rst
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef \
               $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)$(grade)$(corner).lib)) \
               $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
@@ -135,7 +137,7 @@ $(CTS_DB): build/cts/inputs.sha
 	  || { tail -20 build/cts/cts.log; exit 1; }
 	$(OPENROAD_PY) -exit flow/scan_stitch.py --order leaf \
 	  --input build/cts/tree.odb --output build/cts/ordered.odb --chains-file $(CHAINS_FILE) \
-	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) > build/cts/order.log 2>&1 \
+	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) --spares-per-chain $(SPARE_FLOPS_PER_CHAIN) > build/cts/order.log 2>&1 \
 	  || { tail -20 build/cts/order.log; exit 1; }
 	@grep "SCAN" build/cts/order.log
 	STAGE_DIR=build/cts STAGE_INPUT=build/cts/ordered.odb $(OPENROAD) -exit flow/cts_repair.tcl > build/cts/repair.log 2>&1 \
@@ -178,8 +180,8 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
 	  --output $@ > build/final/stream_gds.log 2>&1 || { cat build/final/stream_gds.log; exit 1; }
 	@grep INFO build/final/stream_gds.log
 
-# hand-off views, from the release database
-HANDOFF_DIR := build/final
+# Hand-off views, from the ECO's database: revision B is what ships.
+HANDOFF_DIR := build/eco
 HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN).odb
 export VIEW_DB := $(HANDOFF_DB)
 export VIEW_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
@@ -239,6 +241,13 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DB) constraints/$(DESIGN)_%.sdc $(FLOW_S
 $(VIEWS_DIR)/scan_chains.rst: $(VIEWS_DIR)/$(DESIGN).v $(CHAINS_FILE) flow/scan_table.py
 	$(PYTHON_EXE) flow/scan_table.py --chains $(CHAINS_FILE) --netlist $(VIEWS_DIR)/$(DESIGN).v --output $@
 
+# spare cells by kind and region, and those in use
+$(VIEWS_DIR)/spare_cells.rst: $(HANDOFF_DB) build/spares/spares.tsv flow/spare_table.py
+	@mkdir -p $(VIEWS_DIR)
+	$(OPENROAD_PY) -exit flow/spare_table.py --db $(HANDOFF_DB) --spares build/spares/spares.tsv --bins $(SPARE_BINS) \
+	  --output $@ > $(VIEWS_DIR)/spare_table.log 2>&1 || { tail -20 $(VIEWS_DIR)/spare_table.log; exit 1; }
+	@grep "spare table" $(VIEWS_DIR)/spare_table.log
+
 # Copies the generated hand-off files into views/ to be committed; the sign-off run compares the two.
 views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 	cp $^ views/
@@ -246,8 +255,8 @@ views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 # The views against the routed block and its sign-off run, which must have run first
 check-views: views
 	@status=0; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --reference build/signoff_1g25/report.json \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --name kalyke_ifs_eco --reference build/signoff_eco/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --name kalyke_ifs_eco_1g25 --reference build/signoff_eco_1g25/report.json \
 	  --out build/checks/views_sdc_1g25 || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
@@ -261,30 +270,45 @@ model-figures: views
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out build/model_figures_1g25 --inputs
 
-# The whole block to GDS and the views, then the sign-off run and the project's own checks.
-# Every check runs even when an earlier one fails, and the target fails if any of them did.
-signoff: views $(FINAL_GDS)
+# The base and the ECO to GDS and the views, then the sign-off runs of both databases at both grades and the
+# project's own checks. The checks that read the netlist or the layout run on both databases; the views come
+# from the ECO's. Every check runs even when an earlier one fails, and the target fails if any of them did.
+# The two grades of one database are signed off side by side, each with half of the jobs.
+SIGNOFF_PAIRS := kalyke_ifs,kalyke_ifs_1g25 kalyke_ifs_eco,kalyke_ifs_eco_1g25
+signoff: views $(FINAL_GDS) $(ECO_GDS) $(ECO_DESIGN)
 	@status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs.toml --out build/signoff > build/signoff.log 2>&1 || status=1; \
-	cat build/signoff.log; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs_1g25.toml --out build/signoff_1g25 > build/signoff_1g25.log 2>&1 || status=1; \
-	cat build/signoff_1g25.log; \
-	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(HANDOFF_DB) --floorplan-db $(FLOORPLAN_DB) \
-	  --settings flow/settings.mk || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  for config in $${pair/,/ }; do \
+	    out=build/signoff$${config#kalyke_ifs}; \
+	    $(SIGNOFF) run -j $(SIGNOFF_PAIR_JOBS) signoff/$$config.toml --out $$out > $$out.log 2>&1 & \
+	  done; \
+	  for config in $${pair/,/ }; do wait -n || status=1; done; \
+	  for config in $${pair/,/ }; do cat build/signoff$${config#kalyke_ifs}.log; done; \
+	done; \
+	for db in $(FINAL_DB) $(ECO_DB); do \
+	  echo "== own checks of $$db"; \
+	  $(OPENROAD_PY) -exit checks/floorplan_check.py --db $$db --floorplan-db $(FLOORPLAN_DB) \
+	    --settings flow/settings.mk || status=1; \
+	  NETLIST=$${db%.odb}.v CHAINS=$(CHAINS_FILE) CHECK_OUT=build/checks/scan_shift_$$(basename $$(dirname $$db)) \
+	    bash checks/scan_shift.sh || status=1; \
+	  $(OPENROAD_PY) -exit checks/slice_check.py --db $$db --sites $(SLICE_SITES) || status=1; \
+	  $(OPENROAD_PY) -exit checks/slvt_share.py --db $$db || status=1; \
+	  $(OPENROAD_PY) -exit checks/port_isolation.py --db $$db || status=1; \
+	done; \
+	echo "== own checks of the RTL, revision A and B"; \
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \
 	bash checks/four_state.sh || status=1; \
-	NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHAINS=$(CHAINS_FILE) bash checks/scan_shift.sh || status=1; \
-	$(OPENROAD_PY) -exit checks/slice_check.py --db $(HANDOFF_DB) --sites $(SLICE_SITES) || status=1; \
-	$(OPENROAD_PY) -exit checks/slvt_share.py --db $(HANDOFF_DB) || status=1; \
-	$(OPENROAD_PY) -exit checks/port_isolation.py --db $(HANDOFF_DB) || status=1; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --reference build/signoff/report.json || status=1; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --reference build/signoff_1g25/report.json \
-	  --out build/checks/views_sdc_1g25 || status=1; \
+	DESIGN_JSON=$(ECO_DESIGN) CHECK_OUT=build/checks/four_state_eco bash checks/four_state.sh || status=1; \
+	echo "== own checks of the views, from the ECO's database"; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --name kalyke_ifs_eco --reference build/signoff_eco/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --name kalyke_ifs_eco_1g25 \
+	  --reference build/signoff_eco_1g25/report.json --out build/checks/views_sdc_1g25 || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
 	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out build/checks/liberty_ports_1g25 || status=1; \
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs || status=1; \
 	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out build/model_figures_1g25 --inputs || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	exit $$status
 
 # Hold slack lost between the global-route estimate and sign-off's extraction, by path class
@@ -313,4 +337,5 @@ hold-sources: $(HOLD_SOURCES_DB)
 	cat $(HOLD_SOURCES_OUT)
 
 backend-clean:
-	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_1g25
+	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_1g25 \
+	  build/signoff_eco build/signoff_eco_1g25 build/eco

@@ -17,6 +17,8 @@ parser.add_argument("--order", choices=("location", "leaf"), default="location",
                     help="location stitches the placed database, leaf orders its chains again on the clock tree")
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--lockup", default="DLLx1_ASAP7_75t_L")
+parser.add_argument("--spare-prefix", default="spare_ff_")
+parser.add_argument("--spares-per-chain", type=int, default=0, help="fewest spare flops on a chain ordered by leaf")
 parser.add_argument("--apb-clock", default="pclk")
 parser.add_argument("--async-ports", default="rst_n presetn")
 parser.add_argument("--sync-first-stage", default=r"\.first_stage\b",
@@ -258,6 +260,36 @@ for index, length in enumerate(lengths):
     take = length - (len(apb) if index == apb_chain else 0) - len(stems[index])
     strips.append(core[start:start + take])
     start += take
+
+# Spare flops, at least the given number on each chain ordered by leaf. A spare crosses into the next strip
+# in exchange for the ordinary flop at that strip's near end, one boundary at a time, from the nearest
+# strip that has spares to give, so every strip keeps its length and nearly all of its leaf order.
+if args.order == "leaf" and args.spares_per_chain:
+    def is_spare(flop):
+        return flop.getName().startswith(args.spare_prefix)
+
+    apb_spares = sum(1 for flop in apb if is_spare(flop))
+    moved = 0
+    while True:
+        counts = [sum(1 for flop in strip if is_spare(flop)) + (apb_spares if index == apb_chain else 0)
+                  for index, strip in enumerate(strips)]
+        needy = [index for index, count in enumerate(counts) if count < args.spares_per_chain]
+        if not needy:
+            break
+        donors = [index for index, count in enumerate(counts) if count > args.spares_per_chain]
+        if not donors:
+            fail(f"{sum(counts)} spare flops cannot give {args.spares_per_chain} to each of {args.chains} chains")
+        goal = needy[0]
+        donor = min(donors, key=lambda index: (abs(index - goal), index))
+        step = 1 if goal > donor else -1
+        source, target = strips[donor], strips[donor + step]
+        spare = max((position for position, flop in enumerate(source) if is_spare(flop)),
+                    key=lambda position: position * step)
+        ordinary = min((position for position, flop in enumerate(target) if not is_spare(flop)),
+                       key=lambda position: position * step)
+        source[spare], target[ordinary] = target[ordinary], source[spare]
+        moved += 1
+    print(f"[INFO SCAN] {moved} spare flop moves across strip boundaries for {args.spares_per_chain} on each chain")
 
 
 def serpentine(group, upward, band):
@@ -602,6 +634,10 @@ lengths = [sum(1 for row in rows if row[0] == chain and row[3] != args.lockup) f
 print(f"[INFO SCAN] chain lengths {lengths}")
 if max(lengths) - min(lengths) > 1:
     fail("chain lengths differ by more than one")
+spares = [sum(1 for row in rows if row[0] == chain and row[2].startswith(args.spare_prefix)) for chain in range(args.chains)]
+print(f"[INFO SCAN] spare flops by chain {spares}")
+if args.order == "leaf" and min(spares) < args.spares_per_chain:
+    fail(f"a chain holds fewer than {args.spares_per_chain} spare flops")
 
 # The lockup latch sits between its neighbours until detailed placement legalises it.
 design.writeDb(args.output)

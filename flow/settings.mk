@@ -70,6 +70,12 @@ export PORT_FLOPS := ref_ready src_ready
 export CLOCK_WIRE_LAYER := M5
 export MAX_FANOUT := 24
 
+# Spare cells: 1% of the logic cells in gate groups, by region and beside the result path, the APB
+# registers and the search control, and scan flops on the clocks of those units plus five on each chain
+export SPARE_SHARE := 0.01
+export SPARE_BINS := 6x4
+export SPARE_FLOPS_PER_CHAIN := 5
+
 # The scan enable reaches every flop once the chains are stitched. It gets a
 # buffer tree by location before repair, since repair alone chains its buffers.
 export TREE_NETS := scan_en

@@ -38,6 +38,11 @@ ROWS = [
     ("ir_drop_pct", "static IR drop (%)", 1, "{:.2f}"),
     ("bench_block_interval_cycles", "block interval (cycles)", 1, "{:.0f}"),
     ("bench_max_result_latency_cycles", "result latency (cycles)", 1, "{:.0f}"),
+    ("cells_added", "cells added to the start database", 1, "{:.0f}"),
+    ("cells_removed", "cells removed", 1, "{:.0f}"),
+    ("cells_resized", "cells resized", 1, "{:.0f}"),
+    ("cells_moved", "cells moved", 1, "{:.0f}"),
+    ("nets_rerouted", "nets rerouted", 1, "{:.0f}"),
 ]
 
 parser = argparse.ArgumentParser()

@@ -1,7 +1,5 @@
-# Kalyke-IFS sign-off of the release database at the 1.125 GHz speed grade
-include = ["signoff/kalyke_ifs.limits.toml", "signoff/kalyke_ifs_common.toml"]
-
-design = "design.json"
+# Kalyke-IFS sign-off of the base with spare cells at the 1.125 GHz speed grade
+include = ["signoff/kalyke_ifs.limits.toml", "signoff/kalyke_ifs_common.toml", "signoff/kalyke_ifs_base.toml"]
 
 # Modes
 [[mode]]
@@ -52,8 +50,8 @@ fails = "bench"
 patch = "tests/faults/source_write_gate_late.patch"
 fails = "bench"
 
-# Goals of the 1.125 GHz grade on the database that also closes 1.25 GHz, at the same workload (release 1.2:
-# 24.5 mW and 6,106.0 um2 of cells)
+# Goals of the 1.125 GHz grade on the database that also closes 1.25 GHz, at the same workload (release 1.3,
+# without spares: 24.83 mW and 6,166.3 um2 of cells)
 [[goal]]
 figure = "power_mw"
 max = 27.0
@@ -62,20 +60,7 @@ max = 27.0
 figure = "cell_area_um2"
 max = 6400.0
 
-# Generated hand-off files, committed in views/ by make views-update
-[[rebuilt]]
-committed = "views/kalyke_ifs_func.sdc"
-built = "build/views/kalyke_ifs_func.sdc"
-
-[[rebuilt]]
-committed = "views/kalyke_ifs_shift.sdc"
-built = "build/views/kalyke_ifs_shift.sdc"
-
-[[rebuilt]]
-committed = "views/scan_chains.rst"
-built = "build/views/scan_chains.rst"
-
-# Own checks of the release database and views, each shown to catch a planted fault
+# Own checks of the base database, each shown to catch a planted fault
 [[fault]]
 name = "port_shared"
 build = "openroad -python -exit tests/faults/port_shared.py build/final/kalyke_ifs.odb"
@@ -103,24 +88,3 @@ build = "openroad -python -exit tests/faults/slvt_everywhere.py build/final/kaly
 command = "openroad -python -exit checks/slvt_share.py --db build/final/kalyke_ifs.odb"
 says = "FAIL slvt share"
 needs = ["build/final/kalyke_ifs.odb"]
-
-[[fault]]
-name = "handoff_delay_wrong"
-build = "python3 tests/faults/handoff_delay_wrong.py build/views/kalyke_ifs_func.sdc"
-command = "python3 checks/views_sdc.py --reference runs/signoff.csv --out build/checks/views_sdc"
-says = "FAIL func SS setup"
-needs = ["build/views/kalyke_ifs.v", "build/views/kalyke_ifs.spef", "build/views/kalyke_ifs_func.sdc", "build/views/kalyke_ifs_shift.sdc"]
-
-[[fault]]
-name = "lef_pin_layer"
-build = "python3 tests/faults/lef_pin_layer.py build/views/kalyke_ifs.lef"
-command = "openroad -python -exit checks/lef_check.py --lef build/views/kalyke_ifs.lef --db build/final/kalyke_ifs.odb"
-says = "FAIL signal pins"
-needs = ["build/views/kalyke_ifs.lef", "build/final/kalyke_ifs.odb"]
-
-[[fault]]
-name = "liberty_arc_dropped"
-build = "python3 tests/faults/liberty_arc_dropped.py build/views/kalyke_ifs_slow.lib"
-command = "python3 checks/liberty_ports.py --corners slow --out build/checks/liberty_ports"
-says = "FAIL slow ref_valid"
-needs = ["build/views/kalyke_ifs.v", "build/views/kalyke_ifs.spef", "build/views/kalyke_ifs_func.sdc", "build/views/kalyke_ifs_slow.lib"]
