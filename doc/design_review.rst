@@ -256,16 +256,17 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
        leaf in sectors around the scan pins, and the first spare placement
        gave 1 to 16 a chain.
      - Forty spare flops are placed five to each of eight sectors cut as the
-       stitcher cuts its chains, and the stitcher stops the flow if a chain
-       holds fewer than five.
+       stitcher cuts its chains, and the stitcher moves spares across a chain
+       boundary where a chain would hold fewer than five.
      - spare flops by chain in the tree stage's log of the base build
    * - E-4
      - minor
      - The net count of the plan (35) left out the old D nets of the ID bits
        and the hold cells' nets, and undercounted the spare tie nets; about 41
        nets could change, against a goal of 45.
-     - The plan counts each kind of net once, at most 39, and the goal is 50
-       rerouted nets, which leaves room for neighbours that the router moves.
+     - The plan counts each kind of net once, at most 48 with the hold muxes
+       that the corrected clocking needs, and the goal is 60 rerouted nets,
+       which leaves room for neighbours that the router moves.
      - the ``nets_rerouted`` goal of both ECO configurations
    * - E-5
      - minor

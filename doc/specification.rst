@@ -497,16 +497,22 @@ units that a change of function most likely touches: three beside the result
 FIFO and output register, two beside the APB registers and two beside the
 search control.
 
-The spare flops are SDFHx1 scan flops with D tied low. Their clock pins are
-connected in the base, because connecting a clock pin in metal would change the
-clock tree after it was signed off. Four hang on each of the three clock gates
-of the result path (FIFO entry 0, FIFO entry 1 and the output register), six on
-``pclk`` beside the APB registers and six on ``clk`` beside the search control.
-Forty more on ``clk`` are placed five to a chain: the core flops are cut into
-eight sectors around the scan pins, as the stitcher cuts its chains, and each
-sector gets five spares at the centroids of its flops. All 64 are stitched and
-ordered by clock leaf like every other flop, and the stitcher stops the flow if
-a chain holds fewer than five. The spares add about 56 um2 of cells.
+The spare flops are SDFHx1 scan flops with D tied low, all on free-running
+clocks. Their clock pins are connected in the base, because connecting a clock
+pin in metal would change the clock tree after it was signed off. Four sit
+beside each FIFO entry and four beside the output register on ``clk``, six
+beside the search control on ``clk`` and six beside the APB registers on
+``pclk``. A register behind a clock gate is built on one of them with a hold
+mux from the gate's enable net. No spare hangs on a gate's output, because an
+unused flop there has a next state that depends on its own, which sign-off's
+equivalence cannot decide, while a flop with D tied low on a free clock is
+constant. Forty more on ``clk`` are placed five to a chain: the core flops are
+cut into eight sectors around the scan pins, as the stitcher cuts its chains,
+and each sector gets five spares at the centroids of its flops. All 64 are
+stitched and ordered by clock leaf like every other flop, and where a chain
+ends up with fewer than five, the stitcher moves spares across the boundary
+from the nearest chain that has more, in exchange for an ordinary flop, so
+that every chain keeps its length. The spares add about 56 um2 of cells.
 
 Floorplan
 ---------

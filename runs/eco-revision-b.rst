@@ -102,21 +102,22 @@ takes the following, each the free spare of its kind nearest to the pins that it
    * - scan flop on ``clk``, beside the search control
      - 1
      - ``newer_q``
-   * - scan flop on the FIFO entry 0 gate
+   * - scan flop on ``clk``, beside FIFO entry 0
      - 1
      - ``fifo0_q[46]``
-   * - scan flop on the FIFO entry 1 gate
+   * - scan flop on ``clk``, beside FIFO entry 1
      - 1
      - ``fifo1_q[46]``
-   * - scan flop on the output register gate
+   * - scan flop on ``clk``, beside the output register
      - 1
      - ``res_data[46]``
    * - INVx1
      - 1 to 4
      - the ``res_data[46]`` pin, from QN, and polarity where the mapping needs it
-   * - NAND2, NOR2, AOI21, OAI21, AOI22, AO22
-     - up to 5
-     - ``answer_newer``, ``newer_q``'s next state, the FIFO entry bit and the output register's next state
+   * - NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22
+     - up to 12
+     - ``answer_newer``, ``newer_q``'s next state, the FIFO entry bit, the output register's next state,
+       and a hold mux for each of the three gated registers
    * - XOR2 or XNOR2
      - 2
      - ``apb_prdata[8]`` and ``apb_prdata[9]``
@@ -124,26 +125,34 @@ takes the following, each the free spare of its kind nearest to the pins that it
      - up to 2
      - hold on the new register inputs, if the fast corner needs it
 
-That is 4 flops and at most 13 gates. The ECO stage maps the patch onto the spare kinds only and
+That is 4 flops and at most 20 gates. The ECO stage maps the patch onto the spare kinds only and
 fails if a kind runs out within 40 um of the logic that it joins.
 
 Clocking
 ~~~~~~~~
 
 A metal-only ECO cannot connect a clock pin, because that changes the tree that the base signed off.
-The base therefore builds its tree with the spare flops on it. Four spare flops hang on each of the
-three gated clocks of the result path (FIFO entry 0, FIFO entry 1, output register), six on ``pclk``
-beside the APB registers, six on ``clk`` beside the search control, and 40 more on ``clk``. The clock
-tree stage balances them with their neighbours, so each new register has a clock arrival like the
-bits beside it, and the ECO touches no clock net. The ECO stage stops if a clock net would lose its
+The base therefore builds its tree with the spare flops on it, all on free-running clocks: four
+beside each FIFO entry and four beside the output register on ``clk``, six beside the search control
+on ``clk``, six beside the APB registers on ``pclk``, and 40 more on ``clk``. A register of the
+patched RTL that sits behind a clock gate (``fifo0_q[46]``, ``fifo1_q[46]``, ``res_data[46]``) is
+built on such a spare with a hold mux at D: it takes its new value while the gate's enable net is
+high and keeps its own value (QN inverted) otherwise, which is what the gate does. The enable nets
+are base nets, so the ECO touches no clock net, and the stage stops if a clock net would lose its
 wires.
+
+A first base hung four spares on each gate's output instead. Sign-off's equivalence could not decide
+the six that the ECO left unused, because behind a gate an unused flop's next state depends on its
+own, while a flop with D tied low on a free clock is plainly constant. That base was not kept.
 
 Scan
 ~~~~
 
 The 40 flops on ``clk`` are placed five to a chain: the core flops are cut into eight sectors around
-the scan pins, as the stitcher cuts its chains, and each sector gets five spares. The stitcher stops
-the flow if a chain ordered by clock leaf holds fewer than five spares. The ECO changes only the D
+the scan pins, as the stitcher cuts its chains, and each sector gets five spares. Where a chain ordered
+by clock leaf would hold fewer than five, the stitcher moves spares across the boundary from the
+nearest chain that has more, in exchange for ordinary flops, and it stops the flow if that cannot
+give five to every chain. The ECO changes only the D
 pins of the spares that it takes. Every chain keeps its length, order and lockup latch, so the scan
 table is unchanged and the scan shift check runs through the same chains.
 
@@ -196,9 +205,12 @@ Nets whose pins change, counted once each:
      - up to 12
    * - hold cells' nets
      - up to 4
+   * - enable nets of the three clock gates, and the hold muxes' nets
+     - up to 9
 
-That is at most 39 nets. The router may move a few neighbours' wires, which count too, so the ECO's
-goal is 50 rerouted nets.
+The hold muxes add the three gates' enable nets and their own outputs, up to 9 more. That is at
+most 48 nets. The router may move a few neighbours' wires, which count too, so the ECO's goal is 60
+rerouted nets.
 
 Review
 ------
