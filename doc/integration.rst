@@ -15,9 +15,9 @@ Views
 
 ``make views`` builds the hand-off views from a clean checkout, through every
 stage of the flow, and writes them to ``build/views/``. Every view comes from
-the release database (``build/final``), the one that is signed off. The mode
-SDCs of both grades and
-the scan chain table are generated from the routed block and also kept in
+the ECO's database (``build/eco``), revision B, which is signed off with the
+base that it was made from. The mode
+SDCs of both grades, the scan chain table and the spare cell table are generated from the routed block and also kept in
 ``views/``; ``make views-update`` refreshes that copy, and the sign-off run
 checks that it equals the one just built. ``make check-views`` checks the
 views against the routed block and the sign-off run (runs/ record
@@ -335,16 +335,26 @@ Upstream obligations
 - The mode decision unit schedules on the result latency limit given in
   the Interface page.
 
-ECOs
-----
+Revisions and ECOs
+------------------
 
-The release database is signed off as built, and no ECO stage runs in
-``make signoff``. An ECO on it starts from ``build/final`` of the release
-commit as a script of its own, with its own sign-off configuration that
-includes the same limits and has a [frozen] table whose start is
-``build/final/kalyke_ifs.odb`` and its own goals (cells added, nets
-rerouted). Release 1.1 (commit 55efbd2) holds such a stage, flow/eco.tcl with
-incremental routing that keeps the clock nets' wires, and its configuration.
+The views describe revision B, the function that ships. It is a metal-only
+ECO (``build/eco``) on the base with spare cells (``build/final``), and both
+databases are signed off at both grades. A top tells the revisions apart by
+reading ID at APB offset 0x000: bits 15:8 hold the revision (1 for A, 2 for B)
+and bits 7:0 the lane count, so revision B reads 0x4B49_0204. At the ports
+revision B changes two things. ``res_data[46]`` carries ``tag_mismatch``, 1 in
+the result of a window answered as malformed because the oldest complete
+source block is newer, and the ID value differs. Every pin, its place, its
+timing budget and the cycle counts stay as in revision A. ``res_data[46]``
+was a constant 0 in revision A, driven by a tie cell of its own; in revision
+B it is driven by a spare INVx1 from its output register, like the other
+result bits, and a top that used the bit as a constant must take it as data.
+
+The base carries 285 spare gates and 64 spare scan flops
+(``views/spare_cells.rst``). A later metal-only change takes them with
+``make eco`` and its own sign-off configurations, as revision B did (runs/
+record eco-revision-b).
 
 Scan and test mode
 ------------------

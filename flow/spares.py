@@ -17,6 +17,7 @@ parser.add_argument("--share", type=float, default=0.01, help="gate spares as a 
 parser.add_argument("--bins", default="6x4", help="regions across the core, columns x rows")
 parser.add_argument("--chains", type=int, default=8)
 parser.add_argument("--flops-per-chain", type=int, default=5)
+parser.add_argument("--port-keep-out", type=float, default=25.0, help="um between a spare flop and an input capture register")
 args = parser.parse_args()
 
 tech = Tech()
@@ -257,9 +258,31 @@ for side in ("in", "out"):
         box = block.findBTerm(f"scan_{side}[{index}]").getBBox()
         pins.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
 apex = (sum(x for x, _ in pins) / len(pins), sum(y for _, y in pins) / len(pins))
+# The spares keep away from the registers that capture input ports. Their leaves are balanced on their
+# own (flow/clock_balance.tcl), and a spare that joined one stretched it and cost the port inputs a second
+# hold cell in a trial base.
+captures = []
+for bterm in block.getBTerms():
+    if bterm.getIoType() != "INPUT" or bterm.getName() in ("clk", "pclk") or bterm.getNet() is None:
+        continue
+    loads = [iterm for iterm in bterm.getNet().getITerms() if iterm.isInputSignal()]
+    for iterm in list(loads):
+        if re.match(r"(BUF|INV)", iterm.getInst().getMaster().getName()):
+            out = [other for other in iterm.getInst().getITerms() if other.isOutputSignal()]
+            if out and out[0].getNet() is not None:
+                loads += [other for other in out[0].getNet().getITerms() if other.isInputSignal()]
+    captures += [centre(iterm.getInst()) for iterm in loads if is_flop(iterm.getInst())]
+keep_out = args.port_keep_out * dbu
+
+
+def near_capture(point):
+    return any(abs(point[0] - x) + abs(point[1] - y) < keep_out for x, y in captures)
+
+
 core_flops = sorted((centre(inst) for inst in block.getInsts()
-                     if is_flop(inst) and clock_domain(inst) == "clk"),
+                     if is_flop(inst) and clock_domain(inst) == "clk" and not near_capture(centre(inst))),
                     key=lambda point: -math.atan2(point[1] - apex[1], point[0] - apex[0]))
+print(f"[INFO SPARES] {len(captures)} input capture registers; spare flops keep {args.port_keep_out:.0f} um from them")
 for sector in range(args.chains):
     points = core_flops[sector * len(core_flops) // args.chains:(sector + 1) * len(core_flops) // args.chains]
     points.sort(key=lambda point: math.hypot(point[0] - apex[0], point[1] - apex[1]))
