@@ -276,7 +276,8 @@ if args.order == "leaf" and args.spares_per_chain:
         needy = [index for index, count in enumerate(counts) if count < args.spares_per_chain]
         if not needy:
             break
-        donors = [index for index, count in enumerate(counts) if count > args.spares_per_chain]
+        donors = [index for index, count in enumerate(counts)
+                  if count > args.spares_per_chain and any(is_spare(flop) for flop in strips[index])]
         if not donors:
             fail(f"{sum(counts)} spare flops cannot give {args.spares_per_chain} to each of {args.chains} chains")
         goal = needy[0]
