@@ -11,7 +11,8 @@ block = db.getChip().getBlock()
 swapped = 0
 for inst in block.getInsts():
     name = inst.getMaster().getName()
-    if not name.endswith("_ASAP7_75t_L") or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+    # spare cells are dont_touch, and odb refuses to change their masters
+    if not name.endswith("_ASAP7_75t_L") or name.startswith(("TAPCELL", "FILLER", "DECAP")) or inst.isDoNotTouch():
         continue
     twin = db.findMaster(name[:-1] + "SL")
     if twin is not None and inst.swapMaster(twin):
