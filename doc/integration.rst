@@ -8,7 +8,10 @@ times. Each copy is independent and needs its own clocks, resets, streams, APB
 select and scan chains. Pins and their behaviour are given in the Interface
 page, and the layout in the Specification. The figures here come from the
 database of release 1.3, which is backend run 11, and its whole sign-off runs
-unless a line says otherwise.
+unless a line says otherwise. Release 1.4's views come from the ECO's
+database of its release build; its own figures are in runs/ record
+eco-revision-b, and the timing-model figures below were not measured again on
+it, except that the release build's model check passed for both grades.
 
 Views
 -----

@@ -781,7 +781,7 @@ the read select and the group count duplicated at their fanout stems.
      - 102, ten of them on SRAM clock pins
    * - scan chain length, 8 chains
      - 627 or 628
-     - 636 or 637
+     - 644 or 645, 64 spare flops among them (636 or 637 in release 1.3)
    * - macro area
      - 3,852 um2
      - 3,852 um2
@@ -793,7 +793,9 @@ the read select and the group count duplicated at their fanout stems.
      - 327
 
 After placement in backend run 10 the block holds 40,624 cells with its 3,452
-tap cells (5,802 um2, 56.9% of the core), one of them SLVT.
+tap cells (5,802 um2, 56.9% of the core), one of them SLVT. The routed base of
+release 1.4 holds 43,922 cells (6,270.3 um2), the 349 spare cells and 51 spare
+tie cells among them.
 
 Revisions
 ---------

@@ -249,3 +249,183 @@ counts, and the plan above is the corrected one. They are rows E-1 to E-6 of the
    * - E-6
      - minor
      - ``newer_q`` has no reset
+
+The ECO stage
+-------------
+
+``make eco`` ran on the routed base of the release build (runs/ record base-spares) in 603 s, 554 of
+them in detailed routing. Its steps are plain tool runs:
+
+1. the patches in eco/ applied to a copy in build/eco/src, and the copy synthesized by the base's own
+   script (flow/synth.tcl);
+2. ``flow/eco_diff.py``: both netlists simulated with 8,192 random patterns, registers matched by name
+   (the two registers that synthesis left unnamed by their rank), and every register, clock-gate enable,
+   macro input and output port whose next state differs is changed logic. For a changed register the
+   stage first looks for one base net whose XOR with the old next state gives the new one; otherwise it
+   copies the new netlist's logic down to base nets of equal function and the new registers' outputs;
+3. ``flow/eco_map.tcl``: that logic mapped by ABC onto the spare kinds only;
+4. ``flow/eco_assign.py``: each mapped cell on the free spare of its kind nearest to the pins that it
+   joins, each new register on a spare flop of its clock;
+5. ``flow/eco.tcl``: the spares reconnected inside an incremental global route, the changed nets' wires
+   removed and routed again, the router checked for moved clock or neighbour wires, fill, outputs and
+   extraction, and ``flow/stream_gds.py`` for the GDS.
+
+The changed logic, from the stage's report::
+
+    register apb_prdata[8]$_SDFF_PN0_: next state = base D net _05509_ XOR base net _05505_
+    register apb_prdata[9]$_SDFF_PN0_: next state = base D net _05508_ XOR base net _05505_
+    register res_data[46]$_SDFF_PN0_: new register on clk (behind gate u_ctrl.u_cg_out.u_icg, as a hold mux from its enable)
+    register u_ctrl.fifo0_q[46]$_DFF_P_: new register on clk (behind gate u_ctrl.u_cg_fifo0.u_icg, as a hold mux from its enable)
+    register u_ctrl.fifo1_q[46]$_DFF_P_: new register on clk (behind gate u_ctrl.u_cg_fifo1.u_icg, as a hold mux from its enable)
+    register u_ctrl.newer_q$_DFF_P_: new register on clk (ungated)
+    port res_data[46]: from the new netlist's cone
+
+``_05505_`` is the next state of ``apb_prdata[16]``, the ID read strobe, as the plan expected. The patch
+is 4 flops and 18 gates: 6 INVx1, 3 NAND2x1, 2 NOR2x1, 3 AOI21x1, 1 AOI22x1, 1 OAI22x1 and 2 XOR2x1. The
+hold check at FF on placement estimates found every new register input above its 14 ps margin, so no
+spare hold cell was used.
+
+Spares in use
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 38 12
+
+   * - spare
+     - cell
+     - use
+     - um from its logic
+   * - ``spare_ff_s6_4``
+     - SDFHx1
+     - ``res_data[46]``
+     - 0.7
+   * - ``spare_ff_fifo1_1``
+     - SDFHx1
+     - ``u_ctrl.fifo0_q[46]``
+     - 2.1
+   * - ``spare_ff_fifo0_1``
+     - SDFHx1
+     - ``u_ctrl.fifo1_q[46]``
+     - 2.3
+   * - ``spare_ff_s4_2``
+     - SDFHx1
+     - ``u_ctrl.newer_q``
+     - 7.0
+   * - ``spare_g12_aoi21_0``, ``spare_g17_aoi21_0``, ``spare_g18_aoi21_0``
+     - AOI21x1
+     - patch logic
+     - 5.3, 12.7, 14.4
+   * - ``spare_g12_aoi22_0``
+     - AOI22x1
+     - patch logic
+     - 1.3
+   * - ``spare_g12_inv_0``, ``_inv_1``, ``spare_g18_inv_0``, ``_inv_1``, ``spare_g5_inv_1``
+     - INVx1
+     - patch logic
+     - 2.7, 1.5, 14.2, 13.7, 13.9
+   * - ``spare_g14_inv_1``
+     - INVx1
+     - the ``res_data[46]`` pin, from QN
+     - 3.4
+   * - ``spare_g12_nand2_0``, ``_nand2_1``, ``spare_g17_nand2_0``
+     - NAND2x1
+     - patch logic
+     - 1.8, 14.8, 12.2
+   * - ``spare_g12_nor2_0``, ``_nor2_1``
+     - NOR2x1
+     - patch logic
+     - 3.5, 4.0
+   * - ``spare_g12_oai22_0``
+     - OAI22x1
+     - patch logic
+     - 5.1
+   * - ``spare_g16_xor2_0``, ``spare_g15_xor2_0``
+     - XOR2x1
+     - ``apb_prdata[9]`` and ``apb_prdata[8]``
+     - 9.4, 28.7
+
+The FIFO entries' spares came out crossed (the entry 1 spare holds entry 0's bit and the other way round),
+because the two entries' registers lie together and each new register takes the nearest free spare of its
+clock. The mapped netlist (build/eco/patch/mapped.v) gives each gate's nets; the table names only the gates whose
+use is plain from their pins.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+46 nets lost their wires and were routed again, within the plan's 48 and the goal of 60, and the router
+moved no other net's wires: 17 new nets, the old D nets of the two ID bits, the base nets that gained a
+load (the ID strobe, ``u_ctrl.fifo_entry[29]``, the three gates' enable nets, five more nets of the
+search control and the output register, and four scan-chain nets that are also the QN outputs of the spares in use), the ``res_data[46]``
+port net and twelve spare tie nets that lost pins. The detailed router ended with 0 violations. The wires
+of these nets lie on M1 to M6 before and after; M7 wires, the M8 and M9 supply mesh and every via between
+them are unchanged, as the frozen check of both ECO configurations confirms (base_layers, pins, pin_order,
+outline, clock_tree and the layers M8, M9 and V8).
+
+New paths
+~~~~~~~~~
+
+On the ECO's extraction (make eco-paths), setup at SS and hold at FF in ps, and the clock arrival at SS of
+each changed output's register against the other registers of its interface:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16
+
+   * - endpoint
+     - setup, 889 ps
+     - setup, 800 ps
+     - hold
+   * - ``res_data[46]`` register D
+     - +207.6
+     - +154.6
+     - +46.3
+   * - ``fifo0_q[46]`` register D
+     - +378.9
+     - +289.9
+     - +45.9
+   * - ``fifo1_q[46]`` register D
+     - +310.8
+     - +221.8
+     - +46.0
+   * - ``newer_q`` D
+     - +537.4
+     - +448.4
+     - +63.5
+   * - output ``res_data[46]``
+     - +349.4
+     - +296.4
+     - +63.5
+   * - ``apb_prdata[8]`` register D, output
+     - +5,322.3, +5,842.5
+     - the same (``pclk``)
+     - +45.4, +55.0
+   * - ``apb_prdata[9]`` register D, output
+     - +5,346.7, +5,836.8
+     - the same (``pclk``)
+     - +38.4, +57.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - output
+     - driver
+     - register's clock at SS
+     - interface min / mean / max
+   * - ``res_data[46]``
+     - ``spare_g14_inv_1`` (INVx1) from ``spare_ff_s6_4``
+     - 294.5 ps
+     - 279.1 / 280.0 / 294.5 ps
+   * - ``apb_prdata[8]``
+     - ``_60457_`` (INVx1), as before
+     - 225.9 ps
+     - 223.3 / 225.0 / 226.1 ps
+   * - ``apb_prdata[9]``
+     - ``_60458_`` (INVx1), as before
+     - 224.8 ps
+     - 223.3 / 225.0 / 226.1 ps
+
+The ``res_data[46]`` register sits on a free ``clk`` leaf, 14.5 ps after the mean of the other result
+registers, which hang on the output register's gate, so the result registers now span 15.4 ps,
+within the 20 ps target of release 1.3 and the limit.

@@ -353,6 +353,35 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,166.3 (43,182 cells)
      - release-1.3
+   * - 12a
+     - 603ead2
+     - base with spare cells, first trial (48 spare flops, a third of them on the result path's gates); to
+       routing, then the ECO twice
+     - +32.7 / 0 at 800 ps (final stage)
+     - +3.4 (final stage)
+     - 0
+     - 0 router
+     - 6,246.5 (43,777 cells)
+     - base-spares
+   * - 12b
+     - 603ead2
+     - fresh clone of 99b68dc: 64 spare flops on free clocks, five a chain; the ECO and its sign-off at 889 ps
+     - -22.9 / -133.5 at 800 ps (final stage); +5.7 at 889 ps (ECO sign-off)
+     - +6.3 (final stage)
+     - 0
+     - 0 router
+     - 6,287.3 (44,102 cells)
+     - base-spares
+   * - release 1.4
+     - 603ead2
+     - fresh clone of 9c17ae1, fast-forwarded before the tree stage: base with spare cells, the revision B ECO,
+       views, four sign-offs and their release runs
+     - +19.8 / 0 at 889 ps, -11.2 / -81.7 at 800 ps (base sign-off)
+     - +6.0 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,270.3 (43,922 cells)
+     - base-spares, eco-revision-b, release-1.4
 
 Releases
 --------
@@ -378,3 +407,6 @@ and judged.
    * - 1.3
      - 2e5fda2
      - release-1.3
+   * - 1.4
+     - RELEASE_COMMIT
+     - release-1.4

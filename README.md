@@ -10,27 +10,30 @@ die, and is signed off at two speed grades of the core clock on one database: 1.
 
 ![Routed layout](runs/img/routed.png)
 
-The routed database of release 1.3 (backend run 11), drawn by flow/finish.tcl without the supply mesh. Data
+The routed base of release 1.4 (its release build), drawn by flow/finish.tcl without the supply mesh. Data
 flows from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in two
 columns, the vertical array and the distortion lanes to the result port at the east; the source register file
-sits at the north-east corner.
+sits at the north-east corner. Release 1.4 keeps release 1.3's floorplan and adds 349 spare cells among the
+logic; the ECO's 46 rerouted nets are too short to show at this scale.
 
-**Status: release 1.3 (commit 2e5fda2), signed off at both grades.** Release 1.3 adds the 1.25 GHz grade. One
-database (backend run 11) is signed off by signoff/kalyke_ifs.toml at 889 ps and by
-signoff/kalyke_ifs_1g25.toml at 800 ps, with the same outline, function, bench and cycle counts. A fresh clone
-of 2e5fda2, built from an empty folder with `make signoff` and then run with `signoff run --release` for both
-configurations, gave (runs/release-1.3.rst):
+**Status: release 1.4 candidate, revision B; the 1.25 GHz grade is open.** Release 1.4 builds a base with spare cells and makes revision B of the function (result bit 46
+``tag_mismatch``, ID 0x4B49_0204) as a metal-only ECO on it. The ECO's database is the one handed off. It
+changed no base layer: no cell was added or moved, 46 nets were rerouted on M1 to M6, and the M8 and M9
+supply layers are untouched. The recording runs of the release build gave (runs/release-1.4.rst):
 
-    SIGNOFF PASS kalyke_ifs: 31 passed; not applicable: frozen, antenna, levels
-    SIGNOFF PASS kalyke_ifs_1g25: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kalyke_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF OPEN kalyke_ifs_1g25 (not signed off): 27 passed; open: slack
+    SIGNOFF FAIL kalyke_ifs_eco (not signed off): 30 passed; failed: faults
+    SIGNOFF FAIL kalyke_ifs_eco_1g25 (not signed off): 29 passed; failed: faults; open: slack
 
-and every own check passed. The time came from the clock tree, which is now balanced by measurement after it
-is built, and from five RTL fixes at the causes of the longest paths; setup at SS went from -85.6 ps (release
-1.2 timed at 800 ps) to +38.2 ps. One target of release 1.3 is missed: 442 hold cells sit on scan hops where
-release 1.2 had 116 and the target is 300 (What is closed and what is open). Releases 1.0 to 1.2 stay
-buildable from their commits. Commits after 2e5fda2 add records, the interface's figures and a hold report,
-and move the 1.25 GHz lock check of `make ci` into that grade's early run, because at 2e5fda2 it ran alone and
-failed where the lock is not beside the checkout (runs/release-1.3.rst); they change no stage of the flow.
+The ECO configurations' one failed item is the planted fault of the hand-off SDC check, whose clean run
+reads the recorded figures of its configuration, and those rows only existed once these runs had written
+them; the release runs on the commit that holds them judge it again.
+
+At 800 ps setup misses by 11.2 ps on the base and 10.8 ps on the ECO, on 20 to 23 ref_ input paths that
+took a second hold cell once the spare cells had moved the tree's input leaves towards the mean (runs/
+base-spares.rst); both rows stand in signoff/pending. Release 1.3 (2e5fda2) remains the release that is
+signed off at 1.25 GHz. Releases 1.0 to 1.3 stay buildable from their commits.
 
 | release | commit | record |
 |---|---|---|
@@ -41,77 +44,76 @@ failed where the lock is not beside the checkout (runs/release-1.3.rst); they ch
 
 ## Targets against results
 
-The figures come from the two recording sign-off runs of backend run 11 (RTL frozen at 603ead2, flow at
-commit 2e5fda2), one for each grade, recorded in runs/signoff.csv, unless the row says otherwise. The release
-build of 2e5fda2 measured every recorded figure again with the same value. SRAM timing and power rest on the kit's
-abstract views and are estimates. The before and after table of every figure is in runs/speed-grade.rst.
+The figures come from the recording sign-off runs of the release build of release 1.4 (runs/signoff.csv): the
+ECO's database, which is handed off, with the base beside it in brackets. SRAM timing and power rest on the
+kit's abstract views and are estimates. The before and after table of every figure is in
+runs/eco-revision-b.rst.
 
 | target | specification | 1.125 GHz (889 ps) | 1.25 GHz (800 ps) | from |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +82.7 ps (func), +4.75 ns (shift) | +38.2 ps (func), +4.75 ns (shift); -85.6 ps in release 1.2 | sign-off runs |
-| hold at SS, TT and FF | 8 ps uncertainty | +10.6 / +10.2 / +5.8 ps (func), +5.9 ps at FF (shift) | the same edges, the same slack | sign-off runs |
+| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +20.2 ps (base +19.8), +4.75 ns (shift) | **-10.8 ps (base -11.2), missed**; +4.75 ns (shift) | sign-off runs |
+| hold at SS, TT and FF | 8 ps uncertainty | +21.8 / +12.6 / +6.0 ps (func), +6.0 ps at FF (shift) (base the same to 0.1 ps) | the same edges, the same slack | sign-off runs |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off runs |
 | sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | 471 cycles | bench run workload |
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles | 496 cycles | bench runs workload, latency |
-| power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 24.8 mW, 8.95 mW of it in the SRAMs | 27.2 mW, 9.79 mW of it in the SRAMs | sign-off runs (goals) |
-| cell area (goal) | at most 6,400 um2 | 6,166.3 um2 (6,106.0 in release 1.2) | the same database | sign-off runs (goals) |
-| clock spread at SS | at most 52 ps (release 1.3 target) | 42.5 ps (65.5 in release 1.2) | the same tree | sign-off runs |
-| port-register skew | at most 20 ps (release 1.3 target; the limit is 5% or 30 ps) | 15.6 ps (34.8 in release 1.2) | the same tree | sign-off runs |
-| SLVT share | at most 28% of cells | 2.5% (0.5% in release 1.2); leakage 1.226 mW at TT (1.216) | the same database | checks/slvt_share.py, sign-off runs |
-| hold cells | at most 1,900, at most 300 on scan hops | 1,087 hold cells; **442 on scan hops by the hold-class count (missed)**, 233 that delay only scan-in pins | the same database | make hold-classes, flow/hold_scan_cells.py, make hold-sources |
-| cells | planned 41,000, at most 1.5 times | 39,852 synthesized, 38,605 logic cells, 43,182 placed cells | the same database | sign-off runs |
+| power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 25.38 mW (base 25.38), 8.95 mW of it in the SRAMs | 27.84 mW (base 27.84) | sign-off runs (goals) |
+| cell area (goal) | at most 6,400 um2 | 6,270.3 um2, spares included (base the same; 6,166.3 in release 1.3) | the same database | sign-off runs (goals) |
+| ECO (goals) | no cell added, at most 60 nets rerouted (plan: 48) | 0 cells added, 0 moved or resized, 46 nets rerouted | the same database | sign-off runs (frozen, goals) |
+| spares | about 1% of logic cells in gates, at least 40 scan flops, five a chain | 285 gates (1.00% of 28,463), 64 flops, 5 to 23 a chain; the ECO used 18 gates and 4 flops | the same database | flow/spares.py, views/spare_cells.rst |
+| clock spread at SS | at most 52 ps (release 1.3 target) | 41.3 ps (base 41.2) | the same tree | sign-off runs |
+| port-register skew | at most 20 ps (release 1.3 target; the limit is 5%, 44.5 ps) | **22.0 ps (base 22.0), over the release 1.3 target** | the same tree | sign-off runs |
+| SLVT share | at most 28% of cells | 2.3%; leakage 1.226 mW at TT | the same database | checks/slvt_share.py, sign-off runs |
+| hold cells | at most 1,900, at most 300 on scan hops | 1,327 on the base; 265 delay only scan-in pins (233 in release 1.3), the scan-hop count stays over its target | the same database | flow/hold_scan_cells.py |
+| cells | planned 41,000, at most 1.5 times | 39,865 synthesized (base 39,852), 38,619 logic cells, 43,922 placed cells | the same database | sign-off runs |
 | outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um, core 165.456 x 102.600 um | the same outline | sign-off runs |
-| port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | ref_ 578, src_ 400, res_ 356 ps: met | ref_ 520, src_ 360, res_ 320 ps: met | sign-off runs |
-| port drivers | (integration) a driver of its own at every output | 109 of 109 outputs | the same database | checks/port_isolation.py |
-| ready flops, slices | beside their pins; slice registers within 2 um of their sites | 0.00 um over 2,674 registers and the two ready flops | the same database | checks/slice_check.py |
-| clock | 60 ps clock-pin slew at TT (ASAP7) | 37.0 ps; insertion 267.9 ps at SS | the same tree | sign-off runs |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 219 mm of wire | the same database | sign-off runs |
+| port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | met | **ref_ inputs missed by up to 10.8 ps** | sign-off runs |
+| port drivers | a driver of its own at every output | 109 of 109 outputs, on both databases | the same database | checks/port_isolation.py |
+| ready flops, slices | beside their pins; slice registers within 2 um of their sites | 0.00 um on both databases | the same database | checks/slice_check.py |
+| clock | 60 ps clock-pin slew at TT (ASAP7) | 36.4 ps; insertion 267.8 ps at SS | the same tree | sign-off runs |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 225 mm of wire | the same database | sign-off runs |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | the same database | sign-off runs |
-| static IR drop | 2% per rail | 0.46% | 0.51% | sign-off runs |
-| bench coverage | 90% of lines and branches | 100% lines, 100% branches | the same RTL | sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off runs |
+| static IR drop | 2% per rail | 0.45% | 0.50% | sign-off runs |
+| bench coverage | 90% of lines and branches | 100% lines, 100% branches (revision B and A) | the same RTL | sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (revision B and A) | the same | sign-off runs |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/specification.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst) and the integration notes (doc/integration.rst, with how a top picks its grade).
-- The bit-exact Python model (model/) with 51 tests, and the cross-check vectors in tests/cases/.
-- The RTL at four lanes, frozen at commit 603ead2 after five timing fixes that keep every cycle count
-  (runs/rtl-freeze.rst).
-- The self-checking bench (tb/), unchanged: 12 runs, all passing on the RTL, the synthesized netlist and the
-  routed netlist, with 100% line and branch coverage.
-- The flow from synthesis to GDS (`make signoff`), working to 800 ps: the tree balanced by measurement after
-  it is built (flow/clock_balance.tcl), setup repaired 30 ps past the SDC, hold margins by class from measured
-  losses, one repair procedure for the tree and global-route stages, ports isolated, the ready flops beside
-  their pins, SRAM gates on the register leaf level, and 8 scan chains of 636 to 637 flops ordered by clock
-  leaf with the APB lockup latch.
-- Both grades' sign-off configurations, with the specification's limits for each: SIGNOFF PASS for both on
-  the release build of 2e5fda2, with the release run (runs/release-1.3.rst).
-- The hand-off views in build/views, from the release database, with each grade's mode SDCs and Liberty
-  models, each model written in a session with its corner alone; the mode SDCs and the scan chain table are
-  also in views/. Both grades' models were measured again against flat timing of the release build
-  (doc/integration.rst, Timing model).
+- The specification (doc/specification.rst), with revision B and the spare cells; the interface
+  (doc/interface.rst), which describes revision B and how revision A differs; the review table
+  (doc/design_review.rst, E-1 to E-6 for revision B's plan) and the integration notes (doc/integration.rst,
+  with how a top reads the revision).
+- The bit-exact Python model (model/) for either revision, with 76 tests, and the cross-check vectors of both
+  revisions in tests/cases/.
+- The RTL at four lanes, frozen at commit 603ead2 (runs/rtl-freeze.rst), and revision B's RTL and bench
+  changes as patches in eco/, which make applies to a copy in build/eco/src. The bench in tb/ is unchanged.
+- The base with spare cells (flow/spares.py): 19 groups of 15 gates and 64 scan flops on free clocks, five
+  or more on every chain, signed off at 889 ps with every own check.
+- The metal-only ECO stage (`make eco`, runs/eco-revision-b.rst): changed logic found against the routed
+  base by register name and function, mapped onto spare kinds, placed on the nearest free spares and
+  routed; 0 cells added, 46 nets rerouted, 603 s. Its configurations (signoff/kalyke_ifs_eco.toml,
+  signoff/kalyke_ifs_eco_1g25.toml) carry a [frozen] table (base layers, pins, pin order, outline, clock
+  tree, M8, M9 and V8 unchanged) and the fault that inverts bit 46 in the RTL patch.
+- Revision B at 889 ps: the patched bench passes on the patched RTL, the ECO's synthesized netlist and its
+  routed netlist; the ECO's netlist is equivalent to the patched RTL; scan shift passes through all 8
+  chains of both databases.
+- The hand-off views in build/views, from the ECO's database, with the mode SDCs, the scan chain table and
+  the spare cell table also in views/.
 
 Open:
-- Hold cells on scan hops: 442 against the target of 300 by the hold-class table, which counts a cell in the
-  class of the first pin its chain reaches (116 in release 1.2 by the same count). Cells whose every load is a
-  scan-in pin number 233 (108 in release 1.2). `make hold-sources` traced the growth on the global-route
-  databases of both releases (runs/speed-grade.rst, Hold): 199 of the port registers' cells, which release 1.2
-  also had but only on logic, now also delay the next flop's scan-in pin, and the scan-in-only cells doubled
-  (117 to 242, 41 of the new ones behind the result-port registers). A fix needs another database (skid
-  registers clocked with their port registers, or chains re-ordered around the registers that need hold
-  delay) and was not tried. The total, 1,087, is within its 1,900.
+- The 1.25 GHz grade on the base with spare cells and on the ECO: setup at SS -11.2 ps and -10.8 ps on
+  ref_ inputs (signoff/pending, runs/base-spares.rst). A fix needs another base build.
+- Port-register skew 22.0 ps against release 1.3's own target of 20 ps (the limit is 44.5 ps).
+- Hold cells on scan hops: 265 cells delay only scan-in pins (233 in release 1.3); the hold-class count
+  was not rerun on this build and stays over its target of 300 as listed since release 1.3.
 
-Known weaknesses, also listed in runs/: hold at FF is +5.8 ps (func) and +5.9 ps (shift), as thin as in
-release 1.2; the input-port leaves are kept 0 to 20 ps before the mean on purpose, so that port inputs need
-one hold cell and not two; the gate check runs only on the RTL, since the netlists are flat; one mutant
-(survivor 28, a bit of the holding rate's reset constant) survives because no port can see it; the bench
-measures the block interval but does not bound it, so a mutant that slows it by two cycles within the 480 limit
-would pass; the shift SDC disables the scan flops' D-pin checks (its reason stands beside it); the Liberty
-models leave out each output's own wire and the early clock-to-output (doc/integration.rst, Timing model);
-the IR figure assumes the bump grid of the configuration, and the chip grid's own drop comes on top; only R0
-was analysed; no ATPG pattern set exists.
+Known weaknesses, also listed in runs/: hold at FF is +6.0 ps; the bench checks bit 46 in every result, but
+only the framing and vectors runs produce results with it set (about 7); the gate check runs only on the
+RTL, since the netlists are flat; one mutant (survivor 28, a bit of the holding rate's reset constant)
+survives because no port can see it; the bench measures the block interval but does not bound it; the
+shift SDC disables the scan flops' D-pin checks (its reason stands beside it); the Liberty models leave out
+each output's own wire and the early clock-to-output (doc/integration.rst, Timing model); the IR figure
+assumes the bump grid of the configuration; only R0 was analysed; no ATPG pattern set exists.
 
 ## Layout of the repository
 
