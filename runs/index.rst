@@ -408,5 +408,5 @@ and judged.
      - 2e5fda2
      - release-1.3
    * - 1.4
-     - RELEASE_COMMIT
+     - 68a3a3c
      - release-1.4

@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is revision B of the function, made as a metal-only ECO on a base with spare cells (runs/
+Release 1.4 is commit 68a3a3c: revision B of the function, made as a metal-only ECO on a base with spare cells (runs/
 records base-spares and eco-revision-b). Its build was a fresh clone with its own empty build folder and a
 read-only copy of the locked limits beside it. The clone was made at 9c17ae1 and fast-forwarded twice
 while it ran: to 7ca1bb0 before the tree stage (a stitcher fix, after which the tree stage and everything
@@ -33,3 +33,23 @@ The recording runs, on 0219ada:
 
 The ECO configurations' failed item is ``handoff_delay_wrong``: its clean run compares the views with the
 configuration's rows of runs/signoff.csv, which these runs wrote.
+
+The release runs, on 68a3a3c (which adds the recorded figures and the records), in the same clone:
+
+::
+
+    signoff run signoff/NAME.toml --release -j 4 --out build/release_NAME   for the four configurations side by side
+
+    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL kalyke_ifs_1g25 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL kalyke_ifs_eco_1g25 (not signed off): 31 passed; failed: slack; not applicable: antenna, levels
+
+The 800 ps configurations fail only their slack check, whose miss is listed in signoff/pending; a release
+run does not accept an open item, so signoff/pending is not empty and release 1.4 is not signed off at
+1.25 GHz. Every recorded figure was measured again within its tolerance (record passed in all four
+runs), and the committed views equal the built ones (rebuilt passed in both ECO runs).
+
+Not done in this release: ``make signoff`` was not run again on 68a3a3c itself; the build ran on 9c17ae1
+and 7ca1bb0, and 0219ada and 68a3a3c change no input of a stage. CI (.ci/run with an empty HOME) passed on
+a fresh clone of 68a3a3c without the lock beside it.

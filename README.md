@@ -16,23 +16,21 @@ columns, the vertical array and the distortion lanes to the result port at the e
 sits at the north-east corner. Release 1.4 keeps release 1.3's floorplan and adds 349 spare cells among the
 logic; the ECO's 46 rerouted nets are too short to show at this scale.
 
-**Status: release 1.4 candidate, revision B; the 1.25 GHz grade is open.** Release 1.4 builds a base with spare cells and makes revision B of the function (result bit 46
+**Status: release 1.4 (commit 68a3a3c), revision B, signed off at 1.125 GHz; the 1.25 GHz grade is open.**
+Release 1.4 builds a base with spare cells and makes revision B of the function (result bit 46
 ``tag_mismatch``, ID 0x4B49_0204) as a metal-only ECO on it. The ECO's database is the one handed off. It
 changed no base layer: no cell was added or moved, 46 nets were rerouted on M1 to M6, and the M8 and M9
-supply layers are untouched. The recording runs of the release build gave (runs/release-1.4.rst):
+supply layers are untouched. The release runs on 68a3a3c, in the release build's clone (runs/release-1.4.rst):
 
-    SIGNOFF PASS kalyke_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF OPEN kalyke_ifs_1g25 (not signed off): 27 passed; open: slack
-    SIGNOFF FAIL kalyke_ifs_eco (not signed off): 30 passed; failed: faults
-    SIGNOFF FAIL kalyke_ifs_eco_1g25 (not signed off): 29 passed; failed: faults; open: slack
-
-The ECO configurations' one failed item is the planted fault of the hand-off SDC check, whose clean run
-reads the recorded figures of its configuration, and those rows only existed once these runs had written
-them; the release runs on the commit that holds them judge it again.
+    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL kalyke_ifs_1g25 (not signed off): 28 passed; failed: slack
+    SIGNOFF FAIL kalyke_ifs_eco_1g25 (not signed off): 31 passed; failed: slack
 
 At 800 ps setup misses by 11.2 ps on the base and 10.8 ps on the ECO, on 20 to 23 ref_ input paths that
 took a second hold cell once the spare cells had moved the tree's input leaves towards the mean (runs/
-base-spares.rst); both rows stand in signoff/pending. Release 1.3 (2e5fda2) remains the release that is
+base-spares.rst); both rows stand in signoff/pending, which a release run does not accept. Later commits
+add records only. Release 1.3 (2e5fda2) remains the release that is
 signed off at 1.25 GHz. Releases 1.0 to 1.3 stay buildable from their commits.
 
 | release | commit | record |
@@ -41,10 +39,12 @@ signed off at 1.25 GHz. Releases 1.0 to 1.3 stay buildable from their commits.
 | 1.1 | 55efbd2 | runs/release-1.1.rst |
 | 1.2 | 7078733 | runs/release-1.2.rst |
 | 1.3 | 2e5fda2 | runs/release-1.3.rst |
+| 1.4 | 68a3a3c | runs/release-1.4.rst |
 
 ## Targets against results
 
-The figures come from the recording sign-off runs of the release build of release 1.4 (runs/signoff.csv): the
+The figures come from the recording sign-off runs of the release build of release 1.4 (runs/signoff.csv,
+commit 68a3a3c; the release runs measured the same): the
 ECO's database, which is handed off, with the base beside it in brackets. SRAM timing and power rest on the
 kit's abstract views and are estimates. The before and after table of every figure is in
 runs/eco-revision-b.rst.
@@ -122,14 +122,15 @@ assumes the bump grid of the configuration; only R0 was analysed; no ATPG patter
 | rtl/ | SystemVerilog, one module per file; `ifs_pkg` holds LANES and the AV1 kernel tables |
 | sim/macros/ | simulation models of the three SRAM macros, with the kit's pin names |
 | sim/checks/ | the SRAM gate check, bound into the memory wrappers |
-| tb/ | the top-level self-checking bench |
+| tb/ | the top-level self-checking bench (revision A; locked) |
+| eco/ | revision B: the RTL patch and the bench patch, which make applies to a copy in build/eco/src |
 | model/ | the bit-exact Python reference model |
 | tests/ | model tests, generated vectors (tests/cases/) and the planted faults that show our own checks failing (tests/faults/) |
 | constraints/ | SDC: the flow's (`kalyke_ifs_impl.sdc`, which reads the shared `kalyke_ifs_flow.sdc`), and one per sign-off mode (`func`, `shift`) and grade (`1g25_` for 1.25 GHz) |
-| flow/ | our OpenROAD stages, settings by stage, and Python on OpenDB for floorplan, pins, slices, port flops, scan and the GDS |
+| flow/ | our OpenROAD stages, settings by stage, and Python on OpenDB for floorplan, pins, slices, port flops, spare cells, scan, the ECO and the GDS |
 | checks/ | our own checks: floorplan and scan targets, shift clocks, four-state, scan shift, slices, SLVT share, port isolation, hand-off SDC, LEF and Liberty |
-| views/ | generated hand-off files kept in the repository: the mode SDCs of both grades and the scan chain table |
-| signoff/ | the sign-off configurations of both grades, the specification's limits for each, and the pending list |
+| views/ | generated hand-off files kept in the repository: the mode SDCs of both grades, the scan chain table and the spare cell table |
+| signoff/ | the sign-off configurations of the base and of the ECO at both grades, the specification's limits for each, and the pending list |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the runs table, a record of each run that decided something, the recorded sign-off figures |
 
@@ -143,17 +144,22 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests, the flow through global placement with its checks
-(unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), the scan
-stitch, `signoff run --early` on the stitched database for both configurations (each with its lock check),
-and the floorplan, scan and shift-clock checks.
+It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,mutants`, the model tests,
+`make eco-src` (the patches in eco/ applied to a copy, which fails where a patch no longer applies) with the
+design and bench checks of signoff/kalyke_ifs_eco.toml on the patched RTL, the flow through global
+placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal macros,
+unconnected supplies), the scan stitch, `signoff run --early` on the stitched database for both grades
+(each with its lock check), and the floorplan, scan and shift-clock checks.
 
-`make signoff` builds every stage from a clean checkout to GDS and writes the hand-off views from the release
-database. It then runs the whole `signoff run` of both configurations, signoff/kalyke_ifs.toml (889 ps) and
-signoff/kalyke_ifs_1g25.toml (800 ps), on build/final, and our own checks on that database and its views,
-for both grades where they differ. Each stage saves its database under build/ and reruns only when the
-content of its inputs changes. On this machine it takes about an hour and a quarter: the release 1.3 build
-took 76 minutes, 35 of them in detailed routing and 22 in the two sign-off runs. build/ is not part of the repository.
+`make signoff` builds every stage from a clean checkout to GDS: the base with spare cells in build/final,
+then `make eco`, revision B on the base's routed database, in build/eco. It writes the hand-off views from
+the ECO's database, runs the whole `signoff run` of the base (signoff/kalyke_ifs.toml, 889 ps;
+signoff/kalyke_ifs_1g25.toml, 800 ps) and of the ECO (signoff/kalyke_ifs_eco.toml and
+signoff/kalyke_ifs_eco_1g25.toml), two at a time, and our own checks on both databases and the views. Each
+stage saves its database under build/ and reruns only when the content of its inputs changes. On this
+machine the base takes about an hour and a half, the ECO ten minutes and each pair of sign-off runs about
+half an hour. build/ is not part of the repository. `make eco-paths` reports the ECO's new paths at both
+grades.
 
 The hand-off views land in build/views:
 
@@ -168,8 +174,9 @@ The hand-off views land in build/views:
 | kalyke_ifs_func.sdc, kalyke_ifs_shift.sdc | constraints of each mode at 1.125 GHz, complete in themselves |
 | kalyke_ifs_1g25_func.sdc, kalyke_ifs_1g25_shift.sdc | the same at 1.25 GHz |
 | scan_chains.rst | scan-in and scan-out ports, length, clocks and lockup latch of each chain |
+| spare_cells.rst | the spare cells by kind and region, and those that revision B uses |
 
-`make views-update` copies the generated SDCs and scan table into views/, and each sign-off run checks that
+`make views-update` copies the generated SDCs, scan table and spare table into views/, and each sign-off run checks that
 the committed copies equal the ones just built. `make hold-classes` writes the hold-loss table for the
 current build, `make hold-sources` sorts the hold cells by the register that launches into them and the pins
 that they delay, and `make model-figures` measures the Liberty models of both grades against flat timing of the
