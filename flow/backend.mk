@@ -130,7 +130,7 @@ $(STITCH_DB): build/stitch/inputs.sha
 # clock trees, the scan chains ordered again by clock leaf, and repair at both corners
 CHAINS_FILE := build/cts/chains.tsv
 build/cts/inputs.sha: $(CTS_INPUT) FORCE
-	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/clock_balance.tcl flow/ports.tcl flow/scan_stitch.py flow/cts_repair.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
+	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/clock_balance.tcl flow/ports.tcl flow/scan_stitch.py flow/cts_repair.tcl flow/hold_margin.tcl flow/hold_trim.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
 
 $(CTS_DB): build/cts/inputs.sha
 	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
@@ -146,7 +146,7 @@ $(CTS_DB): build/cts/inputs.sha
 
 # global routing and repair on its parasitics
 build/route/grt.sha: $(CTS_DB) FORCE
-	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/hold_margin.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_DB),$(REPAIR_SETTINGS))
+	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/hold_margin.tcl flow/hold_trim.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_DB),$(REPAIR_SETTINGS))
 
 $(GRT_DB): build/route/grt.sha
 	STAGE_DIR=build/route STAGE_INPUT=$(CTS_DB) $(OPENROAD) -exit flow/global_route.tcl > build/route/global_route.log 2>&1 \

@@ -14,10 +14,11 @@ puts [timing_summary]
 
 # setup first, then hold with margin; the shift paths are in, since scan_en is free in the flow's SDC
 source $::env(FLOW_DIR)/hold_margin.tcl
-repair_setup_and_hold
+set margin_pins [repair_setup_and_hold]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+finish_hold_repair $margin_pins
 
 # reports
 set reports $::env(STAGE_DIR)

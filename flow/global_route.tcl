@@ -32,12 +32,14 @@ puts [timing_summary]
 global_route -start_incremental
 repair_design
 source $::env(FLOW_DIR)/hold_margin.tcl
-repair_setup_and_hold
+set margin_pins [repair_setup_and_hold]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 check_placement -verbose
 
+# the hold cells sized on the routed estimates; a smaller cell keeps its site and its route guides
 estimate_parasitics -global_routing
+finish_hold_repair $margin_pins
 set reports $::env(STAGE_DIR)
 write_path_reports $reports grt_
 set summary [open $reports/grt_summary.rpt w]

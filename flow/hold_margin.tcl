@@ -102,12 +102,24 @@ proc clear_hold_margins {pins} {
 }
 
 # Setup repair, then hold repair with the margins by class and the kit's hold cells, which the platform bars from
-# every other use. The clock-tree and global-route stages both repair this way.
+# every other use. The clock-tree and global-route stages both repair this way. The class margins stay on the
+# capture pins for the hold cells' sizing (flow/hold_trim.tcl), which runs once the repaired block is legalised
+# and its parasitics estimated again: within repair_timing the new cells' wires are not estimated yet, and in
+# the first trial the trim saw +16.6 ps of setup on a port input that read -15.8 ps after legalisation.
+# It returns the pins that carry a class margin, for finish_hold_repair.
+source $::env(FLOW_DIR)/hold_trim.tcl
+
 proc repair_setup_and_hold {} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
   set margin_pins [set_hold_margins $::env(HOLD_EXTRA) $::env(HOLD_UNCERTAINTY)]
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  return $margin_pins
+}
+
+# After legalisation and a new estimate: the hold cells sized down where setup is short, then the margins off
+proc finish_hold_repair {margin_pins} {
+  trim_hold_cells $::env(HOLD_MARGIN) $::env(SETUP_MARGIN)
   clear_hold_margins $margin_pins
 }
