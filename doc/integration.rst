@@ -225,8 +225,8 @@ Clocks and resets
      - requirement
    * - ``clk``
      - 0.889 ns (1.125 GHz) or 0.800 ns (1.25 GHz), one tree inside the block
-       from the south pin. Mean arrival at the registers 267.9 ps after the
-       pin at SS, 165.9 ps at FF.
+       from the south pin. Mean arrival at the registers 267.7 ps after the
+       pin at SS, 164.6 ps at FF.
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``

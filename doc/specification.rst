@@ -632,9 +632,17 @@ measures the built tree at the slow corner and corrects it: every group of
 registers under a gate or delay buffer is brought within 17 ps of the mean
 arrival by removing or adding one delay buffer at a time, and then every leaf
 more than 10 ps early gets a buffer in front of it. Leaves that capture data
-inputs are left before the mean, so that a port input needs one hold cell
-and not two. After the tree is built the SDC is read again and timing is
-repaired at the slow and fast corners, 30 ps past the SDC for setup.
+inputs get a buffer only while they stay before the mean, since a port input
+captured at the mean needs more hold delay. After the tree is built the SDC is
+read again and timing is repaired at the slow and fast corners, 30 ps past the
+SDC for setup. Hold repair inserts one kind of delay cell, the kit's HB4xp67,
+until each path meets its margin, so a path that needs a little more than one
+cell's delay gets a second whole cell, about 85 ps at SS. Once the repaired
+block is legalized and its parasitics estimated again, every hold cell on a
+path with less than 30 ps of setup slack is therefore given the smallest hold
+cell (HB1xp67 to HB4xp67) that keeps the path's hold margin, with no cell
+added or removed. On the base with spare cells, whose input leaves ended near
+the mean, that gives the ``ref_`` inputs' second hold cell as an HB1xp67.
 ``pclk`` has its own tree for the APB registers only.
 The two clocks are asynchronous, and every crossing goes through ``ifs_sync``
 or ``ifs_reset_sync`` with its delay bounded by one core period.
@@ -794,7 +802,7 @@ the read select and the group count duplicated at their fanout stems.
 
 After placement in backend run 10 the block holds 40,624 cells with its 3,452
 tap cells (5,802 um2, 56.9% of the core), one of them SLVT. The routed base of
-release 1.4 holds 43,922 cells (6,270.3 um2), the 349 spare cells and 51 spare
+release 1.4 holds 43,929 cells (6,267.8 um2, build 12c), the 349 spare cells and 51 spare
 tie cells among them.
 
 Revisions

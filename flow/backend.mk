@@ -67,7 +67,8 @@ export HOLD_UNCERTAINTY := 8
 # fast corner and a light load an HB4xp67 gives about two and a half times the delay of a BUFx2 for 1.4 times
 # its area, so the clock-tree stage of backend run 10 placed 829 of them where BUFx2 alone had taken 2,146.
 # Hold repair keeps 15 ps of setup slack, because without it the delay cells landed on setup-critical paths and
-# took setup at SS from +14.2 to +1.4 ps.
+# took setup at SS from +14.2 to +1.4 ps. Repair takes the HB4xp67 alone, so the cells are sized down afterwards on
+# paths with less than SETUP_MARGIN of setup slack (flow/hold_trim.tcl), smallest first: HOLD_CELLS keeps that order.
 export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_SETUP_MARGIN := 15
 

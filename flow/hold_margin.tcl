@@ -105,7 +105,8 @@ proc clear_hold_margins {pins} {
 # every other use. The clock-tree and global-route stages both repair this way. The class margins stay on the
 # capture pins for the hold cells' sizing (flow/hold_trim.tcl), which runs once the repaired block is legalised
 # and its parasitics estimated again: within repair_timing the new cells' wires are not estimated yet, and in
-# the first trial the trim saw +16.6 ps of setup on a port input that read -15.8 ps after legalisation.
+# the first trial the sizing read at least +16.6 ps of setup through every hold cell, while a port input with
+# two of them read -15.8 ps after legalisation and a new estimate.
 # It returns the pins that carry a class margin, for finish_hold_repair.
 source $::env(FLOW_DIR)/hold_trim.tcl
 

@@ -253,8 +253,10 @@ counts, and the plan above is the corrected one. They are rows E-1 to E-6 of the
 The ECO stage
 -------------
 
-``make eco`` ran on the routed base of the release build (runs/ record base-spares) in 603 s, 554 of
-them in detailed routing. Its steps are plain tool runs:
+``make eco`` ran on the routed base of build 12c (fde4db6, runs/ record base-spares) in 544 s, 501 of
+them in detailed routing; on the first release build's base (68a3a3c) it took 603 s, 554 of them in
+detailed routing. The changed logic, the mapped patch and the spares in use below are the same on both
+bases. Its steps are plain tool runs:
 
 1. the patches in eco/ applied to a copy in build/eco/src, and the copy synthesized by the base's own
    script (flow/synth.tcl);
@@ -353,20 +355,21 @@ use is plain from their pins.
 Nets and layers
 ~~~~~~~~~~~~~~~
 
-46 nets lost their wires and were routed again, within the plan's 48 and the goal of 60, and the router
-moved no other net's wires: 17 new nets, the old D nets of the two ID bits, the base nets that gained a
+On build 12c, 47 nets changed their wires, within the goal of 60: the 46 nets that the stage routes again,
+within the plan's 48, and one logic net beside the patch (``_02215_``) whose wires the router moved (on
+the first release build's base it moved none). The 46 are 17 new nets, the old D nets of the two ID bits, the base nets that gained a
 load (the ID strobe, ``u_ctrl.fifo_entry[29]``, the three gates' enable nets, five more nets of the
 search control and the output register, and four scan-chain nets that are also the QN outputs of the spares in use), the ``res_data[46]``
 port net and twelve spare tie nets that lost pins. The detailed router ended with 0 violations. The wires
-of these nets lie on M1 to M6 before and after; M7 wires, the M8 and M9 supply mesh and every via between
+of all 47 lie on M1 to M6 before and after (read from the base's and the ECO's DEF); M7 wires, the M8 and M9 supply mesh and every via between
 them are unchanged, as the frozen check of both ECO configurations confirms (base_layers, pins, pin_order,
 outline, clock_tree and the layers M8, M9 and V8).
 
 New paths
 ~~~~~~~~~
 
-On the ECO's extraction (make eco-paths), setup at SS and hold at FF in ps, and the clock arrival at SS of
-each changed output's register against the other registers of its interface:
+On the ECO's extraction of build 12c (make eco-paths), setup at SS and hold at FF in ps, and the clock
+arrival at SS of each changed output's register against the other registers of its interface:
 
 .. list-table::
    :header-rows: 1
@@ -377,33 +380,33 @@ each changed output's register against the other registers of its interface:
      - setup, 800 ps
      - hold
    * - ``res_data[46]`` register D
-     - +207.6
-     - +154.6
-     - +46.3
+     - +208.8
+     - +155.8
+     - +46.7
    * - ``fifo0_q[46]`` register D
-     - +378.9
-     - +289.9
-     - +45.9
+     - +380.8
+     - +291.8
+     - +45.4
    * - ``fifo1_q[46]`` register D
      - +310.8
      - +221.8
      - +46.0
    * - ``newer_q`` D
-     - +537.4
-     - +448.4
-     - +63.5
+     - +537.9
+     - +448.9
+     - +64.2
    * - output ``res_data[46]``
-     - +349.4
-     - +296.4
+     - +345.8
+     - +292.8
      - +63.5
    * - ``apb_prdata[8]`` register D, output
-     - +5,322.3, +5,842.5
+     - +5,319.8, +5,842.1
      - the same (``pclk``)
-     - +45.4, +55.0
+     - +46.4, +55.4
    * - ``apb_prdata[9]`` register D, output
-     - +5,346.7, +5,836.8
+     - +5,344.5, +5,837.8
      - the same (``pclk``)
-     - +38.4, +57.3
+     - +36.7, +57.0
 
 .. list-table::
    :header-rows: 1
@@ -415,28 +418,29 @@ each changed output's register against the other registers of its interface:
      - interface min / mean / max
    * - ``res_data[46]``
      - ``spare_g14_inv_1`` (INVx1) from ``spare_ff_s6_4``
-     - 294.5 ps
-     - 279.1 / 280.0 / 294.5 ps
+     - 295.6 ps
+     - 278.6 / 279.6 / 295.6 ps
    * - ``apb_prdata[8]``
      - ``_60457_`` (INVx1), as before
-     - 225.9 ps
-     - 223.3 / 225.0 / 226.1 ps
+     - 226.4 ps
+     - 224.0 / 225.5 / 226.6 ps
    * - ``apb_prdata[9]``
      - ``_60458_`` (INVx1), as before
-     - 224.8 ps
-     - 223.3 / 225.0 / 226.1 ps
+     - 225.1 ps
+     - 224.0 / 225.5 / 226.6 ps
 
-The ``res_data[46]`` register sits on a free ``clk`` leaf, 14.5 ps after the mean of the other result
-registers, which hang on the output register's gate, so the result registers now span 15.4 ps,
-within the 20 ps target of release 1.3 and the limit.
+The ``res_data[46]`` register sits on a free ``clk`` leaf, 16.0 ps after the mean of the other result
+registers, which hang on the output register's gate, so the result registers now span 17.0 ps,
+within the 20 ps target of release 1.3 and the limit. On the first release build's base the same
+figures were within 3 ps of these (res_data[46] register setup +207.6 and +154.6 ps, hold +46.3 ps).
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Generated by flow/signoff_table.py from the report.json of the four recording runs of the release build
-(runs/ record release-1.4):
+Generated by flow/signoff_table.py from the report.json of the four recording runs of build 12c
+(runs/signoff.csv; the first release build's table is in the history of this file, at 68a3a3c):
 
-.. list-table:: Base against ECO, release build
+.. list-table:: Base against ECO, build 12c
    :header-rows: 1
 
    * - figure
@@ -450,83 +454,83 @@ Generated by flow/signoff_table.py from the report.json of the four recording ru
      - 800
      - 800
    * - setup, func, SS (ps)
-     - +19.8
-     - +20.2
-     - -11.2
-     - -10.8
+     - +74.3
+     - +72.8
+     - +36.4
+     - +36.4
    * - setup, func, TT (ps)
-     - +107.0
-     - +105.9
-     - +76.0
-     - +74.9
+     - +141.0
+     - +140.9
+     - +110.0
+     - +109.9
    * - setup, func, FF (ps)
-     - +149.8
-     - +149.4
-     - +118.8
-     - +118.4
+     - +176.4
+     - +176.6
+     - +145.4
+     - +145.6
    * - setup, shift, SS (ps)
-     - +4753.8
-     - +4753.2
-     - +4753.8
-     - +4753.2
+     - +4755.3
+     - +4754.9
+     - +4755.3
+     - +4754.9
    * - hold, func, SS (ps)
-     - +21.9
-     - +21.8
-     - +21.9
-     - +21.8
+     - +22.3
+     - +22.2
+     - +22.3
+     - +22.2
    * - hold, func, TT (ps)
-     - +12.6
-     - +12.6
-     - +12.6
-     - +12.6
+     - +12.9
+     - +12.8
+     - +12.9
+     - +12.8
    * - hold, func, FF (ps)
-     - +6.0
-     - +6.0
-     - +6.0
-     - +6.0
+     - +6.2
+     - +6.2
+     - +6.2
+     - +6.2
    * - hold, shift, SS (ps)
-     - +21.9
-     - +21.8
-     - +21.9
-     - +21.8
+     - +22.3
+     - +22.2
+     - +22.3
+     - +22.2
    * - hold, shift, TT (ps)
-     - +12.6
-     - +12.6
-     - +12.6
-     - +12.6
+     - +12.9
+     - +12.8
+     - +12.9
+     - +12.8
    * - hold, shift, FF (ps)
-     - +6.0
-     - +6.0
-     - +6.0
-     - +6.0
+     - +6.2
+     - +6.2
+     - +6.2
+     - +6.2
    * - clock spread (ps)
-     - 41.2
-     - 41.3
-     - 41.2
-     - 41.3
+     - 42.5
+     - 42.6
+     - 42.5
+     - 42.6
    * - port-register skew (ps)
-     - 22.0
-     - 22.0
-     - 22.0
-     - 22.0
+     - 23.2
+     - 23.2
+     - 23.2
+     - 23.2
    * - clock insertion delay (ps)
+     - 267.6
      - 267.7
-     - 267.8
+     - 267.6
      - 267.7
-     - 267.8
    * - clock-pin slew at TT (ps)
-     - 36.4
-     - 36.4
-     - 36.4
-     - 36.4
+     - 38.5
+     - 38.5
+     - 38.5
+     - 38.5
    * - power at the workload (mW)
-     - 25.38
-     - 25.38
-     - 27.84
-     - 27.84
+     - 25.37
+     - 25.37
+     - 27.83
+     - 27.83
    * - clock power (mW)
-     - 5.19
-     - 5.19
+     - 5.18
+     - 5.18
      - 5.74
      - 5.74
    * - sequential power (mW)
@@ -535,10 +539,10 @@ Generated by flow/signoff_table.py from the report.json of the four recording ru
      - 5.39
      - 5.39
    * - combinational power (mW)
-     - 6.31
-     - 6.31
-     - 6.92
-     - 6.92
+     - 6.30
+     - 6.30
+     - 6.91
+     - 6.91
    * - SRAM power (mW)
      - 8.95
      - 8.95
@@ -555,20 +559,20 @@ Generated by flow/signoff_table.py from the report.json of the four recording ru
      - 39,852
      - 39,865
    * - cells, placed
-     - 43,922
-     - 43,922
-     - 43,922
-     - 43,922
+     - 43,929
+     - 43,929
+     - 43,929
+     - 43,929
    * - cell area (um2)
-     - 6,270.3
-     - 6,270.3
-     - 6,270.3
-     - 6,270.3
+     - 6,267.8
+     - 6,267.8
+     - 6,267.8
+     - 6,267.8
    * - wire length (um)
-     - 224,614
-     - 224,978
-     - 224,614
-     - 224,978
+     - 224,302
+     - 224,676
+     - 224,302
+     - 224,676
    * - static IR drop (%)
      - 0.45
      - 0.45
@@ -606,11 +610,12 @@ Generated by flow/signoff_table.py from the report.json of the four recording ru
      - 0
    * - nets rerouted
      - not run
-     - 46
+     - 47
      - not run
-     - 46
+     - 47
 
 ``cells_removed`` reads 1 on the ECO, while the frozen check finds no change in the base layers and both
-netlists that the flow writes hold the same 43,922 instances. The one cell that lost every load is the
+netlists that the flow writes hold the same 43,938 instance names on build 12c (43,929 cells and the nine
+macros). The one cell that lost every load is the
 ``res_data[46]`` tie cell, which stays in place with its output open; that it is the cell counted was not
 traced further.

@@ -372,16 +372,26 @@ abstract SRAM Liberty are estimates.
      - 0 router
      - 6,287.3 (44,102 cells)
      - base-spares
-   * - release 1.4
+   * - release 1.4, first build
      - 603ead2
      - fresh clone of 9c17ae1, fast-forwarded before the tree stage: base with spare cells, the revision B ECO,
-       views, four sign-offs and their release runs
+       views, four sign-offs and their release runs (68a3a3c)
      - +19.8 / 0 at 889 ps, -11.2 / -81.7 at 800 ps (base sign-off)
      - +6.0 (sign-off)
      - 0
      - 0 router, 0 DRC
      - 6,270.3 (43,922 cells)
      - base-spares, eco-revision-b, release-1.4
+   * - 12c
+     - 603ead2
+     - fde4db6 in the main checkout with an empty build folder: hold cells sized down after hold repair;
+       synthesis to GDS, the ECO, views, four sign-offs and their recording runs
+     - +74.3 / 0 at 889 ps, +36.4 / 0 at 800 ps (base sign-off)
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,267.8 (43,929 cells)
+     - base-spares
 
 Releases
 --------

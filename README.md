@@ -10,28 +10,22 @@ die, and is signed off at two speed grades of the core clock on one database: 1.
 
 ![Routed layout](runs/img/routed.png)
 
-The routed base of release 1.4 (its release build), drawn by flow/finish.tcl without the supply mesh. Data
+The routed base of release 1.4 (build 12c), drawn by flow/finish.tcl without the supply mesh. Data
 flows from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in two
 columns, the vertical array and the distortion lanes to the result port at the east; the source register file
 sits at the north-east corner. Release 1.4 keeps release 1.3's floorplan and adds 349 spare cells among the
-logic; the ECO's 46 rerouted nets are too short to show at this scale.
+logic; the ECO's 47 rerouted nets are too short to show at this scale.
 
-**Status: release 1.4 (commit 68a3a3c), revision B, signed off at 1.125 GHz; the 1.25 GHz grade is open.**
+**Status: release 1.4, revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
 Release 1.4 builds a base with spare cells and makes revision B of the function (result bit 46
 ``tag_mismatch``, ID 0x4B49_0204) as a metal-only ECO on it. The ECO's database is the one handed off. It
-changed no base layer: no cell was added or moved, 46 nets were rerouted on M1 to M6, and the M8 and M9
-supply layers are untouched. The release runs on 68a3a3c, in the release build's clone (runs/release-1.4.rst):
+changed no base layer: no cell was added or moved, 47 nets changed their wires on M1 to M6, and the M8 and
+M9 supply layers are untouched. Its release build and release runs are recorded in runs/release-1.4.rst.
 
-    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
-    SIGNOFF FAIL kalyke_ifs_1g25 (not signed off): 28 passed; failed: slack
-    SIGNOFF FAIL kalyke_ifs_eco_1g25 (not signed off): 31 passed; failed: slack
-
-At 800 ps setup misses by 11.2 ps on the base and 10.8 ps on the ECO, on 20 to 23 ref_ input paths that
-took a second hold cell once the spare cells had moved the tree's input leaves towards the mean (runs/
-base-spares.rst); both rows stand in signoff/pending, which a release run does not accept. Later commits
-add records only. Release 1.3 (2e5fda2) remains the release that is
-signed off at 1.25 GHz. Releases 1.0 to 1.3 stay buildable from their commits.
+Release 1.4 was first cut at 68a3a3c, which is signed off at 889 ps only: there, setup at 800 ps missed by
+11.2 ps on ref_ inputs that hold repair had given two HB4xp67 cells. The flow now sizes hold cells down on
+setup-critical paths after hold repair (flow/hold_trim.tcl, runs/base-spares.rst), and both grades close.
+Releases 1.0 to 1.3 and the first cut of 1.4 stay buildable from their commits.
 
 | release | commit | record |
 |---|---|---|
@@ -43,33 +37,32 @@ signed off at 1.25 GHz. Releases 1.0 to 1.3 stay buildable from their commits.
 
 ## Targets against results
 
-The figures come from the recording sign-off runs of the release build of release 1.4 (runs/signoff.csv,
-commit 68a3a3c; the release runs measured the same): the
-ECO's database, which is handed off, with the base beside it in brackets. SRAM timing and power rest on the
-kit's abstract views and are estimates. The before and after table of every figure is in
-runs/eco-revision-b.rst.
+The figures come from the recording sign-off runs of build 12c (runs/signoff.csv, runs/index.rst), the
+commit before this release's records, whose stage inputs equal this release's: the ECO's database, which is
+handed off, with the base beside it in brackets. SRAM timing and power rest on the kit's abstract views and
+are estimates. The before and after table of every figure is in runs/eco-revision-b.rst.
 
 | target | specification | 1.125 GHz (889 ps) | 1.25 GHz (800 ps) | from |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +20.2 ps (base +19.8), +4.75 ns (shift) | **-10.8 ps (base -11.2), missed**; +4.75 ns (shift) | sign-off runs |
-| hold at SS, TT and FF | 8 ps uncertainty | +21.8 / +12.6 / +6.0 ps (func), +6.0 ps at FF (shift) (base the same to 0.1 ps) | the same edges, the same slack | sign-off runs |
+| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +72.8 ps (base +74.3), +4.75 ns (shift) | +36.4 ps (base +36.4); +4.75 ns (shift) | sign-off runs |
+| hold at SS, TT and FF | 8 ps uncertainty | +22.2 / +12.8 / +6.2 ps (func), +6.2 ps at FF (shift) (base the same to 0.1 ps) | the same edges, the same slack | sign-off runs |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off runs |
 | sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | 471 cycles | bench run workload |
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles | 496 cycles | bench runs workload, latency |
-| power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 25.38 mW (base 25.38), 8.95 mW of it in the SRAMs | 27.84 mW (base 27.84) | sign-off runs (goals) |
-| cell area (goal) | at most 6,400 um2 | 6,270.3 um2, spares included (base the same; 6,166.3 in release 1.3) | the same database | sign-off runs (goals) |
-| ECO (goals) | no cell added, at most 60 nets rerouted (plan: 48) | 0 cells added, 0 moved or resized, 46 nets rerouted | the same database | sign-off runs (frozen, goals) |
+| power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 25.37 mW (base 25.37), 8.95 mW of it in the SRAMs | 27.83 mW (base 27.83) | sign-off runs (goals) |
+| cell area (goal) | at most 6,400 um2 | 6,267.8 um2, spares included (base the same; 6,166.3 in release 1.3) | the same database | sign-off runs (goals) |
+| ECO (goals) | no cell added, at most 60 nets rerouted (plan: 48) | 0 cells added, 0 moved or resized, 47 nets rerouted (46 by the stage, 1 moved by the router) | the same database | sign-off runs (frozen, goals) |
 | spares | about 1% of logic cells in gates, at least 40 scan flops, five a chain | 285 gates (1.00% of 28,463), 64 flops, 5 to 23 a chain; the ECO used 18 gates and 4 flops | the same database | flow/spares.py, views/spare_cells.rst |
-| clock spread at SS | at most 52 ps (release 1.3 target) | 41.3 ps (base 41.2) | the same tree | sign-off runs |
-| port-register skew | at most 20 ps (release 1.3 target; the limit is 5%, 44.5 ps) | **22.0 ps (base 22.0), over the release 1.3 target** | the same tree | sign-off runs |
-| SLVT share | at most 28% of cells | 2.3%; leakage 1.226 mW at TT | the same database | checks/slvt_share.py, sign-off runs |
-| hold cells | at most 1,900, at most 300 on scan hops | 1,327 on the base; 265 delay only scan-in pins (233 in release 1.3), the scan-hop count stays over its target | the same database | flow/hold_scan_cells.py |
-| cells | planned 41,000, at most 1.5 times | 39,865 synthesized (base 39,852), 38,619 logic cells, 43,922 placed cells | the same database | sign-off runs |
+| clock spread at SS | at most 52 ps (release 1.3 target) | 42.6 ps (base 42.5) | the same tree | sign-off runs |
+| port-register skew | at most 20 ps (release 1.3 target; the limit is 5%, 44.5 ps and 40.0 ps) | **23.2 ps (base 23.2), over the release 1.3 target** | the same tree | sign-off runs |
+| SLVT share | at most 28% of cells | 2.4%; leakage 1.226 mW at TT | the same database | checks/slvt_share.py, sign-off runs |
+| hold cells | at most 1,900, at most 300 on scan hops | 1,358 on the base (1,289 HB4xp67, 69 HB1xp67); 264 delay only scan-in pins (233 in release 1.3), the scan-hop count stays over its target | the same database | flow/hold_scan_cells.py |
+| cells | planned 41,000, at most 1.5 times | 39,865 synthesized (base 39,852), 38,619 logic cells, 43,929 placed cells | the same database | sign-off runs |
 | outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um, core 165.456 x 102.600 um | the same outline | sign-off runs |
-| port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | met | **ref_ inputs missed by up to 10.8 ps** | sign-off runs |
+| port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | met | met | sign-off runs |
 | port drivers | a driver of its own at every output | 109 of 109 outputs, on both databases | the same database | checks/port_isolation.py |
 | ready flops, slices | beside their pins; slice registers within 2 um of their sites | 0.00 um on both databases | the same database | checks/slice_check.py |
-| clock | 60 ps clock-pin slew at TT (ASAP7) | 36.4 ps; insertion 267.8 ps at SS | the same tree | sign-off runs |
+| clock | 60 ps clock-pin slew at TT (ASAP7) | 38.5 ps; insertion 267.7 ps at SS | the same tree | sign-off runs |
 | routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 225 mm of wire | the same database | sign-off runs |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | the same database | sign-off runs |
 | static IR drop | 2% per rail | 0.45% | 0.50% | sign-off runs |
@@ -88,26 +81,28 @@ Closed:
 - The RTL at four lanes, frozen at commit 603ead2 (runs/rtl-freeze.rst), and revision B's RTL and bench
   changes as patches in eco/, which make applies to a copy in build/eco/src. The bench in tb/ is unchanged.
 - The base with spare cells (flow/spares.py): 19 groups of 15 gates and 64 scan flops on free clocks, five
-  or more on every chain, signed off at 889 ps with every own check.
+  or more on every chain, signed off at 889 ps and 800 ps with every own check.
+- Hold cells sized down after hold repair on paths with less than 30 ps of setup slack
+  (flow/hold_trim.tcl), which closed the 1.25 GHz grade on the base with spare cells.
 - The metal-only ECO stage (`make eco`, runs/eco-revision-b.rst): changed logic found against the routed
   base by register name and function, mapped onto spare kinds, placed on the nearest free spares and
-  routed; 0 cells added, 46 nets rerouted, 603 s. Its configurations (signoff/kalyke_ifs_eco.toml,
+  routed; 0 cells added, 47 nets rerouted, 544 s on build 12c. Its configurations (signoff/kalyke_ifs_eco.toml,
   signoff/kalyke_ifs_eco_1g25.toml) carry a [frozen] table (base layers, pins, pin order, outline, clock
   tree, M8, M9 and V8 unchanged) and the fault that inverts bit 46 in the RTL patch.
-- Revision B at 889 ps: the patched bench passes on the patched RTL, the ECO's synthesized netlist and its
+- Revision B at 889 ps and 800 ps: the patched bench passes on the patched RTL, the ECO's synthesized netlist and its
   routed netlist; the ECO's netlist is equivalent to the patched RTL; scan shift passes through all 8
   chains of both databases.
 - The hand-off views in build/views, from the ECO's database, with the mode SDCs, the scan chain table and
   the spare cell table also in views/.
 
 Open:
-- The 1.25 GHz grade on the base with spare cells and on the ECO: setup at SS -11.2 ps and -10.8 ps on
-  ref_ inputs (signoff/pending, runs/base-spares.rst). A fix needs another base build.
-- Port-register skew 22.0 ps against release 1.3's own target of 20 ps (the limit is 44.5 ps).
-- Hold cells on scan hops: 265 cells delay only scan-in pins (233 in release 1.3); the hold-class count
+- Port-register skew 23.2 ps against release 1.3's own target of 20 ps (the limit is 44.5 ps at 889 ps and
+  40.0 ps at 800 ps). The input leaves still end 3 ps before to 13 ps after the clock's mean; the tree
+  stage was not changed.
+- Hold cells on scan hops: 264 cells delay only scan-in pins (233 in release 1.3); the hold-class count
   was not rerun on this build and stays over its target of 300 as listed since release 1.3.
 
-Known weaknesses, also listed in runs/: hold at FF is +6.0 ps; the bench checks bit 46 in every result, but
+Known weaknesses, also listed in runs/: hold at FF is +6.2 ps; the bench checks bit 46 in every result, but
 only the framing and vectors runs produce results with it set (about 7); the gate check runs only on the
 RTL, since the netlists are flat; one mutant (survivor 28, a bit of the holding rate's reset constant)
 survives because no port can see it; the bench measures the block interval but does not bound it; the
