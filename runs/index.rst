@@ -392,6 +392,16 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,267.8 (43,929 cells)
      - base-spares
+   * - release 1.4
+     - 603ead2
+     - fresh clone of 2ea8f53: synthesis to GDS, the revision B ECO, views, four sign-offs and their release
+       runs
+     - +74.3 / 0 at 889 ps, +36.4 / 0 at 800 ps (base sign-off)
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 6,267.8 (43,929 cells)
+     - base-spares, eco-revision-b, release-1.4
 
 Releases
 --------
@@ -418,5 +428,5 @@ and judged.
      - 2e5fda2
      - release-1.3
    * - 1.4
-     - 68a3a3c
+     - 2ea8f53 (first cut 68a3a3c, signed off at 889 ps only)
      - release-1.4

@@ -42,8 +42,39 @@ configuration's rows of runs/signoff.csv, which these runs were writing.
 Release build
 -------------
 
-A fresh clone of the release commit with its own empty build folder and a read-only copy of the locked
-limits beside it; its ``make signoff`` and release runs are recorded here once they have run.
+Release 1.4 is commit 2ea8f53. Its release build was a fresh clone of 2ea8f53 with its own empty build
+folder and a read-only copy of the locked limits beside it; the clone stayed at 2ea8f53 with a clean tree
+throughout.
+
+::
+
+    make signoff                                              98 min: build, ECO, views, four sign-offs, own checks
+    signoff run signoff/NAME.toml --release -j 4 --out build/release_NAME   for the four side by side
+
+``make signoff`` built the base from synthesis, ran the ECO, wrote the views and ran the four
+configurations and every own check, and ended without a failure. The tree stage, global route and final
+figures equal build 12c's (the three stages' summary files compare equal). Its sign-off runs:
+
+::
+
+    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kalyke_ifs_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kalyke_ifs_eco_1g25: 32 passed; not applicable: antenna, levels
+
+The release runs, with signoff/pending empty:
+
+::
+
+    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kalyke_ifs_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kalyke_ifs_eco_1g25: 32 passed; not applicable: antenna, levels
+
+In all four the lock check passed, every recorded figure was measured again within its tolerance (record,
+20 of 20), and in the ECO's the committed views equal the built ones (rebuilt) and the frozen check passed
+(8 of 8). CI (.ci/run with an empty HOME) passed on another fresh clone of 2ea8f53 in 459 s, without the
+lock beside it.
 
 First cut (68a3a3c)
 -------------------

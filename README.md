@@ -16,16 +16,23 @@ columns, the vertical array and the distortion lanes to the result port at the e
 sits at the north-east corner. Release 1.4 keeps release 1.3's floorplan and adds 349 spare cells among the
 logic; the ECO's 47 rerouted nets are too short to show at this scale.
 
-**Status: release 1.4, revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
+**Status: release 1.4 (commit 2ea8f53), revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
 Release 1.4 builds a base with spare cells and makes revision B of the function (result bit 46
 ``tag_mismatch``, ID 0x4B49_0204) as a metal-only ECO on it. The ECO's database is the one handed off. It
 changed no base layer: no cell was added or moved, 47 nets changed their wires on M1 to M6, and the M8 and
-M9 supply layers are untouched. Its release build and release runs are recorded in runs/release-1.4.rst.
+M9 supply layers are untouched. The release runs on a fresh clone of 2ea8f53, after its `make signoff`
+(runs/release-1.4.rst):
+
+    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kalyke_ifs_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kalyke_ifs_eco_1g25: 32 passed; not applicable: antenna, levels
 
 Release 1.4 was first cut at 68a3a3c, which is signed off at 889 ps only: there, setup at 800 ps missed by
 11.2 ps on ref_ inputs that hold repair had given two HB4xp67 cells. The flow now sizes hold cells down on
 setup-critical paths after hold repair (flow/hold_trim.tcl, runs/base-spares.rst), and both grades close.
-Releases 1.0 to 1.3 and the first cut of 1.4 stay buildable from their commits.
+Releases 1.0 to 1.3 and the first cut of 1.4 stay buildable from their commits; the commits after 2ea8f53
+add records only.
 
 | release | commit | record |
 |---|---|---|
@@ -33,12 +40,12 @@ Releases 1.0 to 1.3 and the first cut of 1.4 stay buildable from their commits.
 | 1.1 | 55efbd2 | runs/release-1.1.rst |
 | 1.2 | 7078733 | runs/release-1.2.rst |
 | 1.3 | 2e5fda2 | runs/release-1.3.rst |
-| 1.4 | 68a3a3c | runs/release-1.4.rst |
+| 1.4 | 2ea8f53 | runs/release-1.4.rst (first cut 68a3a3c, signed off at 889 ps only) |
 
 ## Targets against results
 
-The figures come from the recording sign-off runs of build 12c (runs/signoff.csv, runs/index.rst), the
-commit before this release's records, whose stage inputs equal this release's: the ECO's database, which is
+The figures come from the recording sign-off runs of build 12c (fde4db6; runs/signoff.csv, runs/index.rst),
+and the release runs of 2ea8f53 measured the same within each figure's tolerance: the ECO's database, which is
 handed off, with the base beside it in brackets. SRAM timing and power rest on the kit's abstract views and
 are estimates. The before and after table of every figure is in runs/eco-revision-b.rst.
 
