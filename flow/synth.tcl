@@ -16,8 +16,14 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -lib $lib
 }
 
-# RTL
-read_slang -D SYNTHESIS --ignore-assertions --top $::env(DESIGN) {*}$::env(RTL_FILES)
+# RTL, with the build's defines (the lane count and top name of a derivative)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -D $define
+  }
+}
+read_slang -D SYNTHESIS {*}$defines --ignore-assertions --top $::env(DESIGN) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 

@@ -1,9 +1,17 @@
 // Kalyke-IFS shared sizes and the AV1 8-tap kernel tables
+`ifndef IFS_LANES
+`define IFS_LANES 4
+`endif
+
 package ifs_pkg;
 
-  // lane count; the memories fit only 2 and 4
-  localparam int LANES = 4;
-  localparam bit LANES_SUPPORTED = (LANES == 2) || (LANES == 4);
+  // lane count, set by the build
+  localparam int LANES = `IFS_LANES;
+  localparam bit LANES_SUPPORTED = (LANES == 2) || (LANES == 4) || (LANES == 8);
+
+  // At eight lanes a memory word is two port beats wide, so that a pass
+  // still reads one word a cycle.
+  localparam int WORD_BEATS = (LANES == 8) ? 2 : 1;
 
   // field widths
   localparam int SAMPLE_W = 10;
@@ -25,6 +33,13 @@ package ifs_pkg;
   // groups of lanes across a block row
   localparam int GROUPS = BLOCK_SIZE / LANES;
   localparam int GROUP_W = (GROUPS > 4) ? 3 : 2;
+
+  // memory words
+  localparam int PASS_WORDS = WINDOW_BEATS / WORD_BEATS;
+  localparam int ROW_WORDS = 4 / WORD_BEATS;
+  localparam int REF_WORD_W = 6 * SAMPLE_W * WORD_BEATS;
+  localparam int INTER_WORD_W = 64 * WORD_BEATS;
+  localparam int SRC_WORD_W = 64 * WORD_BEATS;
 
   // pass information carried along the vertical pipeline: pair, pass
   // number 0 to 4, source half and window slot

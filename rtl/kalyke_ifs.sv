@@ -1,5 +1,9 @@
 // Kalyke-IFS: AV1 dual-filter interpolation search for 16x16 luma blocks
-module kalyke_ifs
+`ifndef IFS_TOP
+`define IFS_TOP kalyke_ifs
+`endif
+
+module `IFS_TOP
   import ifs_pkg::*;
 (
   input  logic         clk,
@@ -40,8 +44,8 @@ module kalyke_ifs
   output logic         apb_pslverr
 );
 
-  // Lane counts other than 2 and 4 do not fit the memories. This module does
-  // not exist, so elaboration stops here for such a count.
+  // Lane counts other than 2, 4 and 8 do not fit the memories. This module
+  // does not exist, so elaboration stops here for such a count.
   if (!LANES_SUPPORTED) begin : g_lanes_unsupported
     ifs_lane_count_not_supported u_stop ();
   end
@@ -129,7 +133,7 @@ module kalyke_ifs
   logic [2*PHASE_W-1:0] win_phase_y;
   logic [1:0] win_release;
   logic h_valid;
-  logic [6*SAMPLE_W-1:0] h_word;
+  logic [REF_WORD_W-1:0] h_word;
   logic h_first;
   logic h_slot;
   logic [1:0] h_kernel;
@@ -167,7 +171,7 @@ module kalyke_ifs
   // horizontal filter array
   logic [5:0] inter_wr_enable;
   logic [6:0] inter_wr_addr;
-  logic [63:0] inter_wr_data;
+  logic [INTER_WORD_W-1:0] inter_wr_data;
   logic hdone_valid;
   logic hdone_slot;
   logic [1:0] hdone_kernel;
@@ -194,7 +198,7 @@ module kalyke_ifs
   // intermediate macros, 3 x slot + kernel
   logic [5:0] inter_rd_enable;
   logic [6:0] inter_rd_addr;
-  logic [6*64-1:0] inter_rd_data;
+  logic [6*INTER_WORD_W-1:0] inter_rd_data;
 
   for (genvar m = 0; m < 6; m++) begin : g_inter
     ifs_sram_inter u_ram (
@@ -204,7 +208,7 @@ module kalyke_ifs
       .we(inter_wr_enable[m]),
       .addr(inter_wr_enable[m] ? inter_wr_addr : inter_rd_addr),
       .wdata(inter_wr_data),
-      .rdata(inter_rd_data[m*64 +: 64])
+      .rdata(inter_rd_data[m*INTER_WORD_W +: INTER_WORD_W])
     );
   end
 
