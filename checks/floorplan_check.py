@@ -9,7 +9,7 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True, help="placed database, after scan stitching")
 parser.add_argument("--floorplan-db", required=True, help="floorplan-stage database, for the starting utilization")
-parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
+parser.add_argument("--settings", required=True, nargs="+", help="flow settings (make syntax), later files overriding earlier ones")
 parser.add_argument("--unstitched", action="store_true", help="the database is from before stitching")
 args = parser.parse_args()
 
@@ -18,6 +18,7 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
+MACROS = {"kalyke_ifs": 9, "kalyke_ifs8": 18}
 PIN_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 MACRO_ORIENTATIONS = {"R0", "MY"}
 LOCKUP_CELL = re.compile(r"DLLx\d+_ASAP7")
@@ -50,13 +51,14 @@ def read_block(path):
     return db, db.getChip().getBlock()
 
 
-def read_settings(path):
+def read_settings(paths):
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(?:#.*)?$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(?:#.*)?$", line)
+                if match:
+                    values[match.group(1)] = match.group(2)
     return values
 
 
@@ -75,7 +77,7 @@ settings = read_settings(args.settings)
 
 def setting(name):
     if name not in settings:
-        report(False, f"settings {name}", f"not set in {args.settings}")
+        report(False, f"settings {name}", f"not set in {' '.join(args.settings)}")
         return None
     return settings[name]
 
@@ -126,7 +128,8 @@ print(f"INFO utilization placed: {100 * placed_area / (placed_core.dx() * placed
 # macros
 grid = db.getTech().getManufacturingGrid() if db.getTech().hasManufacturingGrid() else 1
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-report(len(macros) == 9, "macro count", f"{len(macros)} macros (9 planned)")
+planned = MACROS.get(block.getName())
+report(len(macros) == planned, "macro count", f"{len(macros)} macros ({planned} planned for {block.getName()})")
 bad = [f"{inst.getName()} {inst.getOrient()}" for inst in macros if inst.getOrient() not in MACRO_ORIENTATIONS]
 report(not bad, "macro orientation", "every macro R0 or MY" if not bad else listed(bad))
 bad = []

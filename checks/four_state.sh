@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${CHECK_OUT:-build/checks/four_state}
+out=${CHECK_OUT:-${BUILD:-build}/checks/four_state}
 mkdir -p "$out"
 # Icarus reads no bind statement, so the bound SRAM gate check stays out of this run.
 # DESIGN_JSON names another design file, such as the patched copy of revision B.

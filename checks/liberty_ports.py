@@ -11,12 +11,14 @@ import sys
 
 from corner_libs import corner_libs
 
+BUILD = os.environ.get("BUILD", "build")
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--views", default="build/views", help="folder of the hand-off views")
+parser.add_argument("--views", default=os.path.join(BUILD, "views"), help="folder of the hand-off views")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
 parser.add_argument("--grade", choices=["1g125", "1g25"], default="1g125",
                     help="speed grade of the views: 1g125 for the plain names, 1g25 for the 1g25_ ones")
-parser.add_argument("--out", default="build/checks/liberty_ports", help="folder for the logs and port tables")
+parser.add_argument("--out", default=os.path.join(BUILD, "checks", "liberty_ports"), help="folder for the logs and port tables")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--nominal", action="store_true",
                     help="time the flat block without uncertainty, derates and input drivers, as the model is written")

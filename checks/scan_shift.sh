@@ -4,9 +4,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${NETLIST:-build/final/kalyke_ifs.v}
-chains=${CHAINS:-build/cts/chains.tsv}
-out=${CHECK_OUT:-build/checks/scan_shift}
+build=${BUILD:-build}
+netlist=${NETLIST:-$build/final/kalyke_ifs.v}
+chains=${CHAINS:-$build/cts/chains.tsv}
+out=${CHECK_OUT:-$build/checks/scan_shift}
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 for file in "$netlist" "$chains"; do
   test -f "$file" || { echo "FAIL setup: $file is missing"; exit 1; }

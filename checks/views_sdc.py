@@ -11,11 +11,13 @@ import sys
 
 from corner_libs import corner_libs
 
+BUILD = os.environ.get("BUILD", "build")
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--views", default="build/views", help="folder of the hand-off netlist, SPEF and SDCs")
+parser.add_argument("--views", default=os.path.join(BUILD, "views"), help="folder of the hand-off netlist, SPEF and SDCs")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-parser.add_argument("--reference", default="build/signoff/report.json",
+parser.add_argument("--reference", default=os.path.join(BUILD, "signoff", "report.json"),
                     help="the sign-off run's report.json, or the recorded figures in runs/signoff.csv")
 parser.add_argument("--grade", choices=["1g125", "1g25"], default="1g125",
                     help="speed grade of the views: 1g125 for the plain names, 1g25 for the 1g25_ ones")
@@ -23,7 +25,7 @@ parser.add_argument("--name", default=None, help="the configuration whose record
                     "(default: kalyke_ifs, or kalyke_ifs_1g25 for the 1.25 GHz grade)")
 parser.add_argument("--tolerance", type=float, default=0.02, help="largest difference, as a share of the period")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--out", default="build/checks/views_sdc", help="folder for the session logs")
+parser.add_argument("--out", default=os.path.join(BUILD, "checks", "views_sdc"), help="folder for the session logs")
 args = parser.parse_args()
 prefix = "" if args.grade == "1g125" else "1g25_"
 if args.name is None:

@@ -288,3 +288,176 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
        later.
      - four-state check of the patched RTL, and the core reset runs of the
        patched bench
+
+Eight-lane derivative
+---------------------
+
+The plan of ``kalyke_ifs8`` was reviewed with only the requirements and the
+plan, which is the Eight-lane derivative section of the Specification and that
+of the Interface page. Cases were worked through it in ordinary operation
+(beats, words, addresses, the schedule, back-to-back windows, slots and
+halves), at its limits and mode changes (malformed windows and source blocks,
+resets of either domain in traffic, stalls, scan, the macro set against the
+core height), and against its budgets (latency, interval, cells, ports, stage
+timing and macro area).
+
+The review recomputed, and found correct, the 46 words of every pass, the beat
+to word mapping and the addresses of all three memories, the latency table
+(266 cycles against 290, and 284 with nine added cycles), the steady state of
+241 cycles against 250, the 184 cycles of horizontal passes, the absence of
+single-port conflicts between slots, pairs and kernels, the macro area of
+6,247 um2, the stacks of 86.4, 129.6, 64.8 and 56.0 um, the outline of about
+219 x 137 um, the 20 gated SRAM clock pins, the distortion widths and the ID.
+The two hand-offs of the latency table might seem to belong in the interval,
+but the four-lane table has the same hand-offs and run workload measures 471 =
+5 x 92 + 11 cycles there, so they lie outside the steady state. DR-10 to DR-15
+are in the plan. The fixes of DR-16 to DR-22 are still to be made in the
+Specification, and none of the eight-lane runs below has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 28 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-10
+     - serious
+     - rtl/ holds revision A, and revision B exists only as the patches in
+       eco/. Built from rtl/ at eight lanes, the derivative would read ID
+       0x4B49_0108 with bit 46 always 0, and folding the patches into rtl/
+       would change the four-lane netlist.
+     - The derivative is built from a copy of rtl/ with the revision B
+       patches applied, at ``IFS_LANES`` = 8 and ``IFS_TOP`` =
+       ``kalyke_ifs8``. The logic that eight lanes add is empty at four lanes.
+     - comparison of the four-lane synthesized netlist with release 1.4's,
+       and the patched testbench on the derivative's RTL and netlists with ID
+       0x4B49_0208 and bit 46 checked (to be run)
+   * - DR-11
+     - serious
+     - The locked testbench instantiates ``kalyke_ifs`` and fails any ID other
+       than 0x4B4901xx with 2 or 4 lanes, so every run of ``kalyke_ifs8``
+       would fail.
+     - The testbench accepts eight lanes and takes the DUT's module name from
+       a define, and nothing else in it changes. The revision B testbench
+       patch checks the ID from the lane count.
+     - all 12 testbench runs of ``kalyke_ifs8`` on its RTL, each reporting
+       ``lanes`` 8, with the testbench's diff in their run record (to be run)
+   * - DR-12
+     - serious
+     - One fakeram_256x128 for each window slot uses 46 of its 256 words, and
+       the two take 2,809 um2. At 84.0 um they cannot stack in a core of
+       about 137 um. Side by side, the western macro's pins would face the
+       back of the eastern one, and the macro has no write mask, so a beat
+       cannot be written alone into half of a word.
+     - Four fakeram7_128x64, two a window slot as the halves of a word, take
+       1,445 um2 and stack to 86.4 um at the west with their pins facing
+       east. Every macro is stacked with its pins facing logic or a channel,
+       never the back of another macro.
+     - the floorplan check on the derivative's floorplan (stacked macros, pins
+       facing logic or a channel) and the macro area in the trial synthesis
+       record (to be run)
+   * - DR-13
+     - serious
+     - If beats were collected in pairs into 128-bit words, a malformed window
+       of 91 beats would leave beat 90 waiting, beat 0 of the next window
+       would complete its word, and every later window would be stored one
+       beat off and costed wrongly with no error.
+     - Beat ``b`` of a window goes to word ``b/2`` of the half ``b`` mod 2,
+       each half with its own chip enable and clock gate, and ``b`` restarts
+       after ``ref_last`` and after a core reset. No beat waits for a partner.
+     - run framing at eight lanes, with windows of 1, 50, 91, 93 and 130 beats
+       each followed by good windows, checked against the model (to be run)
+   * - DR-14
+     - minor
+     - Added pipeline registers were bounded by the latency margin of 24
+       cycles. A register between the intermediate read and the stage-1
+       decision also lengthens the stage-1 drain, which lies inside the
+       interval, and that leaves only 9 cycles (241 against 250).
+     - At most nine cycles can be added on that path, which gives 284 cycles
+       of latency.
+     - run workload at eight lanes, ``block_interval_cycles`` within 250, and
+       run latency within 290 (to be run)
+   * - DR-15
+     - minor
+     - Source blocks placed in the source memory by tag parity would read the
+       wrong half in the tag-slip example of the Interface page, where the
+       merged source block 7 and source block 9 take different halves while
+       windows 7 and 9 share a slot.
+     - The source halves are taken in arrival order, as at four lanes.
+     - the tag slips of run framing at eight lanes, checked against the model
+       (to be run)
+   * - DR-16
+     - minor
+     - The eight-lane rule puts source beat ``b`` at word 32 x half + ``b/2``
+       with no bound. Read alone, it writes beats 64 and 65 of a 66-beat block
+       in half 0 to word 32, row 0 of the block in half 1, which may be under
+       search, and a long block in half 1 wraps to word 0 of half 0.
+     - The rule states, as the Interface page's framing does, that only the
+       first 64 beats of a block are stored and that beat 0 follows
+       ``src_last`` or a core reset.
+     - run framing at eight lanes with source blocks of 63, 65 and 128 beats
+       sent while the other half holds a block under search, each followed by
+       good blocks (to be run)
+   * - DR-17
+     - minor
+     - Two four-lane builds come from rtl/, the revision A base and the
+       revision B copy, and the plan names one netlist as unchanged. The
+       patches are applied with the default fuzz of ``patch``, so an
+       eight-lane edit beside a revision B hunk can let it apply at a shifted
+       context without failing.
+     - The patches are applied with no fuzz, and a fuzzy or rejected hunk
+       fails the build. Both four-lane netlists are compared with release
+       1.4's.
+     - comparison of the revision A and revision B four-lane synthesized
+       netlists with release 1.4's (to be run)
+   * - DR-18
+     - minor
+     - With four columns of three, each of the two channels holds three of the
+       six intermediate pairs, so the 768 select inputs arrive as 384 in each
+       channel, over 40 um apart. Only M6 crosses the macros east to west, and
+       without buffers, so one registered select would need a second register
+       and one more cycle on both drains (242 cycles a block, 268 of latency).
+     - Where that arrangement is chosen, each channel holds a registered 3:1
+       select and a 2:1 select by window parity follows them. The cycle
+       counts among the nine of DR-14.
+     - the floorplan check on the derivative's floorplan, and runs workload
+       and latency at eight lanes (to be run)
+   * - DR-19
+     - minor
+     - The plan gives the pin side of the reference stack and of the
+       intermediate columns, but not that of the two register files at the
+       north-east. Their pins are on the west edge in R0, and mirrored they
+       would face the core edge, with no logic there.
+     - The register files are placed in R0, with their pins facing west
+       toward the distortion lanes.
+     - the floorplan check (macro orientation and pin sides) on the
+       derivative's floorplan (to be run)
+   * - DR-20
+     - minor
+     - The word table gives a packed reference word with beat ``2w+1`` in
+       bits 119:60, while the memory table stores the two beats as the halves
+       of a 128-bit word, which would put it in bits 127:64. What each macro
+       stores is not stated.
+     - Each macro stores its beat as received in bits 63:0, and the word read
+       for the horizontal array is bits 59:0 of the high macro above bits 59:0
+       of the low one.
+     - runs framing and workload at eight lanes, bit-exact against the model
+       (to be run)
+   * - DR-21
+     - minor
+     - The plan's own figures give 41,052 x (0.15 + 2 x 0.85) = 75,946 cells,
+       not 75,000.
+     - The Specification gives about 76,000. The planned 75,000 of the
+       sign-off limits stays, since the size check allows 1.5 times it.
+     - cell count in the trial synthesis record (to be run)
+   * - DR-22
+     - minor
+     - The schedule says that a block's horizontal passes take at most 184
+       cycles, but ``H(0)`` takes 92 cycles only when a beat arrives every
+       cycle, so 184 is the least they take.
+     - The Specification gives 184 cycles as the time with a beat every
+       cycle.
+     - this review

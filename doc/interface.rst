@@ -756,3 +756,36 @@ Requests that meet
    * - both resets at once
      - each domain behaves as above. Once both have ended, the APB side sends
        the reset values.
+
+Eight-lane derivative
+---------------------
+
+The eight-lane derivative ``kalyke_ifs8`` has every port of this page with the
+same name, width, edge and format, the same budgets, clocks and modes, and the
+function of revision B. Framing, pairing, results, registers, resets and the
+requests that meet behave as above, and a window of odd length is framed and
+answered as at four lanes. Only the figures below differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - ``kalyke_ifs8``
+   * - module
+     - ``kalyke_ifs8``
+   * - revision
+     - B only
+   * - ID
+     - 0x4B49_0208, with 2 in bits 15:8 and 8 in bits 7:0
+   * - ``clk``
+     - 0.889 ns (1.125 GHz) only, so the 1.25 GHz budgets do not apply
+   * - block interval
+     - at most 250 cycles
+   * - result latency
+     - at most 290 cycles
+
+The interval and latency limits are 1840/8 + 20 and 1840/8 + 60 cycles, under
+the conditions of `Throughput and latency`_. The port delays count from the
+derivative's own mean clock arrival at its registers, as described under
+`Ports`_, and its run records give that arrival at each corner.

@@ -230,8 +230,10 @@ word serves two cycles, a pass takes 184 cycles, and the figures become about
 latency against 980. At three lanes a four-field word still takes two cycles,
 so the passes are as slow as at two lanes (932 against 633). From five to
 eight lanes the word rate holds a pass at 92 cycles (472 against 388 at five
-lanes and 250 at eight). Another lane count needs wider words and another
-macro set, so elaboration stops at any count other than 2 and 4.
+lanes and 250 at eight). At eight lanes the words are two beats wide, a pass
+takes 46 cycles, and 8 is accepted with the macro set of `Eight-lane
+derivative`_. Any other count would need its own word widths and macros, so
+elaboration stops at any count other than 2, 4 and 8.
 
 Memories
 --------
@@ -804,6 +806,230 @@ After placement in backend run 10 the block holds 40,624 cells with its 3,452
 tap cells (5,802 um2, 56.9% of the core), one of them SLVT. The routed base of
 release 1.4 holds 43,929 cells (6,267.8 um2, build 12c), the 349 spare cells and 51 spare
 tie cells among them.
+
+Eight-lane derivative
+---------------------
+
+``kalyke_ifs8`` is the same engine at eight filter lanes, for a part that
+needs twice the search rate of one copy. It has the function of revision B
+and its ID reads 0x4B49_0208. It keeps the ports, port formats, edges,
+budgets, clocks, modes, layers and IR-drop limit of ``kalyke_ifs``, is
+hardened flat on ASAP7 with an outline of its own, and is signed off at
+1.125 GHz (0.889 ns) only. What differs at its ports is given in the
+Interface page (Eight-lane derivative). Everything above holds for it except
+what this section changes.
+
+rtl/ stays at revision A for the four-lane base, so the derivative is built
+from a copy of rtl/ with the revision B patches of eco/ applied, at
+``IFS_LANES`` = 8 and ``IFS_TOP`` = ``kalyke_ifs8`` (Design review, DR-10).
+Its file list takes the reference and source wrappers from rtl/wide/, which
+have the module names and ports of the four-lane ones. The logic that eight
+lanes add is empty at four lanes, so the four-lane netlist does not change.
+
+Words and macros
+~~~~~~~~~~~~~~~~
+
+Words follow the lanes, so that every pass still reads one word a cycle and
+takes 368 / 8 = 46 cycles. Word ``w`` below is the address within a window,
+a kernel or a block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 44 22
+
+   * - word
+     - width
+     - contents
+     - count
+   * - reference
+     - two beats
+     - 12 samples of one row, beat ``2w`` in bits 59:0 and beat ``2w+1`` in
+       bits 119:60
+     - two a row, 46 a window
+   * - intermediate
+     - eight 16-bit fields
+     - columns ``8g`` to ``8g+7`` of one row, column ``8g+j`` in bits
+       ``16j+15:16j``
+     - two a row, 46 a kernel
+   * - source
+     - two beats
+     - eight samples of one row, beat ``2w`` in bits 63:0 and beat ``2w+1``
+       in bits 127:64, so column ``8g+j`` in bits ``16j+9:16j``
+     - two a row, 32 a block
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 16 20 20
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - contents
+     - address
+   * - reference windows
+     - fakeram7_128x64
+     - 4
+     - 16.72 x 21.6
+     - two a window slot, even beats in the low macro and odd beats in the
+       high one
+     - 2 x row + word
+   * - horizontal intermediates
+     - fakeram7_128x64
+     - 12
+     - 16.72 x 21.6
+     - two a kernel of one window slot, bits 63:0 and 127:64 of its words,
+       numbered 3 x parity + kernel
+     - 2 x row + group
+   * - source blocks
+     - fakeregfile_64x64
+     - 2
+     - 8.36 x 28.0
+     - even beats in the low macro and odd beats in the high one, two blocks
+       of 32 words, halves in arrival order
+     - 32 x half + 2 x row + group
+
+Each reference macro stores a beat as received, its six samples in bits 59:0,
+and a read joins the two 60-bit halves into the 120-bit word of the table.
+Words 46 and up of the reference and intermediate macros are never used, and
+the two register files are full. The 18 macros take 6,247 um2 together. The
+kit's simulation model of fakeregfile_64x64 has the wrong ports, like that of
+the larger register file, so we keep our own with the kit's pin names.
+
+Beat ``b`` of a window goes to word ``b/2`` of the low macro of its slot when
+``b`` is even and of the high macro when ``b`` is odd. ``b`` counts from the
+window's first beat and restarts after ``ref_last`` and after a core reset.
+Each of the two macros has its own chip enable and clock gate, so a beat is
+written as it arrives and never waits for a partner, and a window of odd
+length leaves nothing behind. A read enables both macros and returns 12
+samples. Collecting pairs of beats into 128-bit words instead would fail on a
+malformed window of 91 beats. Its last beat would wait, beat 0 of the next
+window would complete the word, and every later window would be stored one
+beat off and costed wrongly without an error (Design review, DR-13). Run
+framing at eight lanes sends windows of odd and wrong lengths, each followed
+by good windows, and checks them against the model.
+
+One fakeram_256x128 for each window slot would hold the 128-bit words in a
+single macro, but the two of them use 46 of their 256 words and take 2,809
+um2. At 84.0 um each they cannot be stacked in the core height, and side by side the western macro's pins would face the back of
+the eastern one with 4 um between the halos (Design review, DR-12). The four
+fakeram7_128x64 take 1,445 um2 and stack to 86.4 um.
+
+An intermediate word is written to both macros of its pair in one cycle and
+read from both together. Source beat ``b`` of a block goes to the low
+register file when ``b`` is even and to the high one when ``b`` is odd, at
+word 32 x half + ``b/2``, where half is the half of the source memory that the
+block took at its first beat. As at four lanes only beats 0 to 63 are stored,
+so a long block never writes into the other half. The halves are taken in arrival order, as at
+four lanes, and never by block parity. In the slip example of the Interface
+page (Pairing by tag), the merged source block 7 and source block 9 take
+different halves although both tags are odd and windows 7 and 9 share a
+slot, so a half chosen by parity would be wrong for one of them (Design
+review, DR-15). Run framing covers that example at eight lanes.
+
+Eight-lane schedule
+~~~~~~~~~~~~~~~~~~~
+
+A horizontal pass reads two window words a row and writes two intermediate
+words a row, one for each group of eight columns. A vertical pass runs through
+the two groups in turn, rows 0 to 22 in each, and each word read gives one
+field to each of the eight lanes. The distortion lanes read the matching
+source word for each valid output row. ``H(0)`` on the incoming beats is
+paced by the port at one word every two beats, so it takes 92 cycles, while
+``H(1)`` and ``H(2)`` take 46 each. A block's horizontal passes
+therefore take at most 184 cycles, and the horizontal array still runs ahead
+of the vertical one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step at eight lanes
+     - cycles
+   * - ``H(0)`` tail, from the last beat to the last intermediate write
+     - 9
+   * - start of ``V(0,0)``
+     - 1
+   * - ``V(0,0)``, ``V(1,0)``, ``V(2,0)``, 3 x 46, with their hand-offs
+     - 140
+   * - drain to the stage-1 decision
+     - 11
+   * - ``V(h*,1)``, ``V(h*,2)``, 2 x 46
+     - 92
+   * - drain and final compare
+     - 11
+   * - result FIFO and output register
+     - 2
+   * - total
+     - 266
+
+The latency limit is 290 cycles, which leaves 24 cycles. In steady state the
+vertical array is busy for five passes (230 cycles) plus the stage-1 drain,
+241 cycles a block against the 250-cycle limit. Runs workload and latency
+measure both at eight lanes.
+
+The interval leaves only 9 cycles. Any register added to the four-lane
+pipeline between the intermediate read and the stage-1 decision lengthens the
+stage-1 drain, which counts in the interval as well as in the latency, so at
+most nine cycles can be added on that path (Design review, DR-14). Such a register
+lengthens the final drain too, so nine of them give 266 + 18 = 284 cycles of
+latency.
+
+Eight lanes need sixteen coefficient copies, a registered read select of 768
+inputs (six 128-bit words), and a sum of eight squared differences a cycle,
+which takes one more adder level ahead of the accumulator. Wires across the
+core are about 1.4 times longer. These paths are met in the RTL and its
+netlist, and no budget is relaxed for them.
+
+Eight-lane floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle of width to height 1.6:1 at 54% starting
+utilization, solved as at four lanes from::
+
+    core area = (cell area + 6,247 um2) / 0.54
+
+with the cell area of the derivative's trial synthesis. The outline is given
+in the run record of the trial synthesis, and it is fixed at RTL freeze.
+
+Data flows west to east as at four lanes. Every macro of the set has its
+signal pins on M4 along one long edge, so the macros are stacked in columns
+with their pins facing logic or a channel, and none is placed with its pins
+facing the back of another. The four reference macros stack to 86.4 um at the
+west, behind the ``ref_`` port flops, with their pins facing east. The twelve
+intermediate macros form columns by window parity whose pins face a channel
+that holds the write fanout, the addresses and the registered 128-bit read
+select. Two columns of six are 129.6 um tall. Where the core leaves too
+little height for them and their halos, four columns of three (64.8 um) face
+two channels instead. The two register files stack to 56.0 um at the
+north-east, below the ``src_`` pins. The eight lanes sit side by side north
+to south in both filter arrays and in the distortion lanes, and the slice
+script places them as at four lanes. Pins keep their edges, layers and bit
+order, and the macro positions are those of the derivative's floorplan
+script.
+
+The power grid follows the rules of `Power grid`_, and the IR-drop analysis
+counts each of the 18 macros at 3 mW, an estimate.
+
+Clocks, scan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built and corrected as at four lanes. Every macro clock pin
+has a clock gate of its own that joins the ``clk`` tree at the leaf level
+beside the macro. The 16 single-port macros and the two clock pins of each
+register file make 16 + 2 x 2 = 20 gated SRAM clock pins.
+
+There are eight scan chains whose lengths differ by at most one, stitched and
+ordered as at four lanes, with the APB flops in one segment of one chain
+behind the DLLx1 lockup latch. The spare gates come in the groups of 15 of
+`Spare cells`_, about 1% of the logic cells after global placement, and every
+chain holds at least five spare scan flops on ``clk``.
+
+The derivative was planned at 75,000 cells, because the lane units were about
+85% of the four-lane trial synthesis and they double. Its cell count,
+outline, chain lengths, spare counts and timing are measured and kept in its
+run records in runs/. Figures that rest on the abstract SRAM models are
+estimates.
 
 Revisions
 ---------

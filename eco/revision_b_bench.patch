@@ -11,15 +11,15 @@
        "+test=workload +seed=1",
 --- a/tb/kalyke_ifs_tb.sv
 +++ b/tb/kalyke_ifs_tb.sv
-@@ -12,6 +12,7 @@
+@@ -20,6 +20,7 @@
    localparam logic [11:0] ADDR_COMMIT = 12'h008;
    localparam logic [11:0] ADDR_LAMBDA = 12'h00C;
    localparam logic [11:0] ADDR_RATE0 = 12'h010;
-+  localparam logic [31:0] ID_VALUE = 32'h4B49_0204;
++  localparam logic [31:0] ID_VALUE = 32'h4B49_0200 + 32'(`IFS_LANES);
  
    localparam int CORE_RESET_STRETCH = 128;
    // ready may rise at the 135th clk edge after rst_n rises, four edges after the stretch ends
-@@ -144,6 +145,7 @@
+@@ -152,6 +153,7 @@
    class expect_c;
      int tag;
      bit malformed;
@@ -27,7 +27,7 @@
      longint ssd [9];
      int unsigned window_first_cycle;
      int unsigned last_beat_cycle;
-@@ -330,6 +332,7 @@
+@@ -338,6 +340,7 @@
          e = new;
          e.tag = w.tag;
          e.malformed = 1'b1;
@@ -35,7 +35,7 @@
          e.window_first_cycle = w.first_cycle;
          e.latency_valid = 1'b0;
          expect_queue.push_back(e);
-@@ -424,15 +427,19 @@
+@@ -432,15 +435,19 @@
      end
      e = expect_queue.pop_front();
      results_seen++;
@@ -57,7 +57,7 @@
        end
        return;
      end
-@@ -786,7 +793,7 @@
+@@ -794,7 +801,7 @@
    endfunction
  
    function automatic logic [31:0] reg_expect(input logic [11:0] addr);
@@ -66,16 +66,16 @@
      if (addr == ADDR_LAMBDA) return 32'(reg_model.lambda);
      for (int n = 0; n < 9; n++) begin /*verilator unroll_disable*/
        if (addr == ADDR_RATE0 + 12'(4 * n)) return 32'(reg_model.rate[n]);
-@@ -1181,7 +1188,7 @@
+@@ -1189,7 +1196,7 @@
      logic [31:0] id;
      apb_read(ADDR_ID, id);
      lanes = id[7:0];
 -    if (id[31:8] !== 24'h4B4901) fail($sformatf("ID %08h, expected 4B4901xx", id));
 +    if (id !== ID_VALUE) fail($sformatf("ID %08h, expected %08h", id, ID_VALUE));
-     if (lanes != 2 && lanes != 4) fail($sformatf("ID lane count %0d, expected 2 or 4", lanes));
+     if (lanes != `IFS_LANES) fail($sformatf("ID lane count %0d, expected %0d", lanes, `IFS_LANES));
    endtask
  
-@@ -2123,7 +2130,7 @@
+@@ -2131,7 +2138,7 @@
  
    task automatic run_vectors();
      vectors_active = 1'b1;

@@ -8,12 +8,12 @@
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 
-STITCH_DB := build/stitch/$(DESIGN).odb
-CTS_DB := build/cts/$(DESIGN).odb
-GRT_DB := build/route/$(DESIGN)_grt.odb
-ROUTE_DB := build/route/$(DESIGN).odb
-FINAL_DB := build/final/$(DESIGN).odb
-FINAL_GDS := build/final/$(DESIGN).gds
+STITCH_DB := $(BUILD)/stitch/$(DESIGN).odb
+CTS_DB := $(BUILD)/cts/$(DESIGN).odb
+GRT_DB := $(BUILD)/route/$(DESIGN)_grt.odb
+ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
+FINAL_DB := $(BUILD)/final/$(DESIGN).odb
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 
 # settings, by stage
 
@@ -30,7 +30,7 @@ export PORT_BUFFER := BUFx4_ASAP7_75t_L
 # eight single-port macros, and two for the register file. They take the leaf gate cell, as does a gate
 # that drives two leaf buffers after a wide leaf is split.
 export LEAF_GATE_CELL := ICGx5_ASAP7_75t_L
-export SRAM_CLOCK_PINS := 10
+export SRAM_CLOCK_PINS ?= 10
 
 # clock tree: LVT buffers, strong enough for 60 ps at the register pins at the typical corner
 export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
@@ -94,7 +94,7 @@ SIGNOFF_PAIR_JOBS := 7
 
 # views
 VIEW_CORNERS := slow typical fast
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 # The 1.125 GHz grade's views keep the plain names; the 1.25 GHz grade's carry 1g25_.
 VIEW_GRADES := _ _1g25_
@@ -118,71 +118,71 @@ gds: $(FINAL_GDS)
 views: $(VIEW_FILES)
 
 # scan chains by location
-build/stitch/inputs.sha: $(STITCH_INPUT) FORCE
+$(BUILD)/stitch/inputs.sha: $(STITCH_INPUT) FORCE
 	$(call stamp,stitch,$(BACKEND_INPUTS) flow/scan_stitch.py $(STITCH_INPUT),$(STITCH_SETTINGS))
 
-$(STITCH_DB): build/stitch/inputs.sha
+$(STITCH_DB): $(BUILD)/stitch/inputs.sha
 	$(OPENROAD_PY) -exit flow/scan_stitch.py \
-	  --input $(STITCH_INPUT) --output $@ --chains-file build/stitch/chains.tsv \
-	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) > build/stitch/stitch.log 2>&1 \
-	  || { tail -20 build/stitch/stitch.log; exit 1; }
-	@grep "SCAN" build/stitch/stitch.log
+	  --input $(STITCH_INPUT) --output $@ --chains-file $(BUILD)/stitch/chains.tsv \
+	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) > $(BUILD)/stitch/stitch.log 2>&1 \
+	  || { tail -20 $(BUILD)/stitch/stitch.log; exit 1; }
+	@grep "SCAN" $(BUILD)/stitch/stitch.log
 
 # clock trees, the scan chains ordered again by clock leaf, and repair at both corners
-CHAINS_FILE := build/cts/chains.tsv
-build/cts/inputs.sha: $(CTS_INPUT) FORCE
+CHAINS_FILE := $(BUILD)/cts/chains.tsv
+$(BUILD)/cts/inputs.sha: $(CTS_INPUT) FORCE
 	$(call stamp,cts,$(BACKEND_INPUTS) flow/cts.tcl flow/clock_balance.tcl flow/ports.tcl flow/scan_stitch.py flow/cts_repair.tcl flow/hold_margin.tcl flow/hold_trim.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_INPUT),$(CTS_SETTINGS))
 
-$(CTS_DB): build/cts/inputs.sha
-	STAGE_DIR=build/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > build/cts/cts.log 2>&1 \
-	  || { tail -20 build/cts/cts.log; exit 1; }
+$(CTS_DB): $(BUILD)/cts/inputs.sha
+	STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) -exit flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
 	$(OPENROAD_PY) -exit flow/scan_stitch.py --order leaf \
-	  --input build/cts/tree.odb --output build/cts/ordered.odb --chains-file $(CHAINS_FILE) \
-	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) --spares-per-chain $(SPARE_FLOPS_PER_CHAIN) > build/cts/order.log 2>&1 \
-	  || { tail -20 build/cts/order.log; exit 1; }
-	@grep "SCAN" build/cts/order.log
-	STAGE_DIR=build/cts STAGE_INPUT=build/cts/ordered.odb $(OPENROAD) -exit flow/cts_repair.tcl > build/cts/repair.log 2>&1 \
-	  || { tail -20 build/cts/repair.log; exit 1; }
-	@cat build/cts/summary.rpt
+	  --input $(BUILD)/cts/tree.odb --output $(BUILD)/cts/ordered.odb --chains-file $(CHAINS_FILE) \
+	  --chains $(SCAN_CHAINS) --lockup $(SCAN_LOCKUP) --spares-per-chain $(SPARE_FLOPS_PER_CHAIN) > $(BUILD)/cts/order.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts/order.log; exit 1; }
+	@grep "SCAN" $(BUILD)/cts/order.log
+	STAGE_DIR=$(BUILD)/cts STAGE_INPUT=$(BUILD)/cts/ordered.odb $(OPENROAD) -exit flow/cts_repair.tcl > $(BUILD)/cts/repair.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts/repair.log; exit 1; }
+	@cat $(BUILD)/cts/summary.rpt
 
 # global routing and repair on its parasitics
-build/route/grt.sha: $(CTS_DB) FORCE
+$(BUILD)/route/grt.sha: $(CTS_DB) FORCE
 	$(call stamp,grt,$(BACKEND_INPUTS) flow/global_route.tcl flow/hold_margin.tcl flow/hold_trim.tcl flow/slice_hold.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(CTS_DB),$(REPAIR_SETTINGS))
 
-$(GRT_DB): build/route/grt.sha
-	STAGE_DIR=build/route STAGE_INPUT=$(CTS_DB) $(OPENROAD) -exit flow/global_route.tcl > build/route/global_route.log 2>&1 \
-	  || { tail -20 build/route/global_route.log; exit 1; }
-	@cat build/route/grt_summary.rpt
+$(GRT_DB): $(BUILD)/route/grt.sha
+	STAGE_DIR=$(BUILD)/route STAGE_INPUT=$(CTS_DB) $(OPENROAD) -exit flow/global_route.tcl > $(BUILD)/route/global_route.log 2>&1 \
+	  || { tail -20 $(BUILD)/route/global_route.log; exit 1; }
+	@cat $(BUILD)/route/grt_summary.rpt
 
 # detailed routing
-build/route/route.sha: $(GRT_DB) FORCE
+$(BUILD)/route/route.sha: $(GRT_DB) FORCE
 	$(call stamp,route,$(BACKEND_INPUTS) flow/route.tcl $(GRT_DB),$(ROUTE_SETTINGS))
 
-$(ROUTE_DB): build/route/route.sha
-	STAGE_DIR=build/route $(OPENROAD) -exit flow/route.tcl > build/route/route.log 2>&1 \
-	  || { tail -20 build/route/route.log; exit 1; }
-	@cat build/route/route_summary.txt
+$(ROUTE_DB): $(BUILD)/route/route.sha
+	STAGE_DIR=$(BUILD)/route $(OPENROAD) -exit flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
+	  || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	@cat $(BUILD)/route/route_summary.txt
 
 # fill, final database, netlist, parasitics and figures
-build/final/inputs.sha: $(ROUTE_DB) FORCE
+$(BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,final,$(BACKEND_INPUTS) flow/finish.tcl flow/clock_slew.tcl flow/backend_report.tcl $(FLOW_SDC_FILES) $(SLICE_SITES) $(ROUTE_DB),$(FINAL_SETTINGS))
 
-$(FINAL_DB): build/final/inputs.sha
-	QT_QPA_PLATFORM=offscreen STAGE_DIR=build/final STAGE_INPUT=$(ROUTE_DB) $(OPENROAD) -exit flow/finish.tcl > build/final/finish.log 2>&1 \
-	  || { tail -20 build/final/finish.log; exit 1; }
-	STAGE_DIR=build/final $(OPENROAD) -exit flow/clock_slew.tcl > build/final/clock_slew.log 2>&1 \
-	  || { tail -20 build/final/clock_slew.log; exit 1; }
-	@cat build/final/summary.txt build/final/clock_slew.txt
+$(FINAL_DB): $(BUILD)/final/inputs.sha
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD)/final STAGE_INPUT=$(ROUTE_DB) $(OPENROAD) -exit flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/finish.log; exit 1; }
+	STAGE_DIR=$(BUILD)/final $(OPENROAD) -exit flow/clock_slew.tcl > $(BUILD)/final/clock_slew.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/clock_slew.log; exit 1; }
+	@cat $(BUILD)/final/summary.txt $(BUILD)/final/clock_slew.txt
 
 # GDS from the final DEF
 $(FINAL_GDS): $(FINAL_DB) flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def build/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final/$(DESIGN).def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty "fake.*" \
-	  --output $@ > build/final/stream_gds.log 2>&1 || { cat build/final/stream_gds.log; exit 1; }
-	@grep INFO build/final/stream_gds.log
+	  --output $@ > $(BUILD)/final/stream_gds.log 2>&1 || { cat $(BUILD)/final/stream_gds.log; exit 1; }
+	@grep INFO $(BUILD)/final/stream_gds.log
 
 # Hand-off views, from the ECO's database: revision B is what ships.
-HANDOFF_DIR := build/eco
+HANDOFF_DIR := $(BUILD)/eco
 HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN).odb
 export VIEW_DB := $(HANDOFF_DB)
 export VIEW_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
@@ -243,9 +243,9 @@ $(VIEWS_DIR)/scan_chains.rst: $(VIEWS_DIR)/$(DESIGN).v $(CHAINS_FILE) flow/scan_
 	$(PYTHON_EXE) flow/scan_table.py --chains $(CHAINS_FILE) --netlist $(VIEWS_DIR)/$(DESIGN).v --output $@
 
 # spare cells by kind and region, and those in use
-$(VIEWS_DIR)/spare_cells.rst: $(HANDOFF_DB) build/spares/spares.tsv flow/spare_table.py
+$(VIEWS_DIR)/spare_cells.rst: $(HANDOFF_DB) $(BUILD)/spares/spares.tsv flow/spare_table.py
 	@mkdir -p $(VIEWS_DIR)
-	$(OPENROAD_PY) -exit flow/spare_table.py --db $(HANDOFF_DB) --spares build/spares/spares.tsv --bins $(SPARE_BINS) \
+	$(OPENROAD_PY) -exit flow/spare_table.py --db $(HANDOFF_DB) --spares $(BUILD)/spares/spares.tsv --bins $(SPARE_BINS) \
 	  --output $@ > $(VIEWS_DIR)/spare_table.log 2>&1 || { tail -20 $(VIEWS_DIR)/spare_table.log; exit 1; }
 	@grep "spare table" $(VIEWS_DIR)/spare_table.log
 
@@ -256,20 +256,20 @@ views-update: $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED))
 # The views against the routed block and its sign-off run, which must have run first
 check-views: views
 	@status=0; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --name kalyke_ifs_eco --reference build/signoff_eco/report.json || status=1; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --name kalyke_ifs_eco_1g25 --reference build/signoff_eco_1g25/report.json \
-	  --out build/checks/views_sdc_1g25 || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --name kalyke_ifs_eco --reference $(BUILD)/signoff_eco/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --name kalyke_ifs_eco_1g25 --reference $(BUILD)/signoff_eco_1g25/report.json \
+	  --out $(BUILD)/checks/views_sdc_1g25 || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
-	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
-	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out build/checks/liberty_ports_1g25 || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out $(BUILD)/checks/liberty_ports || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out $(BUILD)/checks/liberty_ports_1g25 || status=1; \
 	exit $$status
 
 # The Liberty models' output arcs against flat timing of the block, and each output's own share of its net,
 # for the Timing model section of the integration notes
 .PHONY: model-figures
 model-figures: views
-	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs
-	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out build/model_figures_1g25 --inputs
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out $(BUILD)/model_figures --inputs
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out $(BUILD)/model_figures_1g25 --inputs
 
 # The base and the ECO to GDS and the views, then the sign-off runs of both databases at both grades and the
 # project's own checks. The checks that read the netlist or the layout run on both databases; the views come
@@ -280,17 +280,17 @@ signoff: views $(FINAL_GDS) $(ECO_GDS) $(ECO_DESIGN)
 	@status=0; \
 	for pair in $(SIGNOFF_PAIRS); do \
 	  for config in $${pair/,/ }; do \
-	    out=build/signoff$${config#kalyke_ifs}; \
+	    out=$(BUILD)/signoff$${config#kalyke_ifs}; \
 	    $(SIGNOFF) run -j $(SIGNOFF_PAIR_JOBS) signoff/$$config.toml --out $$out > $$out.log 2>&1 & \
 	  done; \
 	  for config in $${pair/,/ }; do wait -n || status=1; done; \
-	  for config in $${pair/,/ }; do cat build/signoff$${config#kalyke_ifs}.log; done; \
+	  for config in $${pair/,/ }; do cat $(BUILD)/signoff$${config#kalyke_ifs}.log; done; \
 	done; \
 	for db in $(FINAL_DB) $(ECO_DB); do \
 	  echo "== own checks of $$db"; \
 	  $(OPENROAD_PY) -exit checks/floorplan_check.py --db $$db --floorplan-db $(FLOORPLAN_DB) \
 	    --settings flow/settings.mk || status=1; \
-	  NETLIST=$${db%.odb}.v CHAINS=$(CHAINS_FILE) CHECK_OUT=build/checks/scan_shift_$$(basename $$(dirname $$db)) \
+	  NETLIST=$${db%.odb}.v CHAINS=$(CHAINS_FILE) CHECK_OUT=$(BUILD)/checks/scan_shift_$$(basename $$(dirname $$db)) \
 	    bash checks/scan_shift.sh || status=1; \
 	  $(OPENROAD_PY) -exit checks/slice_check.py --db $$db --sites $(SLICE_SITES) || status=1; \
 	  $(OPENROAD_PY) -exit checks/slvt_share.py --db $$db || status=1; \
@@ -299,36 +299,36 @@ signoff: views $(FINAL_GDS) $(ECO_GDS) $(ECO_DESIGN)
 	echo "== own checks of the RTL, revision A and B"; \
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl || status=1; \
 	bash checks/four_state.sh || status=1; \
-	DESIGN_JSON=$(ECO_DESIGN) CHECK_OUT=build/checks/four_state_eco bash checks/four_state.sh || status=1; \
+	DESIGN_JSON=$(ECO_DESIGN) CHECK_OUT=$(BUILD)/checks/four_state_eco bash checks/four_state.sh || status=1; \
 	echo "== own checks of the views, from the ECO's database"; \
-	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --name kalyke_ifs_eco --reference build/signoff_eco/report.json || status=1; \
+	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --name kalyke_ifs_eco --reference $(BUILD)/signoff_eco/report.json || status=1; \
 	$(PYTHON_EXE) checks/views_sdc.py --views $(VIEWS_DIR) --grade 1g25 --name kalyke_ifs_eco_1g25 \
-	  --reference build/signoff_eco_1g25/report.json --out build/checks/views_sdc_1g25 || status=1; \
+	  --reference $(BUILD)/signoff_eco_1g25/report.json --out $(BUILD)/checks/views_sdc_1g25 || status=1; \
 	$(OPENROAD_PY) -exit checks/lef_check.py --lef $(VIEWS_DIR)/$(DESIGN).lef --db $(HANDOFF_DB) || status=1; \
-	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out build/checks/liberty_ports || status=1; \
-	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out build/checks/liberty_ports_1g25 || status=1; \
-	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out build/model_figures --inputs || status=1; \
-	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out build/model_figures_1g25 --inputs || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --out $(BUILD)/checks/liberty_ports || status=1; \
+	$(PYTHON_EXE) checks/liberty_ports.py --views $(VIEWS_DIR) --grade 1g25 --out $(BUILD)/checks/liberty_ports_1g25 || status=1; \
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --out $(BUILD)/model_figures --inputs || status=1; \
+	$(PYTHON_EXE) flow/model_figures.py --views $(VIEWS_DIR) --grade 1g25 --out $(BUILD)/model_figures_1g25 --inputs || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	exit $$status
 
 # Hold slack lost between the global-route estimate and sign-off's extraction, by path class
-HOLD_SIGNOFF ?= build/signoff
+HOLD_SIGNOFF ?= $(BUILD)/signoff
 .PHONY: hold-classes
 hold-classes: $(FINAL_DB)
-	@mkdir -p build/hold
-	STAGE_DIR=build/hold STAGE_INPUT=$(FINAL_DB) HOLD_SPEF_SLOW=$(HOLD_SIGNOFF)/parasitics/SS.spef \
-	  HOLD_SPEF_FAST=$(HOLD_SIGNOFF)/parasitics/FF.spef $(OPENROAD) -exit flow/hold_report.tcl > build/hold/hold_report.log 2>&1 \
-	  || { tail -20 build/hold/hold_report.log; exit 1; }
-	$(PYTHON_EXE) flow/hold_loss.py --grt build/route/grt_hold_paths.tsv --final build/hold/hold_paths.tsv \
-	  --buffers build/hold/hold_buffers.tsv | tee build/hold/hold_classes.md
+	@mkdir -p $(BUILD)/hold
+	STAGE_DIR=$(BUILD)/hold STAGE_INPUT=$(FINAL_DB) HOLD_SPEF_SLOW=$(HOLD_SIGNOFF)/parasitics/SS.spef \
+	  HOLD_SPEF_FAST=$(HOLD_SIGNOFF)/parasitics/FF.spef $(OPENROAD) -exit flow/hold_report.tcl > $(BUILD)/hold/hold_report.log 2>&1 \
+	  || { tail -20 $(BUILD)/hold/hold_report.log; exit 1; }
+	$(PYTHON_EXE) flow/hold_loss.py --grt $(BUILD)/route/grt_hold_paths.tsv --final $(BUILD)/hold/hold_paths.tsv \
+	  --buffers $(BUILD)/hold/hold_buffers.tsv | tee $(BUILD)/hold/hold_classes.md
 
 # Hold cells by the register that launches into them and the pins that they delay, with the clock arrival of
 # those registers, at the fast corner: by default on the final database and sign-off's extraction; any database
 # before detailed routing with HOLD_SOURCES_SPEF empty, on placement estimates.
 HOLD_SOURCES_DB ?= $(FINAL_DB)
 HOLD_SOURCES_SPEF ?= $(HOLD_SIGNOFF)/parasitics/FF.spef
-HOLD_SOURCES_OUT ?= build/hold/hold_sources.txt
+HOLD_SOURCES_OUT ?= $(BUILD)/hold/hold_sources.txt
 .PHONY: hold-sources
 hold-sources: $(HOLD_SOURCES_DB)
 	@mkdir -p $(dir $(HOLD_SOURCES_OUT))
@@ -338,5 +338,5 @@ hold-sources: $(HOLD_SOURCES_DB)
 	cat $(HOLD_SOURCES_OUT)
 
 backend-clean:
-	rm -rf build/stitch build/cts build/route build/final build/views build/signoff build/signoff_1g25 \
-	  build/signoff_eco build/signoff_eco_1g25 build/eco
+	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views $(BUILD)/signoff $(BUILD)/signoff_1g25 \
+	  $(BUILD)/signoff_eco $(BUILD)/signoff_eco_1g25 $(BUILD)/eco

@@ -23,8 +23,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 9} {
-  lappend failures "macros: expected 9, found [llength $macros]"
+set planned [dict get {kalyke_ifs 9 kalyke_ifs8 18} [$block getName]]
+if {[llength $macros] != $planned} {
+  lappend failures "macros: expected $planned, found [llength $macros]"
 }
 foreach inst $macros {
   set name [$inst getName]

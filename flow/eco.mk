@@ -3,7 +3,7 @@
 # Included after flow/backend.mk, whose stamp, OPENROAD, database names and stream rule it uses. rtl/ and tb/
 # stay as frozen; the patches in eco/ are applied to a copy under build/eco/src.
 
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/revision_b_rtl.patch eco/revision_b_bench.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -48,7 +48,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha flow/eco_design.py
 	cp -r tests/cases $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "patch $$patch"; \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply" >&2; exit 1; }; \
+	  patch -d $(ECO_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply" >&2; exit 1; }; \
 	done
 	$(PYTHON_EXE) flow/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --output $@
 
@@ -67,7 +67,7 @@ $(ECO_DIR)/inputs.sha: $(ECO_NETLIST) $(ECO_INPUT) FORCE
 	$(call stamp,eco,$(BACKEND_INPUTS) flow/eco_diff.py flow/eco_map.tcl flow/eco_assign.py flow/eco.tcl flow/net_diff.py \
 	  $(FLOW_SDC_FILES) $(ECO_NETLIST) $(ECO_INPUT) $(FINAL_DIR_NETLIST),$(ECO_SETTINGS))
 
-FINAL_DIR_NETLIST := build/final/$(DESIGN).v
+FINAL_DIR_NETLIST := $(BUILD)/final/$(DESIGN).v
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	@mkdir -p $(ECO_DIR)/patch
 	@date +%s > $(ECO_DIR)/start_seconds

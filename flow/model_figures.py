@@ -13,9 +13,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 from corner_libs import corner_libs  # noqa: E402
 
+BUILD = os.environ.get("BUILD", "build")
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--views", default="build/views", help="folder of the hand-off views")
-parser.add_argument("--out", default="build/model_figures", help="folder for the logs, port tables and summary")
+parser.add_argument("--views", default=os.path.join(BUILD, "views"), help="folder of the hand-off views")
+parser.add_argument("--out", default=os.path.join(BUILD, "model_figures"), help="folder for the logs, port tables and summary")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
 parser.add_argument("--grade", choices=["1g125", "1g25"], default="1g125",
                     help="speed grade of the views: 1g125 for the plain names, 1g25 for the 1g25_ ones")

@@ -168,7 +168,7 @@ bit across the rising edge and adds no shift cycle. The SRAM macros are not scan
 
 Each chain was traced in the hand-off netlist from its ``scan_in`` pin to its ``scan_out`` pin, through the
 hold buffers on its hops, and follows the stitch order flop by flop. The flow writes that order, with each
-flop's name, to ``build/cts/chains.tsv``.
+flop's name, to ``{args.chains}``.
 
 .. list-table::
    :header-rows: 1

@@ -76,7 +76,8 @@ WINDOW_COLUMNS = 24
 BLOCK_SIZE = 16
 WINDOW_BEATS = 92
 SOURCE_BEATS = 64
-SAMPLE_MAX = 1023
+SAMPLE_W = 10
+SAMPLE_MAX = (1 << SAMPLE_W) - 1
 INTER_MIN = -(1 << 15)
 INTER_MAX = (1 << 15) - 1
 TAG_MASK = 0xFFFF
@@ -93,6 +94,7 @@ REVISION_A = 1
 REVISION_B = 2
 REVISIONS = (REVISION_A, REVISION_B)
 LANES = 4
+LANE_COUNTS = (2, 4, 8)
 ID_BASE = 0x4B49_0000
 
 WINDOW_IGNORED_MASK = 0xF << 60
@@ -105,10 +107,14 @@ def check_revision(revision: int):
         raise ValueError(f"revision {revision} is neither A ({REVISION_A}) nor B ({REVISION_B})")
 
 
+def check_lanes(lanes: int):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"{lanes} lanes: the memories fit only {', '.join(map(str, LANE_COUNTS))}")
+
+
 def id_value(revision: int = REVISION_A, lanes: int = LANES) -> int:
     check_revision(revision)
-    if not 1 <= lanes <= 0xFF:
-        raise ValueError(f"{lanes} lanes do not fit in ID bits 7:0")
+    check_lanes(lanes)
     return ID_BASE | (revision << 8) | lanes
 
 
@@ -341,6 +347,145 @@ def unpack_result(word: int) -> Tuple[int, bool, int, int]:
 
 def result_tag_mismatch(word: int) -> bool:
     return bool((word >> TAG_MISMATCH_BIT) & 1)
+
+
+# schedule at a lane count
+
+# The limits are about 1,840 cycles of filtering over the lanes, plus a margin.
+FILTER_CYCLES = 1840
+INTERVAL_ALLOWANCE = 20
+LATENCY_ALLOWANCE = 60
+
+# fixed steps of the latency table
+H0_TAIL_CYCLES = 9
+V_START_CYCLES = 1
+HANDOFF_CYCLES = 2
+DRAIN_CYCLES = 11
+RESULT_CYCLES = 2
+
+# lane counts whose latency table the specification gives
+SCHEDULED_LANES = (4, 8)
+
+
+def block_interval_limit(lanes: int = LANES) -> int:
+    check_lanes(lanes)
+    return FILTER_CYCLES // lanes + INTERVAL_ALLOWANCE
+
+
+def result_latency_limit(lanes: int = LANES) -> int:
+    check_lanes(lanes)
+    return FILTER_CYCLES // lanes + LATENCY_ALLOWANCE
+
+
+def pass_cycles(lanes: int = LANES) -> int:
+    """Cycles of one pass, 23 rows by 16 columns at a word a cycle."""
+    check_lanes(lanes)
+    return WINDOW_ROWS * BLOCK_SIZE // lanes
+
+
+def _check_scheduled(lanes):
+    check_lanes(lanes)
+    if lanes not in SCHEDULED_LANES:
+        raise ValueError(f"no latency table at {lanes} lanes")
+
+
+def result_latency(lanes: int = LANES) -> int:
+    """Planned cycles from a block's last input beat to its result on an idle engine."""
+    _check_scheduled(lanes)
+    passes = pass_cycles(lanes)
+    return (H0_TAIL_CYCLES + V_START_CYCLES + 3 * passes + HANDOFF_CYCLES + DRAIN_CYCLES
+            + 2 * passes + DRAIN_CYCLES + RESULT_CYCLES)
+
+
+def block_interval(lanes: int = LANES) -> int:
+    """Planned cycles a block in steady state: five vertical passes and the stage-1 drain."""
+    _check_scheduled(lanes)
+    return 5 * pass_cycles(lanes) + DRAIN_CYCLES
+
+
+# memory words at a lane count
+#
+# At eight lanes a word holds two port beats, so that a pass still reads one word a cycle. A beat's
+# place in a word is its number within the window or block, so that an odd window leaves nothing behind.
+
+REF_BEAT_W = 6 * SAMPLE_W
+SOURCE_BEAT_W = 64
+FIELD_W = 16
+
+
+def word_beats(lanes: int = LANES) -> int:
+    check_lanes(lanes)
+    return 2 if lanes == 8 else 1
+
+
+def reference_place(beat: int, lanes: int = LANES) -> Tuple[int, int]:
+    """(address, part) of window beat n in its slot's reference memory; part 0 is the low half."""
+    if not 0 <= beat < WINDOW_BEATS:
+        raise ValueError(f"window beat {beat} is not stored")
+    per_word = word_beats(lanes)
+    return beat // per_word, beat % per_word
+
+
+def reference_words(beats: Sequence[int], lanes: int = LANES) -> List[int]:
+    """Stored words of a window from its ref_data beats, samples only, beat 2w in the low 60 bits at eight lanes."""
+    if len(beats) < WINDOW_BEATS:
+        raise ValueError("a window needs 92 beats")
+    words = [0] * (WINDOW_BEATS // word_beats(lanes))
+    for beat in range(WINDOW_BEATS):
+        address, part = reference_place(beat, lanes)
+        words[address] |= (beats[beat] & ((1 << REF_BEAT_W) - 1)) << (REF_BEAT_W * part)
+    return words
+
+
+def word_columns(lanes: int = LANES) -> int:
+    """Columns of one row in an intermediate or source word, a 16-bit field each."""
+    return 4 * word_beats(lanes)
+
+
+def intermediate_address(row: int, group: int, lanes: int = LANES) -> int:
+    """Word of row r and column group g, which holds columns c x g to c x g + c - 1 for c word columns."""
+    groups = BLOCK_SIZE // word_columns(lanes)
+    if not (0 <= row < WINDOW_ROWS and 0 <= group < groups):
+        raise ValueError(f"row {row} group {group} out of range")
+    return groups * row + group
+
+
+def intermediate_words(inter, lanes: int = LANES) -> List[int]:
+    """Words of one horizontal pass, column c x g + j in bits 16j+15:16j, two's complement."""
+    if len(inter) != WINDOW_ROWS or any(len(row) != BLOCK_SIZE for row in inter):
+        raise ValueError("intermediates must be 23 rows of 16")
+    columns = word_columns(lanes)
+    words = [0] * (WINDOW_ROWS * BLOCK_SIZE // columns)
+    for row in range(WINDOW_ROWS):
+        for column in range(BLOCK_SIZE):
+            group, field = divmod(column, columns)
+            value = inter[row][column] & ((1 << FIELD_W) - 1)
+            words[intermediate_address(row, group, lanes)] |= value << (FIELD_W * field)
+    return words
+
+
+def source_place(half: int, beat: int, lanes: int = LANES) -> Tuple[int, int]:
+    """(address, part) of source beat n of a block in source-memory half h (arrival order)."""
+    if half not in (0, 1) or not 0 <= beat < SOURCE_BEATS:
+        raise ValueError(f"source half {half} beat {beat} is not stored")
+    per_word = word_beats(lanes)
+    return (SOURCE_BEATS // per_word) * half + beat // per_word, beat % per_word
+
+
+def source_words(beats: Sequence[int], lanes: int = LANES) -> List[int]:
+    """Words of one source block as stored from its src_data beats, at the addresses of half 0."""
+    if len(beats) < SOURCE_BEATS:
+        raise ValueError("a source block needs 64 beats")
+    words = [0] * (SOURCE_BEATS // word_beats(lanes))
+    for beat in range(SOURCE_BEATS):
+        address, part = source_place(0, beat, lanes)
+        words[address] |= (beats[beat] & ((1 << SOURCE_BEAT_W) - 1)) << (SOURCE_BEAT_W * part)
+    return words
+
+
+def source_word_samples(word: int, lanes: int = LANES) -> List[int]:
+    """Samples of a source word, column c x g + j in bits 16j+9:16j."""
+    return [(word >> (FIELD_W * field)) & SAMPLE_MAX for field in range(word_columns(lanes))]
 
 
 # stream level

@@ -59,7 +59,9 @@ module ifs_cost
 );
 
   localparam int SQUARE_W = 2 * SAMPLE_W;
-  localparam int SUM_W = SQUARE_W + 2;
+  localparam int PART_W = SQUARE_W + 2;
+  localparam int SUM_W = (LANES == 8) ? 2 * PART_W : PART_W;
+  localparam int READ_ADDR_W = (WORD_BEATS == 2) ? 6 : 7;
   localparam int ACC_W = 29;
   localparam int BEAT_W = 65;
 
@@ -113,9 +115,9 @@ module ifs_cost
   logic frame_event_q;
 
   // register file read
-  logic [6:0] read_addr;
-  logic [63:0] source_word;
-  logic [4*SAMPLE_W-1:0] source_samples;
+  logic [READ_ADDR_W-1:0] read_addr;
+  logic [SRC_WORD_W-1:0] source_word;
+  logic [SRC_WORD_W/16*SAMPLE_W-1:0] source_samples;
 
   // distortion pipeline
   logic [SQUARE_W-1:0] lane_square [LANES];
@@ -342,7 +344,7 @@ module ifs_cost
   assign src_frame_event = frame_event_q;
 
   // source register file
-  assign read_addr = {rd_meta[META_HALF], rd_row, 2'(int'(rd_group) * LANES / 4)};
+  assign read_addr = (WORD_BEATS == 2) ? READ_ADDR_W'({rd_meta[META_HALF], rd_row, rd_group[0]}) : READ_ADDR_W'({rd_meta[META_HALF], rd_row, 2'(int'(rd_group) * LANES / 4)});
 
   ifs_sram_src u_source (
     .clk(clk),
@@ -355,13 +357,15 @@ module ifs_cost
     .rdata(source_word)
   );
 
-  for (genvar j = 0; j < 4; j++) begin : g_field
+  for (genvar j = 0; j < SRC_WORD_W / 16; j++) begin : g_field
     assign source_samples[j*SAMPLE_W +: SAMPLE_W] = source_word[16*j +: SAMPLE_W];
   end
 
   // distortion lanes
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     if (LANES == 4) begin : g_src4
+      assign lane_source[i] = source_samples[i*SAMPLE_W +: SAMPLE_W];
+    end else if (LANES == 8) begin : g_src8
       assign lane_source[i] = source_samples[i*SAMPLE_W +: SAMPLE_W];
     end else begin : g_src2
       assign lane_source[i] = pix_group[0] ? source_samples[(i+2)*SAMPLE_W +: SAMPLE_W] : source_samples[i*SAMPLE_W +: SAMPLE_W];
@@ -407,11 +411,21 @@ module ifs_cost
     d_meta_q <= c_meta_q;
   end
 
-  // lane sum
+  // Lane sum. A sum of eight squares would not fit the stage, so at eight
+  // lanes the stage keeps two sums of four lanes and the accumulation adds
+  // both, which is one more adder level ahead of its carry chain.
   always_comb begin
     sum_d = '0;
-    for (int i = 0; i < LANES; i++) begin
-      sum_d = sum_d + SUM_W'(lane_square[i]);
+    if (LANES == 8) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int i = 0; i < 4; i++) begin
+          sum_d[h*PART_W +: PART_W] = sum_d[h*PART_W +: PART_W] + PART_W'(lane_square[4*h+i]);
+        end
+      end
+    end else begin
+      for (int i = 0; i < LANES; i++) begin
+        sum_d = sum_d + SUM_W'(lane_square[i]);
+      end
     end
   end
 
@@ -427,7 +441,11 @@ module ifs_cost
   ifs_clock_gate u_cg_acc (.clk(clk), .enable(c_valid_q), .test_enable(scan_en), .gclk(acc_clk));
 
   always_ff @(posedge acc_clk) begin
-    acc_q <= acc_base + ACC_W'(sum_q);
+    if (LANES == 8) begin
+      acc_q <= acc_base + ACC_W'(sum_q[0 +: PART_W]) + ACC_W'(sum_q[SUM_W-PART_W +: PART_W]);
+    end else begin
+      acc_q <= acc_base + ACC_W'(sum_q);
+    end
   end
 
   // Rate term of the pass: the pair is taken at the start, the rate one cycle

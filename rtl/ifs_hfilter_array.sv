@@ -9,9 +9,9 @@ module ifs_hfilter_array
   input  logic                  scan_en,
   input  logic                  reset,
 
-  // window word stream, 92 words a pass
+  // window word stream, PASS_WORDS words a pass
   input  logic                  in_valid,
-  input  logic [6*SAMPLE_W-1:0] in_word,
+  input  logic [REF_WORD_W-1:0] in_word,
   input  logic                  in_first,
   input  logic                  in_slot,
   input  logic [1:0]            in_kernel,
@@ -21,7 +21,7 @@ module ifs_hfilter_array
   // intermediate macro writes
   output logic [5:0]            wr_enable,
   output logic [6:0]            wr_addr,
-  output logic [63:0]           wr_data,
+  output logic [INTER_WORD_W-1:0] wr_data,
 
   // last word of a pass written
   output logic                  done_valid,
@@ -31,9 +31,11 @@ module ifs_hfilter_array
 
   localparam int ROW_SAMPLES = BLOCK_SIZE + 7;
   localparam int SPAN = LANES + 7;
+  localparam int WORD_INDEX_W = (ROW_WORDS > 2) ? 2 : 1;
+  localparam logic [WORD_INDEX_W-1:0] LAST_WORD = WORD_INDEX_W'(ROW_WORDS - 1);
 
   // word assembly position
-  logic [1:0] word_q;
+  logic [WORD_INDEX_W-1:0] word_q;
   logic [4:0] row_q;
   logic pass_slot_q;
   logic [1:0] pass_kernel_q;
@@ -48,12 +50,12 @@ module ifs_hfilter_array
   // staged words and the row register
   logic stage_clk;
   logic row_clk;
-  logic [2:0][6*SAMPLE_W-1:0] stage_q;
+  logic [ROW_WORDS-2:0][REF_WORD_W-1:0] stage_q;
   logic [ROW_SAMPLES*SAMPLE_W-1:0] row_samples_q;
   logic [4:0] row_index_q;
   logic row_slot_q;
   logic [1:0] row_kernel_q;
-  logic [4*6*SAMPLE_W-1:0] row_full;
+  logic [ROW_WORDS*REF_WORD_W-1:0] row_full;
 
   // Group issue. The issue and stage valids drive lane ports. They are marked
   // keep so that synthesis names their flops after them rather than after a
@@ -95,21 +97,21 @@ module ifs_hfilter_array
   logic signed [INTER_W-1:0] lane_result [LANES];
   logic [LANES*INTER_W-1:0] lane_word;
 
-  // Input acceptance. At four lanes a row takes as many cycles to issue as
-  // its words take to arrive, so the stream never waits. At two lanes the last
-  // word of a row waits until the row register is free.
-  if (LANES == 4) begin : g_ready4
+  // Input acceptance. At four and eight lanes a row takes as many cycles to
+  // issue as its words take to arrive, so the stream never waits. At two lanes
+  // the last word of a row waits until the row register is free.
+  if (LANES != 2) begin : g_ready4
     assign in_ready = 1'b1;
   end else begin : g_ready2
     assign in_ready = !((word_q == 2'd3) && issue_active_q && (group_q != GROUP_W'(GROUPS - 1)));
   end
 
   assign accept = in_valid && in_ready;
-  assign row_load = accept && (word_q == 2'd3);
+  assign row_load = accept && (word_q == LAST_WORD);
   assign pass_load = accept && in_first;
 
-  // Every pass is exactly 92 words, so the word and row counters are back at
-  // zero when the next pass begins.
+  // Every pass is exactly PASS_WORDS words, so the word and row counters are
+  // back at zero when the next pass begins.
   ifs_clock_gate u_cg_position (.clk(clk), .enable(accept || reset), .test_enable(scan_en), .gclk(position_clk));
 
   always_ff @(posedge position_clk) begin
@@ -117,8 +119,8 @@ module ifs_hfilter_array
       word_q <= '0;
       row_q <= '0;
     end else begin
-      word_q <= word_q + 2'd1;
-      if (word_q == 2'd3) begin
+      word_q <= word_q + 1'b1;
+      if (word_q == LAST_WORD) begin
         row_q <= (row_q == 5'(WINDOW_ROWS - 1)) ? 5'd0 : row_q + 5'd1;
       end
     end
@@ -146,13 +148,14 @@ module ifs_hfilter_array
   ifs_clock_gate u_cg_stage (.clk(clk), .enable(accept), .test_enable(scan_en), .gclk(stage_clk));
 
   always_ff @(posedge stage_clk) begin
-    stage_q[0] <= stage_q[1];
-    stage_q[1] <= stage_q[2];
-    stage_q[2] <= in_word;
+    for (int w = 0; w < ROW_WORDS - 2; w++) begin
+      stage_q[w] <= stage_q[w + 1];
+    end
+    stage_q[ROW_WORDS - 2] <= in_word;
   end
 
   // row register
-  assign row_full = {in_word, stage_q[2], stage_q[1], stage_q[0]};
+  assign row_full = {in_word, stage_q};
 
   ifs_clock_gate u_cg_row (.clk(clk), .enable(row_load), .test_enable(scan_en), .gclk(row_clk));
 
@@ -244,7 +247,8 @@ module ifs_hfilter_array
     s1_group_q <= s0_group_q;
     s1_slot_q <= s0_slot_q;
     s1_kernel_q <= s0_kernel_q;
-    wr_addr_q <= {s1_row_q, 2'(int'(s1_group_q) * LANES / 4)};
+    // intermediate address, ROW_WORDS words a row
+    wr_addr_q <= (ROW_WORDS == 2) ? {1'b0, s1_row_q, s1_group_q[0]} : {s1_row_q, 2'(int'(s1_group_q) * LANES / 4)};
     done_slot_q <= s1_slot_q;
     done_kernel_q <= s1_kernel_q;
   end
@@ -254,7 +258,7 @@ module ifs_hfilter_array
 
   // At two lanes a word takes two groups, so the even group waits in a
   // holding register and the odd group writes the whole word.
-  if (LANES == 4) begin : g_word4
+  if (LANES != 2) begin : g_word4
     assign s1_write = s1_valid_q;
     assign wr_data = lane_word;
   end else begin : g_word2

@@ -2,7 +2,9 @@
 // skid buffer and are written into the reference macro of the window's slot.
 // The horizontal passes of the oldest window are issued in kernel order: the
 // first one runs on the incoming beats when the array has nothing older left,
-// the others read the stored window back once it is complete.
+// the others read the stored window back once it is complete. At eight lanes a
+// word is two beats, and each beat goes to its half of the slot's memory as it
+// arrives, so the direct pass pairs the beats itself.
 module ifs_ref_fetch
   import ifs_pkg::*;
 (
@@ -31,7 +33,7 @@ module ifs_ref_fetch
 
   // word stream into the horizontal array
   output logic                       h_valid,
-  output logic [6*SAMPLE_W-1:0]      h_word,
+  output logic [REF_WORD_W-1:0]      h_word,
   output logic                       h_first,
   output logic                       h_slot,
   output logic [1:0]                 h_kernel,
@@ -44,6 +46,7 @@ module ifs_ref_fetch
   localparam int BEAT_W = 1 + DESC_W + WORD_W;
   localparam int LAST_BEAT = WINDOW_BEATS - 1;
   localparam int WORD_SHARE = WORD_W / 4;
+  localparam int ADDR_W = (WORD_BEATS == 2) ? 7 : 8;
 
   // west port flops
   logic port_valid_raw_q;
@@ -120,15 +123,15 @@ module ifs_ref_fetch
   logic read_first_q;
   logic [1:0] read_kernel_q;
 
-  logic [4:0] read_pending;
-  logic [4:0] read_slot;
+  logic [4*WORD_BEATS:0] read_pending;
+  logic [4*WORD_BEATS:0] read_slot;
 
   // reference macros
-  logic [1:0] ram_ce;
+  logic [1:0][WORD_BEATS-1:0] ram_ce;
   logic [1:0] ram_we;
   logic [1:0][7:0] ram_addr;
-  logic [1:0][63:0] ram_rdata;
-  logic [WORD_W-1:0] read_word;
+  logic [1:0][64*WORD_BEATS-1:0] ram_rdata;
+  logic [REF_WORD_W-1:0] read_word;
   logic [DESC_W-1:0] read_desc;
   logic [63:0] ram_wdata;
 
@@ -259,12 +262,67 @@ module ifs_ref_fetch
   always_ff @(posedge beat_clk) begin
     beat_q <= head_beat[WORD_W+PHASE_W-1:0];
     beat_store_q <= (beat_index < 7'(WINDOW_BEATS));
-    beat_stream_q <= direct_beat && (beat_index < 7'(WINDOW_BEATS));
+    beat_stream_q <= (WORD_BEATS == 1) ? (direct_beat && (beat_index < 7'(WINDOW_BEATS))) : g_two_beats.stream_next;
     beat_first_q <= expect_first_q;
     beat_last_q <= head_beat[BEAT_W-1];
     beat_wellformed_q <= (beat_index == 7'(LAST_BEAT));
     beat_slot_q <= write_slot_q;
     beat_index_reg_q <= beat_index;
+  end
+
+  // At two beats a word, the direct pass holds each even beat of the window
+  // and hands on the word with the odd beat that follows. The pair is found by
+  // the beat index, which restarts with every window, so an even last beat is
+  // overwritten by the next window's beat 0 and never completes a word. Each
+  // beat is written to its half of the slot's memory, at word b/2, as it
+  // leaves the beat register, and a stored read enables both halves.
+  if (WORD_BEATS == 2) begin : g_two_beats
+    logic stream_next;
+    logic beat_pair_q;
+    logic pair_clk;
+    logic [WORD_W+PHASE_W-1:0] pair_q;
+    logic direct_first_q;
+    logic [3:0] half_ce;
+    logic [15:0] half_addr;
+
+    assign stream_next = direct_beat && (beat_index < 7'(WINDOW_BEATS)) && beat_index[0];
+
+    always_ff @(posedge beat_clk) begin
+      beat_pair_q <= direct_beat && (beat_index < 7'(WINDOW_BEATS)) && !beat_index[0];
+    end
+
+    ifs_clock_gate u_cg_pair (.clk(clk), .enable(beat_valid_q && beat_pair_q), .test_enable(scan_en), .gclk(pair_clk));
+
+    always_ff @(posedge pair_clk) begin
+      pair_q <= beat_q;
+    end
+
+    // After a one-beat window the first word of the direct pass is a pad, so
+    // the first flag follows the pass and not the beats.
+    always_ff @(posedge direct_clk) begin
+      if (port_reset) begin
+        direct_first_q <= 1'b0;
+      end else begin
+        direct_first_q <= direct_start;
+      end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_half
+      logic slot_read;
+
+      assign slot_read = read_issue && (stored_slot_q == 1'(s));
+      assign half_ce[2*s +: 2] = {(ram_we[s] && beat_index_reg_q[0]) || slot_read, (ram_we[s] && !beat_index_reg_q[0]) || slot_read};
+      assign half_addr[8*s +: 8] = ram_we[s] ? {2'b0, beat_index_reg_q[6:1]} : {1'b0, stored_count_q};
+    end
+  end else begin : g_two_beats
+    // At one beat a word these names are constants, and the statements that
+    // read them select the one-beat logic. Any signal declared outside these
+    // blocks changes the four-lane netlist, so none is.
+    localparam logic stream_next = 1'b0;
+    localparam logic [WORD_W+PHASE_W-1:0] pair_q = '0;
+    localparam logic direct_first_q = 1'b0;
+    localparam logic [2*WORD_BEATS-1:0] half_ce = '0;
+    localparam logic [15:0] half_addr = '0;
   end
 
   // descriptor, taken with the first beat
@@ -320,7 +378,7 @@ module ifs_ref_fetch
 
   // Horizontal pass issue, oldest window first. A direct pass that loses
   // beats to an early last is padded to its full length so that the array
-  // always sees 92 words a pass.
+  // always sees PASS_WORDS words a pass.
   assign pad_valid = direct_active_q && complete_q[direct_slot_q] && !beat_stream_valid;
   assign stream_take = h_valid && h_ready;
   assign direct_take = stream_take && !read_pending[4];
@@ -351,7 +409,7 @@ module ifs_ref_fetch
         stored_active_q <= 1'b1;
         stored_slot_q <= issue_slot_q;
         stored_kernel_q <= next_kernel_q[issue_slot_q];
-      end else if (read_issue && (stored_count_q == 7'(LAST_BEAT))) begin
+      end else if (read_issue && (stored_count_q == 7'(PASS_WORDS - 1))) begin
         stored_active_q <= 1'b0;
       end
     end
@@ -371,14 +429,14 @@ module ifs_ref_fetch
       direct_count_q <= '0;
     end else begin
       direct_count_q <= direct_count_q + 7'd1;
-      if (direct_count_q == 7'(LAST_BEAT)) begin
+      if (direct_count_q == 7'(PASS_WORDS - 1)) begin
         direct_active_q <= 1'b0;
       end
     end
   end
 
-  // stored reads, one word a cycle at four lanes and every other cycle at two
-  if (LANES == 4) begin : g_pace4
+  // stored reads, one word a cycle at four and eight lanes and every other cycle at two
+  if (LANES != 2) begin : g_pace4
     assign read_issue = stored_active_q;
   end else begin : g_pace2
     logic pace_q;
@@ -412,8 +470,8 @@ module ifs_ref_fetch
   end
 
   // The stored-read select and slot drive every bit of the word mux. We keep
-  // five copies of each, one for each quarter of the word and one for the
-  // control fields, so that no copy drives more than about 16 mux inputs.
+  // five copies of each, one for each quarter of a beat's samples and one for
+  // the control fields, so that no copy drives more than about 16 mux inputs.
   // Each copy is its own scalar flop with keep, because synthesis folds equal
   // bits of one vector register and merges equal flops without it.
   for (genvar c = 0; c < 5; c++) begin : g_read_copy
@@ -436,36 +494,65 @@ module ifs_ref_fetch
     assign read_slot[c] = read_slot_q;
   end
 
-  // stream into the horizontal array
+  // the quarters of the odd beat at two beats a word
+  for (genvar c = 0; c < 4 * (WORD_BEATS - 1); c++) begin : g_read_copy_high
+    (* keep *) logic read_pending_q;
+    (* keep *) logic read_slot_q;
+
+    always_ff @(posedge clk) begin
+      if (port_reset) begin
+        read_pending_q <= 1'b0;
+      end else begin
+        read_pending_q <= read_issue;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_slot_q <= stored_slot_q;
+    end
+
+    assign read_pending[5 + c] = read_pending_q;
+    assign read_slot[5 + c] = read_slot_q;
+  end
+
+  // Stream into the horizontal array. At two beats a word the direct word is
+  // the held even beat below the odd beat in the beat register.
   for (genvar c = 0; c < 4; c++) begin : g_word
     localparam int LSB = c * WORD_SHARE;
 
     assign read_word[LSB +: WORD_SHARE] = read_slot[c] ? ram_rdata[1][LSB +: WORD_SHARE] : ram_rdata[0][LSB +: WORD_SHARE];
-    assign h_word[LSB +: WORD_SHARE] = read_pending[c] ? read_word[LSB +: WORD_SHARE] : beat_q[LSB +: WORD_SHARE];
+    assign h_word[LSB +: WORD_SHARE] = read_pending[c] ? read_word[LSB +: WORD_SHARE] : ((WORD_BEATS == 1) ? beat_q[LSB +: WORD_SHARE] : g_two_beats.pair_q[LSB +: WORD_SHARE]);
+  end
+
+  for (genvar c = 0; c < 4 * (WORD_BEATS - 1); c++) begin : g_word_high
+    localparam int LSB = c * WORD_SHARE;
+
+    assign read_word[WORD_W + LSB +: WORD_SHARE] = read_slot[5 + c] ? ram_rdata[1][64 + LSB +: WORD_SHARE] : ram_rdata[0][64 + LSB +: WORD_SHARE];
+    assign h_word[WORD_W + LSB +: WORD_SHARE] = read_pending[5 + c] ? read_word[WORD_W + LSB +: WORD_SHARE] : beat_q[LSB +: WORD_SHARE];
   end
 
   assign read_desc = read_slot[4] ? desc1_q : desc0_q;
 
   assign h_valid = read_pending[4] || beat_stream_valid || pad_valid;
-  assign h_first = read_pending[4] ? read_first_q : (beat_stream_valid && beat_first_q);
+  assign h_first = read_pending[4] ? read_first_q : ((WORD_BEATS == 1) ? (beat_stream_valid && beat_first_q) : g_two_beats.direct_first_q);
   assign h_slot = read_pending[4] ? read_slot[4] : direct_slot_q;
   assign h_kernel = read_pending[4] ? read_kernel_q : 2'd0;
-  assign h_phase = read_pending[4] ? read_desc[PHASE_W-1:0] : beat_q[WORD_W +: PHASE_W];
+  assign h_phase = read_pending[4] ? read_desc[PHASE_W-1:0] : ((WORD_BEATS == 1) ? beat_q[WORD_W +: PHASE_W] : g_two_beats.pair_q[WORD_W +: PHASE_W]);
 
-  // reference macros, one a slot
+  // reference memories, one a slot
   assign ram_wdata = {{(64 - WORD_W){1'b0}}, beat_q[WORD_W-1:0]};
 
   for (genvar s = 0; s < 2; s++) begin : g_ram
     assign ram_we[s] = beat_valid_q && !beat_hold && beat_store_q && (beat_slot_q == 1'(s));
-    assign ram_ce[s] = ram_we[s] || (read_issue && (stored_slot_q == 1'(s)));
-    assign ram_addr[s] = ram_we[s] ? {1'b0, beat_index_reg_q} : {1'b0, stored_count_q};
+    assign ram_ce[s] = (WORD_BEATS == 1) ? WORD_BEATS'(ram_we[s] || (read_issue && (stored_slot_q == 1'(s)))) : g_two_beats.half_ce[WORD_BEATS*s +: WORD_BEATS];
+    assign ram_addr[s] = (WORD_BEATS == 1) ? (ram_we[s] ? {1'b0, beat_index_reg_q} : {1'b0, stored_count_q}) : g_two_beats.half_addr[8*s +: 8];
 
     ifs_sram_ref u_ram (
       .clk(clk),
       .scan_en(scan_en),
       .ce(ram_ce[s]),
       .we(ram_we[s]),
-      .addr(ram_addr[s]),
+      .addr(ram_addr[s][ADDR_W-1:0]),
       .wdata(ram_wdata),
       .rdata(ram_rdata[s])
     );

@@ -1,5 +1,7 @@
 // Reference window memory, one 256x64 single-port macro behind its own clock gate
-module ifs_sram_ref (
+module ifs_sram_ref
+  import ifs_pkg::*;
+(
   input  logic        clk,
   input  logic        scan_en,
   input  logic        ce,
@@ -8,6 +10,12 @@ module ifs_sram_ref (
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
+
+  // This wrapper holds one beat a word. With two-beat words the module below
+  // does not exist, so elaboration stops here.
+  if (WORD_BEATS != 1) begin : g_word_size_mismatch
+    ifs_sram_ref_needs_one_beat_words u_stop ();
+  end
 
   logic macro_clk;
 

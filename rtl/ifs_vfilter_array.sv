@@ -23,7 +23,7 @@ module ifs_vfilter_array
   // intermediate macro reads
   output logic [5:0]                 rd_enable,
   output logic [6:0]                 rd_addr,
-  input  logic [6*64-1:0]            rd_data,
+  input  logic [6*INTER_WORD_W-1:0]  rd_data,
 
   // source read, one cycle ahead of the pixels
   output logic                       src_read,
@@ -76,7 +76,7 @@ module ifs_vfilter_array
   logic [GROUP_W-1:0] r1_group_q;
   logic [5:0] r1_macro_q;
   logic [META_W-1:0] r1_meta_q;
-  logic [63:0] select_word;
+  logic [INTER_WORD_W-1:0] select_word;
   logic [LANES*INTER_W-1:0] select_fields;
 
   // Registered read word. The stage valids and the read word drive lane
@@ -173,7 +173,7 @@ module ifs_vfilter_array
       end else begin
         row_q <= row_next;
         group_q <= group_next;
-        rd_addr_q <= {row_next, 2'(int'(group_next) * LANES / 4)};
+        rd_addr_q <= (WORD_BEATS == 2) ? {1'b0, row_next, group_next[0]} : {row_next, 2'(int'(group_next) * LANES / 4)};
         issue_last_q <= last_next;
         ready_q <= last_next;
         near_end_q <= near_end_next;
@@ -223,12 +223,46 @@ module ifs_vfilter_array
   always_comb begin
     select_word = '0;
     for (int m = 0; m < 6; m++) begin
-      select_word = select_word | (rd_data[m*64 +: 64] & {64{r1_macro_q[m]}});
+      select_word = select_word | (rd_data[m*INTER_WORD_W +: INTER_WORD_W] & {INTER_WORD_W{r1_macro_q[m]}});
     end
   end
 
+  // At eight lanes the macro select would drive 768 inputs of the read
+  // select, so it has four copies, one for each quarter of the word, and no
+  // copy drives more than 32 inputs. Each copy is its own scalar flop with
+  // keep, because synthesis merges equal flops without it.
   if (LANES == 4) begin : g_fields4
     assign select_fields = select_word;
+  end else if (LANES == 8) begin : g_fields8
+    localparam int SHARE = INTER_WORD_W / 4;
+
+    logic [INTER_WORD_W-1:0] share_word;
+
+    for (genvar c = 0; c < 4; c++) begin : g_share
+      logic [5:0] share_select;
+      logic [SHARE-1:0] share_bits;
+
+      for (genvar m = 0; m < 6; m++) begin : g_copy
+        (* keep *) logic macro_select_q;
+
+        always_ff @(posedge clk) begin
+          macro_select_q <= macro_q[m];
+        end
+
+        assign share_select[m] = macro_select_q;
+      end
+
+      always_comb begin
+        share_bits = '0;
+        for (int m = 0; m < 6; m++) begin
+          share_bits = share_bits | (rd_data[m*INTER_WORD_W + c*SHARE +: SHARE] & {SHARE{share_select[m]}});
+        end
+      end
+
+      assign share_word[c*SHARE +: SHARE] = share_bits;
+    end
+
+    assign select_fields = share_word;
   end else begin : g_fields2
     assign select_fields = r1_group_q[0] ? select_word[63:32] : select_word[31:0];
   end

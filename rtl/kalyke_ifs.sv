@@ -1,9 +1,10 @@
 // Kalyke-IFS: AV1 dual-filter interpolation search for 16x16 luma blocks
-`ifndef IFS_TOP
-`define IFS_TOP kalyke_ifs
+// The eight-lane derivative has a module name of its own, so that both variants can sit on one die.
+`ifdef KALYKE_IFS8
+module kalyke_ifs8
+`else
+module kalyke_ifs
 `endif
-
-module `IFS_TOP
   import ifs_pkg::*;
 (
   input  logic         clk,

@@ -1,6 +1,14 @@
 // Self-checking top-level testbench of Kalyke-IFS
 `timescale 1ns/1ps
 
+// DUT module and the lane count that its ID must report
+`ifndef IFS_DUT
+`define IFS_DUT kalyke_ifs
+`endif
+`ifndef IFS_LANES
+`define IFS_LANES 4
+`endif
+
 // Loops carry unroll_disable because Verilator would otherwise unroll them
 // into C++ too large to build quickly.
 module kalyke_ifs_tb;
@@ -63,7 +71,7 @@ module kalyke_ifs_tb;
   logic apb_pready;
   logic apb_pslverr;
 
-  kalyke_ifs dut (
+  `IFS_DUT dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -1182,7 +1190,7 @@ module kalyke_ifs_tb;
     apb_read(ADDR_ID, id);
     lanes = id[7:0];
     if (id[31:8] !== 24'h4B4901) fail($sformatf("ID %08h, expected 4B4901xx", id));
-    if (lanes != 2 && lanes != 4) fail($sformatf("ID lane count %0d, expected 2 or 4", lanes));
+    if (lanes != `IFS_LANES) fail($sformatf("ID lane count %0d, expected %0d", lanes, `IFS_LANES));
   endtask
 
 

@@ -610,3 +610,120 @@ def test_workload_results_do_not_depend_on_revision():
         results, expected = replay_vectors("ifs_workload.hex", revision)
         assert results == expected
         assert not any(m.result_tag_mismatch(word) for word in results)
+
+
+# lane count
+
+@pytest.mark.parametrize("lanes, passes, interval, latency, interval_limit, latency_limit", [
+    (4, 92, 471, 496, 480, 520),
+    (8, 46, 241, 266, 250, 290),
+])
+def test_schedule_at_each_lane_count(lanes, passes, interval, latency, interval_limit, latency_limit):
+    assert m.pass_cycles(lanes) == passes
+    assert m.block_interval(lanes) == interval
+    assert m.result_latency(lanes) == latency
+    assert m.block_interval_limit(lanes) == interval_limit
+    assert m.result_latency_limit(lanes) == latency_limit
+    # At either count a register between the intermediate read and the stage-1 decision may add at most 9 cycles.
+    assert interval_limit - interval == 9
+    assert latency_limit - latency == 24
+
+
+def test_two_lane_limits_and_no_table():
+    assert (m.pass_cycles(2), m.block_interval_limit(2), m.result_latency_limit(2)) == (184, 940, 980)
+    with pytest.raises(ValueError):
+        m.block_interval(2)
+    with pytest.raises(ValueError):
+        m.result_latency(2)
+
+
+@pytest.mark.parametrize("lanes", [0, 1, 3, 5, 6, 16])
+def test_unsupported_lane_counts_are_refused(lanes):
+    for figure in (m.block_interval_limit, m.result_latency_limit, m.pass_cycles, m.word_beats):
+        with pytest.raises(ValueError):
+            figure(lanes)
+    with pytest.raises(ValueError):
+        m.id_value(m.REVISION_B, lanes)
+
+
+def test_id_value_at_eight_lanes():
+    assert m.id_value(m.REVISION_B, 8) == 0x4B49_0208
+    assert m.id_value(m.REVISION_A, 8) == 0x4B49_0108
+    assert m.id_value(m.REVISION_B, 4) == 0x4B49_0200 + 4
+
+
+def test_lane_counts_match_rtl_package():
+    text = (ROOT / "rtl" / "ifs_pkg.sv").read_text()
+    supported = re.search(r"LANES_SUPPORTED = ([^;]*);", text)[1]
+    assert tuple(int(count) for count in re.findall(r"LANES == (\d+)", supported)) == m.LANE_COUNTS
+    assert "WORD_BEATS = (LANES == 8) ? 2 : 1;" in text
+
+
+@pytest.mark.parametrize("lanes, beats_a_word, words", [(4, 1, 92), (8, 2, 46)])
+def test_reference_words(lanes, beats_a_word, words):
+    rng = random.Random(41)
+    window = random_window(rng)
+    beats = m.pack_window(window, [rng.getrandbits(64) for _ in range(92)])
+    stored = m.reference_words(beats, lanes)
+    assert m.word_beats(lanes) == beats_a_word and len(stored) == words
+    assert all(word >> (60 * beats_a_word) == 0 for word in stored)
+    # sample x[r][c] at word (4r + c // 6) / beats a word, in its beat's 60 bits
+    for r in range(23):
+        for c in range(24):
+            address, part = m.reference_place(4 * r + c // 6, lanes)
+            assert address == (4 // beats_a_word) * r + c // (6 * beats_a_word)
+            assert (stored[address] >> (60 * part + 10 * (c % 6))) & 1023 == window[r][c]
+
+
+def test_reference_places_at_eight_lanes():
+    assert [m.reference_place(beat, 8) for beat in (0, 1, 2, 90, 91)] == [(0, 0), (0, 1), (1, 0), (45, 0), (45, 1)]
+    assert [m.reference_place(beat, 4) for beat in (0, 1, 91)] == [(0, 0), (1, 0), (91, 0)]
+    beats = list(range(1, 93))
+    assert m.reference_words(beats, 8)[45] == 91 | 92 << 60
+    with pytest.raises(ValueError):
+        m.reference_place(92, 8)
+
+
+@pytest.mark.parametrize("lanes, columns, words", [(4, 4, 92), (8, 8, 46)])
+def test_intermediate_words(lanes, columns, words):
+    rng = random.Random(42)
+    inter = m.hfilter(random_window(rng), 2, 8)
+    assert any(value < 0 for row in inter for value in row)
+    stored = m.intermediate_words(inter, lanes)
+    assert m.word_columns(lanes) == columns and len(stored) == words
+    assert all(word >> (16 * columns) == 0 for word in stored)
+    for r in range(23):
+        for g in range(16 // columns):
+            address = m.intermediate_address(r, g, lanes)
+            assert address == (16 // columns) * r + g
+            for j in range(columns):
+                field = (stored[address] >> (16 * j)) & 0xFFFF
+                assert field - (field >> 15 << 16) == inter[r][columns * g + j]
+
+
+def test_intermediate_address_at_eight_lanes():
+    assert [m.intermediate_address(r, g, 8) for r, g in ((0, 0), (0, 1), (1, 0), (22, 1))] == [0, 1, 2, 45]
+    assert m.intermediate_address(22, 3, 4) == 91
+    with pytest.raises(ValueError):
+        m.intermediate_address(0, 2, 8)
+
+
+@pytest.mark.parametrize("lanes, columns, words", [(4, 4, 64), (8, 8, 32)])
+def test_source_words(lanes, columns, words):
+    rng = random.Random(43)
+    source = random_source(rng)
+    beats = m.pack_source(source, 0xBEEF, [rng.getrandbits(64) for _ in range(64)])
+    stored = m.source_words(beats, lanes)
+    assert len(stored) == words
+    for r in range(16):
+        for g in range(16 // columns):
+            address = (16 // columns) * r + g
+            assert m.source_word_samples(stored[address], lanes) == source[r][columns * g: columns * (g + 1)]
+
+
+def test_source_places_by_half():
+    assert [m.source_place(half, beat, 8) for half, beat in ((0, 0), (0, 1), (0, 63), (1, 0), (1, 63))] == \
+        [(0, 0), (0, 1), (31, 1), (32, 0), (63, 1)]
+    assert [m.source_place(half, beat, 4) for half, beat in ((0, 63), (1, 0), (1, 63))] == [(63, 0), (64, 0), (127, 0)]
+    with pytest.raises(ValueError):
+        m.source_place(2, 0, 8)
