@@ -164,6 +164,30 @@ for inst in macros:
 report(not bad, "macro keep-out", f"every macro has a halo or a {halo_setting:g} um row-free margin on all four sides"
        if not bad else "no keep-out: " + listed(bad))
 
+# Macro pins face logic or a channel. The strip in front of a macro's pin edge, as deep as the narrowest
+# channel that we draw (11 um at four lanes), must hold no other macro, so no pin edge faces a macro's back.
+FRONT = int(round(10.0 * dbu))
+bad = []
+for inst in macros:
+    box = inst.getBBox()
+    pins = [iterm.getBBox() for iterm in inst.getITerms()
+            if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getMTerm().getMPins()]
+    if not pins:
+        bad.append(f"{inst.getName()} has no signal pins")
+        continue
+    centre = sum((pin.xMin() + pin.xMax()) / 2 for pin in pins) / len(pins)
+    west = abs(centre - box.xMin()) < abs(centre - box.xMax())
+    front = (box.xMin() - FRONT, box.yMin(), box.xMin(), box.yMax()) if west else \
+            (box.xMax(), box.yMin(), box.xMax() + FRONT, box.yMax())
+    for other in macros:
+        if other is inst:
+            continue
+        o = other.getBBox()
+        if o.xMin() < front[2] and o.xMax() > front[0] and o.yMin() < front[3] and o.yMax() > front[1]:
+            bad.append(f"{inst.getName()} ({'west' if west else 'east'} pins) faces {other.getName()}")
+report(not bad, "macro pin sides", f"no macro within {FRONT / dbu:g} um in front of another's pin edge"
+       if not bad else listed(bad))
+
 # pins by edge and layer
 EDGES = (("ref_", "west"), ("src_", "north"), ("res_", "east"), ("apb_", "south"), ("scan_", "south"))
 SOUTH_CONTROLS = {"clk", "pclk", "rst_n", "presetn", "test_mode"}
