@@ -171,6 +171,11 @@ IFS8_TARGETS := $(addprefix ifs8-,$(IFS8_STAGES))
 $(IFS8_TARGETS): ifs8-%: ifs8-src
 	$(MAKE) BUILD=$(IFS8_DIR) VARIANT=ifs8 $*
 
+# The derivative to GDS and its whole sign-off run. Its faults check also runs each own check on the clean build.
+.PHONY: ifs8-signoff
+ifs8-signoff: ifs8-gds
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/kalyke_ifs8.toml --out $(IFS8_DIR)/signoff
+
 # CI: .ci/run installs the tools and runs this target. The design and bench checks run once for the base,
 # at the 1.125 GHz configuration, once for revision B on the patched copy, which fails where a patch no
 # longer applies, and once for the eight-lane derivative; the lock check of both grades runs with their early

@@ -1,6 +1,10 @@
 // Four-state run: no control output is unknown once its domain has left reset
 `timescale 1ns/1ps
 
+`ifndef IFS_DUT
+`define IFS_DUT kalyke_ifs
+`endif
+
 module four_state_tb;
 
   localparam real CLK_PERIOD = 0.889;
@@ -37,7 +41,7 @@ module four_state_tb;
   logic apb_pready;
   logic apb_pslverr;
 
-  kalyke_ifs dut (.*);
+  `IFS_DUT dut (.*);
 
   always #(CLK_PERIOD / 2) clk = !clk;
   always #(PCLK_PERIOD / 2) pclk = !pclk;

@@ -5,7 +5,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
-netlist=${NETLIST:-$build/final/kalyke_ifs.v}
+# DUT names the netlist's top module, such as the derivative's kalyke_ifs8.
+dut=${DUT:-kalyke_ifs}
+netlist=${NETLIST:-$build/final/$dut.v}
 chains=${CHAINS:-$build/cts/chains.tsv}
 out=${CHECK_OUT:-$build/checks/scan_shift}
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
@@ -34,7 +36,7 @@ done >> "$out/clock_gates.v"
 lengths=$(awk -F'\t' '$1 ~ /^[0-9]+$/ && $4 ~ /^SDFH/ { count[$1]++ } END { for (k = 0; k < 8; k++) printf "+length%d=%d ", k, count[k] }' "$chains")
 echo "expected $lengths"
 
-iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb \
+iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb -DIFS_DUT="$dut" \
   "$out/cells.v" "$out/clock_gates.v" sim/macros/*.sv "$netlist" checks/scan_shift_tb.sv
 timeout 1800 vvp -n "$out/scan_shift.vvp" $lengths | tee "$out/scan_shift.log"
 grep -q "^scan_shift: 0 failed" "$out/scan_shift.log"

@@ -1,6 +1,10 @@
 // Shift simulation through every scan chain of the final netlist
 `timescale 1ns/1ps
 
+`ifndef IFS_DUT
+`define IFS_DUT kalyke_ifs
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -37,7 +41,7 @@ module scan_shift_tb;
   logic apb_pready;
   logic apb_pslverr;
 
-  kalyke_ifs dut (.*);
+  `IFS_DUT dut (.*);
 
   // tester clocks, in phase
   always #(PERIOD / 2) clk = !clk;

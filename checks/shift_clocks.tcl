@@ -13,7 +13,8 @@ foreach flavour {LVT SLVT} {
     lappend libs {*}[glob $kit/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${flavour}_SS_nldm_2*.lib.gz] \
         $kit/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
+# the macros of the four-lane block and of the eight-lane derivative
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
     lappend libs $kit/$macro.lib
 }
 foreach lib $libs {
@@ -21,7 +22,8 @@ foreach lib $libs {
 }
 read_db $::env(CHECK_DB)
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
-read_sdc constraints/kalyke_ifs_shift.sdc
+# the shift mode of the design in the database, kalyke_ifs or kalyke_ifs8
+read_sdc constraints/[[ord::get_db_block] getName]_shift.sdc
 
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 if {![llength $scan_flops]} {

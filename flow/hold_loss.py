@@ -2,9 +2,12 @@
 
 import argparse
 import csv
+import re
 import statistics
 import sys
 
+# A macro pin: u_macro at four lanes, u_macro_low and u_macro_high of the wide wrappers and g_high.u_macro at eight
+SRAM_PIN = re.compile(r"u_macro(_low|_high)?/")
 CLASSES = ("scan input", "port input", "test control", "scan hop, one leaf", "scan hop, two leaves", "SRAM input", "functional")
 
 
@@ -40,7 +43,7 @@ def path_class(endpoint, row):
         if row["launch"] == row["capture"]:
             return "scan hop, one leaf"
         return "scan hop, two leaves"
-    if "u_macro/" in endpoint:
+    if SRAM_PIN.search(endpoint):
         return "SRAM input"
     return "functional"
 

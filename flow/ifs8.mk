@@ -28,6 +28,7 @@ PDN_SCRIPT := flow/ifs8/pdn.tcl
 
 # placement
 SLICE_SCRIPT := flow/ifs8/slices.py
+export SLICE_SITES := $(BUILD)/slices/sites.csv
 # spare regions about 27 um on a side, as at four lanes
 export SPARE_BINS := 8x5
 export FLOW_SDC := constraints/kalyke_ifs8_impl.sdc

@@ -1,6 +1,8 @@
-# Setup slack by path class on a routed database, at the slow corner alone, with extracted parasitics
+# Setup slack by path class on a routed database with extracted parasitics, or a placed one, at the slow corner alone
 #
-# Times are in the SDC's unit (ps). Environment: STAGE_INPUT (database), SPEF (its slow-corner parasitics), CHECK_SDC (the mode's SDC),
+# Times are in the SDC's unit (ps). Environment: STAGE_INPUT (database), SPEF (its slow-corner parasitics, or empty for
+# a database before the clock tree, which is timed with ideal clocks on placement estimates from TECH_RC and
+# CLOCK_WIRE_LAYER), CHECK_SDC (the mode's SDC),
 # SLOW_LIBS and MACRO_LIBS (Liberty), OUT (report file), and optionally WORST (paths shown for each class, 3) and
 # SLACK_MAX (ps, 0: the endpoints whose slack is below it are classed). Each such endpoint is put in one class: port in, port out, SRAM input, SRAM output, clock-gate enable, or
 # register to register by the unit of the capturing register. For the worst paths of each class the report gives
@@ -12,14 +14,31 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(STAGE_INPUT)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
+set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$extracted} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(TECH_RC)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+set ::clock_tree_built $extracted
 read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+if {$extracted} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 set worst_count [expr {[info exists ::env(WORST)] ? $::env(WORST) : 3}]
 set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
-set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
+# the SRAM masters of the database, nine macros of three kinds at four lanes and eighteen of two at eight
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_masters [lsort -unique $macro_masters]
 
 proc instance_of {pin} {
   set name [get_full_name $pin]
@@ -87,8 +106,12 @@ proc path_split {path} {
   return [list $cell $wire]
 }
 
-# Clock arrival at the clock pin of a register or macro, late for a launch and early for a capture, or "".
+# Clock arrival at the clock pin of a register or macro, late for a launch and early for a capture, or "" for a
+# port or an ideal clock.
 proc clock_arrival {instance which} {
+  if {!$::extracted} {
+    return ""
+  }
   foreach name {CLK clk wclk rclk} {
     set clock_pin [get_pins -quiet $instance/$name]
     if {$clock_pin ne ""} {
@@ -166,8 +189,9 @@ foreach row [lsort -real -index 2 $rows] {
       set capture [clock_arrival [instance_of [get_pins [dict get $record end]]] arrival_min_rise]
     }
     set launch [dict get $record launch]
-    set launch [expr {$launch eq "" ? "port" : [format "%.1f" $launch]}]
-    set capture [expr {$capture eq "" ? "port" : [format "%.1f" $capture]}]
+    set clock [expr {$extracted ? "port" : "ideal"}]
+    set launch [expr {$launch ne "" ? [format "%.1f" $launch] : [dict get $record start_is_port] ? "port" : $clock}]
+    set capture [expr {$capture ne "" ? [format "%.1f" $capture] : [dict get $record end_is_port] ? "port" : $clock}]
     puts $out [format "  %7.1f  %s -> %s" [dict get $record slack] \
       [dict get $record start] [dict get $record end]]
     puts $out [format "           launch %s, capture %s, cells %.1f, wires %.1f" \

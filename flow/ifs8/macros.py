@@ -115,22 +115,26 @@ south_origin = snap_y(core_y0, True)
 north_origin = snap_y(core_y1 - 3 * ram_height, False)
 columns_of_six = north_origin >= south_origin + 3 * ram_height
 
-# The four-lane channel, 11.0 um wide, held the 64-bit read select of six macros along a 102.6 um core, and
-# its cells took 29% of it at placement. A channel between columns of six holds the select of both halves
-# along one core height, so it is widened in proportion to the bits for each micron of its length.
-halves_in_channel = 2 if columns_of_six else 1
-channel = um(11.0 * max(1.0, halves_in_channel * 102.6 / (core_height / dbu)))
+# The channel holds the read select, its register and the write fanout, about a fifth of its area. Placement
+# fills any room left in it with lane logic, whose wires then cross the macro columns, where only M6 runs
+# east to west: a first channel of 17.84 um took 950 um2 of vertical lane logic and overflowed global
+# routing over the slot 1 column. It keeps 13 um, a little over the four-lane 11 um for twice the bits.
+channel = um(13.0)
 column_count = 2 if columns_of_six else 4
 block_width = column_count * ram_width + column_count // 2 * channel
 
 # The strip west of the references holds the ref_ port flops, the skid buffer and the fetch control, which
 # do not grow with the lanes, so it keeps its four-lane width of 8.96 um. The lane logic takes the rest of
-# the free width in its four-lane shares: 36.90 um for the horizontal array, 36.09 um for the vertical
-# array and 14.00 um for the distortion lanes.
+# the free width in proportion to each array's cell area in the trial synthesis by unit (3,368 um2 for the
+# horizontal array, 5,175 for the vertical and 1,575 for the distortion lanes), so that no array spills
+# across a macro column. The four-lane shares gave the vertical array 0.77 of its strip and the horizontal
+# one 0.44.
+HORIZONTAL_SHARE = 3368.0 / 10118.0
+VERTICAL_SHARE = 5175.0 / 10118.0
 fetch = um(8.96)
 free = core_width - fetch - ram_width - block_width - source_width
 reference_x = snap_x(core_x0 + fetch)
-intermediate_x = snap_x(reference_x + ram_width + 36.90 / 86.99 * free)
+intermediate_x = snap_x(reference_x + ram_width + HORIZONTAL_SHARE * free)
 
 # Intermediate columns west to east. Each pair faces a channel, and in four columns the low pair stands
 # back to back with the high pair, since neither shows pins on that side.
@@ -140,7 +144,7 @@ for column in range(1, column_count):
         column_x.append(snap_x(column_x[-1] + ram_width + channel))
     else:
         column_x.append(snap_x(column_x[-1] + ram_width, True))
-source_x = snap_x(column_x[-1] + ram_width + 36.09 / 86.99 * free)
+source_x = snap_x(column_x[-1] + ram_width + VERTICAL_SHARE * free)
 
 # References: one stack of four at the west, pins facing east toward the horizontal array, centred on the
 # ref_ pins at the middle of the west edge. The two low halves are stacked together, and so are the high
