@@ -178,7 +178,7 @@ ifs8-signoff: ifs8-gds
 
 # CI: .ci/run installs the tools and runs this target. The design and bench checks run once for the base,
 # at the 1.125 GHz configuration, once for revision B on the patched copy, which fails where a patch no
-# longer applies, and once for the eight-lane derivative; the lock check of both grades runs with their early
+# longer applies, and once for the eight-lane derivative with its coverage and mutants; the lock check of both grades runs with their early
 # checks below, so that no run consists of the lock check alone, which judges nothing where the lock is not
 # beside the checkout. The derivative's flow runs to its stitched database, as the base's does.
 CI_OUT := $(BUILD)/ci
@@ -194,12 +194,13 @@ ci:
 	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(STITCH_DB) --floorplan-db $(FLOORPLAN_DB) --settings flow/settings.mk
 	CHECK_DB=$(STITCH_DB) $(OPENROAD) -exit checks/shift_clocks.tcl
 	$(MAKE) ifs8-src
-	signoff run signoff/kalyke_ifs8.toml --only lock,design,bench -j 4 --out $(IFS8_DIR)/ci/signoff
+	signoff run signoff/kalyke_ifs8.toml --only lock,design,bench,coverage,mutants -j 4 --out $(IFS8_DIR)/ci/signoff
 	$(MAKE) ifs8-ci-flow
 	$(MAKE) ifs8-stitch
 	signoff run signoff/kalyke_ifs8.toml --early $(IFS8_DIR)/stitch/$(IFS8_TOP).odb --out $(IFS8_DIR)/ci/early
 	$(OPENROAD_PY) -exit checks/floorplan_check.py --db $(IFS8_DIR)/stitch/$(IFS8_TOP).odb \
 	  --floorplan-db $(IFS8_DIR)/floorplan/$(IFS8_TOP).odb --settings flow/settings.mk flow/ifs8.mk
+	CHECK_DB=$(IFS8_DIR)/stitch/$(IFS8_TOP).odb $(OPENROAD) -exit checks/shift_clocks.tcl
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/slices $(BUILD)/gpl $(BUILD)/spares $(BUILD)/place $(BUILD)/ci
