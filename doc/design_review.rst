@@ -311,8 +311,9 @@ single-port conflicts between slots, pairs and kernels, the macro area of
 The two hand-offs of the latency table might seem to belong in the interval,
 but the four-lane table has the same hand-offs and run workload measures 471 =
 5 x 92 + 11 cycles there, so they lie outside the steady state. DR-10 to DR-15
-are in the plan. The fixes of DR-16 to DR-22 are still to be made in the
-Specification, and none of the eight-lane runs below has been run yet.
+are in the plan, and the fixes of DR-16 to DR-22 are now in the
+Specification. The last column names the run that covers each row, with its
+record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -330,11 +331,13 @@ Specification, and none of the eight-lane runs below has been run yet.
        0x4B49_0108 with bit 46 always 0, and folding the patches into rtl/
        would change the four-lane netlist.
      - The derivative is built from a copy of rtl/ with the revision B
-       patches applied, at ``IFS_LANES`` = 8 and ``IFS_TOP`` =
-       ``kalyke_ifs8``. The logic that eight lanes add is empty at four lanes.
-     - comparison of the four-lane synthesized netlist with release 1.4's,
-       and the patched testbench on the derivative's RTL and netlists with ID
-       0x4B49_0208 and bit 46 checked (to be run)
+       patches applied, at ``IFS_LANES`` = 8 and with the define
+       ``KALYKE_IFS8``. The logic that eight lanes add is empty at four lanes.
+     - the four-lane synthesized netlist is byte-identical to release 1.4's
+       (ifs8-rtl-freeze); the patched testbench passes on the derivative's RTL
+       with ID 0x4B49_0208 and bit 46 checked in every result (ifs8-bench).
+       Its synthesized and routed netlists are simulated by the gatesim check
+       of the first full pass (ifs8-first-pass)
    * - DR-11
      - serious
      - The locked testbench instantiates ``kalyke_ifs`` and fails any ID other
@@ -344,7 +347,7 @@ Specification, and none of the eight-lane runs below has been run yet.
        a define, and nothing else in it changes. The revision B testbench
        patch checks the ID from the lane count.
      - all 12 testbench runs of ``kalyke_ifs8`` on its RTL, each reporting
-       ``lanes`` 8, with the testbench's diff in their run record (to be run)
+       ``lanes`` 8, with the testbench's diff in their record (ifs8-bench)
    * - DR-12
      - serious
      - One fakeram_256x128 for each window slot uses 46 of its 256 words, and
@@ -356,9 +359,10 @@ Specification, and none of the eight-lane runs below has been run yet.
        1,445 um2 and stack to 86.4 um at the west with their pins facing
        east. Every macro is stacked with its pins facing logic or a channel,
        never the back of another macro.
-     - the floorplan check on the derivative's floorplan (stacked macros, pins
-       facing logic or a channel) and the macro area in the trial synthesis
-       record (to be run)
+     - the floorplan check on the derivative's floorplan, whose item ``macro
+       pin sides`` fails on a macro moved in front of another's pins
+       (ifs8-placement), and the macro area of 6,246.6 um2
+       (ifs8-trial-synthesis)
    * - DR-13
      - serious
      - If beats were collected in pairs into 128-bit words, a malformed window
@@ -369,7 +373,8 @@ Specification, and none of the eight-lane runs below has been run yet.
        each half with its own chip enable and clock gate, and ``b`` restarts
        after ``ref_last`` and after a core reset. No beat waits for a partner.
      - run framing at eight lanes, with windows of 1, 50, 91, 93 and 130 beats
-       each followed by good windows, checked against the model (to be run)
+       each followed by good windows, checked against the model; a fetch that
+       paired beats by arrival order fails it (ifs8-bench)
    * - DR-14
      - minor
      - Added pipeline registers were bounded by the latency margin of 24
@@ -378,8 +383,9 @@ Specification, and none of the eight-lane runs below has been run yet.
        interval, and that leaves only 9 cycles (241 against 250).
      - At most nine cycles can be added on that path, which gives 284 cycles
        of latency.
-     - run workload at eight lanes, ``block_interval_cycles`` within 250, and
-       run latency within 290 (to be run)
+     - runs workload and latency at eight lanes: interval 241 cycles, latency
+       264 cycles (ifs8-bench). The eight-square sum was split over the sum
+       and accumulate stages, so no cycle was added
    * - DR-15
      - minor
      - Source blocks placed in the source memory by tag parity would read the
@@ -387,8 +393,9 @@ Specification, and none of the eight-lane runs below has been run yet.
        merged source block 7 and source block 9 take different halves while
        windows 7 and 9 share a slot.
      - The source halves are taken in arrival order, as at four lanes.
-     - the tag slips of run framing at eight lanes, checked against the model
-       (to be run)
+     - the tag slips of run framing at eight lanes, checked against the
+       model; a cost unit that read the half by window slot fails it
+       (ifs8-bench)
    * - DR-16
      - minor
      - The eight-lane rule puts source beat ``b`` at word 32 x half + ``b/2``
@@ -398,9 +405,11 @@ Specification, and none of the eight-lane runs below has been run yet.
      - The rule states, as the Interface page's framing does, that only the
        first 64 beats of a block are stored and that beat 0 follows
        ``src_last`` or a core reset.
-     - run framing at eight lanes with source blocks of 63, 65 and 128 beats
-       sent while the other half holds a block under search, each followed by
-       good blocks (to be run)
+     - run framing at eight lanes sends source blocks of 1, 33, 63, 65 and 100
+       beats, each followed by good blocks (ifs8-bench). Each is drained
+       before the next, so no run sends a long block while the other half is
+       under search. That case is not run, and the locked stimulus would need
+       to change for it
    * - DR-17
      - minor
      - Two four-lane builds come from rtl/, the revision A base and the
@@ -411,8 +420,9 @@ Specification, and none of the eight-lane runs below has been run yet.
      - The patches are applied with no fuzz, and a fuzzy or rejected hunk
        fails the build. Both four-lane netlists are compared with release
        1.4's.
-     - comparison of the revision A and revision B four-lane synthesized
-       netlists with release 1.4's (to be run)
+     - both four-lane synthesized netlists, the base's and the ECO's, are
+       byte-identical to those of the release 1.4 build (ifs8-rtl-freeze), and
+       the patches apply with ``--fuzz=0``
    * - DR-18
      - minor
      - With four columns of three, each of the two channels holds three of the
@@ -423,8 +433,8 @@ Specification, and none of the eight-lane runs below has been run yet.
      - Where that arrangement is chosen, each channel holds a registered 3:1
        select and a 2:1 select by window parity follows them. The cycle
        counts among the nine of DR-14.
-     - the floorplan check on the derivative's floorplan, and runs workload
-       and latency at eight lanes (to be run)
+     - not chosen: the trial outline holds two columns of six with one
+       channel (ifs8-trial-synthesis)
    * - DR-19
      - minor
      - The plan gives the pin side of the reference stack and of the
@@ -434,7 +444,7 @@ Specification, and none of the eight-lane runs below has been run yet.
      - The register files are placed in R0, with their pins facing west
        toward the distortion lanes.
      - the floorplan check (macro orientation and pin sides) on the
-       derivative's floorplan (to be run)
+       derivative's floorplan (ifs8-placement)
    * - DR-20
      - minor
      - The word table gives a packed reference word with beat ``2w+1`` in
@@ -445,14 +455,14 @@ Specification, and none of the eight-lane runs below has been run yet.
        for the horizontal array is bits 59:0 of the high macro above bits 59:0
        of the low one.
      - runs framing and workload at eight lanes, bit-exact against the model
-       (to be run)
+       (ifs8-bench)
    * - DR-21
      - minor
      - The plan's own figures give 41,052 x (0.15 + 2 x 0.85) = 75,946 cells,
        not 75,000.
      - The Specification gives about 76,000. The planned 75,000 of the
        sign-off limits stays, since the size check allows 1.5 times it.
-     - cell count in the trial synthesis record (to be run)
+     - 71,931 cells in the trial synthesis (ifs8-trial-synthesis)
    * - DR-22
      - minor
      - The schedule says that a block's horizontal passes take at most 184

@@ -821,9 +821,10 @@ what this section changes.
 
 rtl/ stays at revision A for the four-lane base, so the derivative is built
 from a copy of rtl/ with the revision B patches of eco/ applied, at
-``IFS_LANES`` = 8 and ``IFS_TOP`` = ``kalyke_ifs8`` (Design review, DR-10).
-Its file list takes the reference and source wrappers from rtl/wide/, which
-have the module names and ports of the four-lane ones. The logic that eight
+``IFS_LANES`` = 8, with the define ``KALYKE_IFS8`` naming the top module
+``kalyke_ifs8`` (Design review, DR-10). Its file list takes the reference and
+source wrappers and the SRAM gate check from rtl/wide/ and sim/checks/wide/,
+which have the module names of the four-lane ones. The logic that eight
 lanes add is empty at four lanes, so the four-lane netlist does not change.
 
 Words and macros
@@ -935,10 +936,10 @@ words a row, one for each group of eight columns. A vertical pass runs through
 the two groups in turn, rows 0 to 22 in each, and each word read gives one
 field to each of the eight lanes. The distortion lanes read the matching
 source word for each valid output row. ``H(0)`` on the incoming beats is
-paced by the port at one word every two beats, so it takes 92 cycles, while
-``H(1)`` and ``H(2)`` take 46 each. A block's horizontal passes
-therefore take at most 184 cycles, and the horizontal array still runs ahead
-of the vertical one.
+paced by the port at one word every two beats, so it takes 92 cycles when a
+beat arrives every cycle, while ``H(1)`` and ``H(2)`` take 46 each. A block's
+horizontal passes then take 184 cycles, and the horizontal array still runs
+ahead of the vertical one.
 
 .. list-table::
    :header-rows: 1
@@ -999,10 +1000,13 @@ facing the back of another. The four reference macros stack to 86.4 um at the
 west, behind the ``ref_`` port flops, with their pins facing east. The twelve
 intermediate macros form columns by window parity whose pins face a channel
 that holds the write fanout, the addresses and the registered 128-bit read
-select. Two columns of six are 129.6 um tall. Where the core leaves too
-little height for them and their halos, four columns of three (64.8 um) face
-two channels instead. The two register files stack to 56.0 um at the
-north-east, below the ``src_`` pins. The eight lanes sit side by side north
+select. Two columns of six are 129.6 um tall, and the core of the trial
+outline holds them, so the derivative has one channel. The arrays share the
+free width in proportion to their cell area, so that none spills into the
+channel, whose wires would then have to cross a macro column on M6 (run
+record of the floorplan and placement). The two register files stack to
+56.0 um at the north-east, below the ``src_`` pins, in R0 with their pins
+facing west toward the distortion lanes. The eight lanes sit side by side north
 to south in both filter arrays and in the distortion lanes, and the slice
 script places them as at four lanes. Pins keep their edges, layers and bit
 order, and the macro positions are those of the derivative's floorplan
@@ -1026,7 +1030,8 @@ behind the DLLx1 lockup latch. The spare gates come in the groups of 15 of
 chain holds at least five spare scan flops on ``clk``.
 
 The derivative was planned at 75,000 cells, because the lane units were about
-85% of the four-lane trial synthesis and they double. Its cell count,
+85% of the four-lane trial synthesis and they double (41,052 x 1.85 gives
+about 76,000; the size check allows 1.5 times the plan). Its cell count,
 outline, chain lengths, spare counts and timing are measured and kept in its
 run records in runs/. Figures that rest on the abstract SRAM models are
 estimates.

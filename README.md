@@ -121,18 +121,19 @@ assumes the bump grid of the configuration; only R0 was analysed; no ATPG patter
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file; `ifs_pkg` holds LANES and the AV1 kernel tables |
-| sim/macros/ | simulation models of the three SRAM macros, with the kit's pin names |
-| sim/checks/ | the SRAM gate check, bound into the memory wrappers |
-| tb/ | the top-level self-checking bench (revision A; locked) |
-| eco/ | revision B: the RTL patch and the bench patch, which make applies to a copy in build/eco/src |
+| rtl/ | SystemVerilog, one module per file; `ifs_pkg` holds LANES (the build's `IFS_LANES`, 4 by default) and the AV1 kernel tables |
+| rtl/wide/ | the reference and source wrappers of the eight-lane macro set, with the module names of the four-lane ones |
+| sim/macros/ | simulation models of the SRAM macros of both macro sets, with the kit's pin names |
+| sim/checks/ | the SRAM gate check, bound into the memory wrappers (sim/checks/wide/ for the eight-lane wrappers) |
+| tb/ | the top-level self-checking bench (revision A; the DUT and lane count come from defines) |
+| eco/ | revision B: the RTL patch and the bench patch, which make applies to copies in build/eco/src and, for the derivative, build/ifs8/src |
 | model/ | the bit-exact Python reference model |
 | tests/ | model tests, generated vectors (tests/cases/) and the planted faults that show our own checks failing (tests/faults/) |
-| constraints/ | SDC: the flow's (`kalyke_ifs_impl.sdc`, which reads the shared `kalyke_ifs_flow.sdc`), and one per sign-off mode (`func`, `shift`) and grade (`1g25_` for 1.25 GHz) |
-| flow/ | our OpenROAD stages, settings by stage, and Python on OpenDB for floorplan, pins, slices, port flops, spare cells, scan, the ECO and the GDS |
+| constraints/ | SDC: the flow's (`kalyke_ifs_impl.sdc`, which reads the shared `kalyke_ifs_flow.sdc`), and one per sign-off mode (`func`, `shift`) and grade (`1g25_` for 1.25 GHz); the same set for the derivative (`kalyke_ifs8_*`) |
+| flow/ | our OpenROAD stages, settings by stage, and Python on OpenDB for floorplan, pins, slices, port flops, spare cells, scan, the ECO and the GDS; flow/ifs8.mk and flow/ifs8/ hold the derivative's settings and its floorplan, pin, grid and slice scripts, flow/derivative.mk its source |
 | checks/ | our own checks: floorplan and scan targets, shift clocks, four-state, scan shift, slices, SLVT share, port isolation, hand-off SDC, LEF and Liberty |
 | views/ | generated hand-off files kept in the repository: the mode SDCs of both grades, the scan chain table and the spare cell table |
-| signoff/ | the sign-off configurations of the base and of the ECO at both grades, the specification's limits for each, and the pending list |
+| signoff/ | the sign-off configurations of the base and of the ECO at both grades and of the derivative (kalyke_ifs8), the specification's limits for each, and the pending list |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the runs table, a record of each run that decided something, the recorded sign-off figures |
 
@@ -151,7 +152,12 @@ It runs `signoff run signoff/kalyke_ifs.toml --only lock,design,bench,coverage,m
 design and bench checks of signoff/kalyke_ifs_eco.toml on the patched RTL, the flow through global
 placement with its checks (unconstrained endpoints, SDC names that match nothing, illegal macros,
 unconnected supplies), the scan stitch, `signoff run --early` on the stitched database for both grades
-(each with its lock check), and the floorplan, scan and shift-clock checks.
+(each with its lock check), and the floorplan, scan and shift-clock checks. It then does the same for the
+eight-lane derivative: `make ifs8-src`, the lock, design, bench, coverage and mutant checks of
+signoff/kalyke_ifs8.toml, its flow through global placement with the CI checks, its stitch, `signoff run
+--early` on its stitched database, and its floorplan, scan and shift-clock checks. On a fresh clone of
+c7ed1ca with an empty HOME, .ci/run passed in 1,413 s (23.5 minutes), about 8 minutes of it for the
+derivative's flow.
 
 `make signoff` builds every stage from a clean checkout to GDS: the base with spare cells in build/final,
 then `make eco`, revision B on the base's routed database, in build/eco. It writes the hand-off views from
@@ -177,6 +183,14 @@ The hand-off views land in build/views:
 | kalyke_ifs_1g25_func.sdc, kalyke_ifs_1g25_shift.sdc | the same at 1.25 GHz |
 | scan_chains.rst | scan-in and scan-out ports, length, clocks and lockup latch of each chain |
 | spare_cells.rst | the spare cells by kind and region, and those that revision B uses |
+
+The eight-lane derivative builds in build/ifs8 from its own source, a copy of rtl/, tb/, sim/ and the test
+cases with the revision B patches applied (`make ifs8-src`). `make ifs8-STAGE` builds it through any stage
+(synth, floorplan, pdn, scan, slices, gpl, spares, stitch, place, cts, grt, route, final, gds) with
+flow/ifs8.mk read after flow/settings.mk, and `make ifs8-signoff` builds it to GDS and runs
+`signoff run signoff/kalyke_ifs8.toml`, whose faults check also runs our own checks on the clean build. On
+this machine that takes about an hour and a half at eight threads. `make signoff` builds and signs off the
+four-lane design alone, as in release 1.4.
 
 `make views-update` copies the generated SDCs, scan table and spare table into views/, and each sign-off run checks that
 the committed copies equal the ones just built. `make hold-classes` writes the hold-loss table for the
