@@ -156,8 +156,7 @@ unconnected supplies), the scan stitch, `signoff run --early` on the stitched da
 eight-lane derivative: `make ifs8-src`, the lock, design, bench, coverage and mutant checks of
 signoff/kalyke_ifs8.toml, its flow through global placement with the CI checks, its stitch, `signoff run
 --early` on its stitched database, and its floorplan, scan and shift-clock checks. On a fresh clone of
-c7ed1ca with an empty HOME, .ci/run passed in 1,413 s (23.5 minutes), about 8 minutes of it for the
-derivative's flow.
+c7ed1ca with an empty HOME, .ci/run passed in 1,413 s (23.5 minutes).
 
 `make signoff` builds every stage from a clean checkout to GDS: the base with spare cells in build/final,
 then `make eco`, revision B on the base's routed database, in build/eco. It writes the hand-off views from
