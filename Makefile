@@ -23,6 +23,7 @@ VARIANT_SETTINGS := $(if $(VARIANT),flow/$(VARIANT).mk)
 include flow/settings.mk
 ifneq ($(VARIANT),)
 include $(VARIANT_SETTINGS)
+-include flow/$(VARIANT)_route.mk
 endif
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS)
