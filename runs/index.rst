@@ -403,6 +403,51 @@ abstract SRAM Liberty are estimates.
      - 6,267.8 (43,929 cells)
      - base-spares, eco-revision-b, release-1.4
 
+Eight-lane derivative
+---------------------
+
+The runs of ``kalyke_ifs8``, with the same corners and constraints as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - 04fdc3b
+     - synthesis
+     -
+     -
+     -
+     -
+     - 9,357.6 (71,931 cells)
+     - ifs8-trial-synthesis
+   * - p1
+     - 04fdc3b
+     - tree stage; global route stopped
+     - -20.1 / -29.7 (placement)
+     - +14.0 (tree stage)
+     - 3,620 after three iterations
+     -
+     - 10,258.3 (placement)
+     - ifs8-placement
+   * - p2
+     - 04fdc3b (frozen)
+     - sign-off
+     - +24.5 / 0 (placement), -7.8 / -47.9 (sign-off)
+     - +8.4 (sign-off)
+     - 0
+     - 11 router, 0 DRC
+     - 10,919.0 (77,182 cells)
+     - ifs8-placement, ifs8-first-pass, ifs8-rtl-freeze
+
 Releases
 --------
 

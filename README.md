@@ -34,6 +34,25 @@ setup-critical paths after hold repair (flow/hold_trim.tcl, runs/base-spares.rst
 Releases 1.0 to 1.3 and the first cut of 1.4 stay buildable from their commits; the commits after 2ea8f53
 add records only.
 
+**Eight-lane derivative kalyke_ifs8: not signed off.** The derivative (eight lanes, revision B, ID 0x4B49_0208,
+18 SRAM macros, its own outline) has its RTL frozen at 04fdc3b (runs/ifs8-rtl-freeze.rst) and one routed
+first pass with GDS (runs/ifs8-first-pass.rst, flow of b54741f). Its sign-off run reads
+`SIGNOFF FAIL kalyke_ifs8: 27 passed; failed: routing, slack, record`, each miss listed in signoff/pending:
+setup at SS -7.8 ps on 15 `ref_` inputs, 11 M4 spacing violations where stacked macros abut, and no recorded
+figures yet. Release 1.4 stays the shipped design.
+
+| figure (kalyke_ifs8, first pass) | goal | result | from |
+|---|---|---|---|
+| lanes, interval, latency | 8, at most 250, at most 290 cycles | 8, 241, 264 | bench (runs/ifs8-bench.rst) |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; 29 of 30, 19 of 20 | bench |
+| cells | planned 75,000, at most 1.5 times | 71,931 synthesized, 77,182 routed | trial synthesis, sign-off |
+| outline | 1.6:1 at 54% | die 217.728 x 136.080 um (29,628.4 um2), core 215.568 x 133.920 um | runs/ifs8-rtl-freeze.rst |
+| setup at SS | 889 ps | +24.5 ps placed, -7.8 ps signed off (15 endpoints) | p2 |
+| hold at FF | positive | +8.4 ps (func), +10.8 ps (shift) | p2 sign-off |
+| routing | no overflow, no violation | 0 overflow; 11 router violations (M4, abutted macros) | p2 |
+| IR drop, power | 2% | 0.50%; 45.0 mW at the workload | p2 sign-off |
+| four-lane netlists | unchanged | base and ECO synthesis byte-identical to release 1.4 | runs/ifs8-rtl-freeze.rst |
+
 | release | commit | record |
 |---|---|---|
 | 1.0 | 7ec5ce6 | runs/release-1.0.rst |
@@ -103,6 +122,9 @@ Closed:
   the spare cell table also in views/.
 
 Open:
+- kalyke_ifs8 (first pass, commit b54741f's flow): setup at SS -7.8 ps on `ref_` inputs behind two hold
+  cells, 11 M4 spacing violations between abutted macros, no recorded figures; its hand-off views are not
+  written. One case of the review (a long source block while the other half is under search, DR-16) is not run.
 - Port-register skew 23.2 ps against release 1.3's own target of 20 ps (the limit is 44.5 ps at 889 ps and
   40.0 ps at 800 ps). The input leaves still end 3 ps before to 13 ps after the clock's mean; the tree
   stage was not changed.
