@@ -147,11 +147,16 @@ Testbench runs are named as in the testbench's run list (``+test=<run>``).
      - serious
      - A core reset shorter than a ``pclk`` period was never seen by the APB
        side, so no configuration was resent and the ports stayed not ready.
-     - The core's reset is held for 128 ``clk`` cycles after the
-       synchronized ``rst_n`` rises, and the minimum ``rst_n`` width is 3
-       ``clk`` cycles.
+     - The minimum ``rst_n`` width is 3 ``clk`` cycles. The core holds
+       ``core_in_reset`` until the reset has ended and the APB side has
+       answered it, and clears its event toggles only after the answer, in
+       functional and test mode alike. In functional mode the core's reset
+       is also held for 128 ``clk`` cycles after the synchronized ``rst_n``
+       rises.
      - run short_reset: six core resets of 3 ``clk`` cycles at six ``pclk``
-       phases, in traffic and idle
+       phases, in traffic and idle, then 40 core resets of 3 to 10 ``clk``
+       cycles in test mode at ``pclk`` phases over a whole period, idle and
+       with the event toggles left at 1
    * - G-1
      - serious
      - The rule that hangs each SRAM gate beside its macro could pick a leaf

@@ -388,7 +388,8 @@ order in ``scan_chains.rst`` changes with every rebuild of the tree.
      - 1
 
 With ``test_mode`` at 1 the internal resets follow ``rst_n`` and ``presetn``
-directly. The shift mode is timed at sign-off with ``kalyke_ifs_shift.sdc``
+directly, and a core reset of 3 ``clk`` cycles is still answered by a resend
+of the configuration (Interface, Test mode). The shift mode is timed at sign-off with ``kalyke_ifs_shift.sdc``
 but is not in the Liberty models, so the chip times scan flat. No ATPG pattern
 set or fault coverage has been produced for the block.
 

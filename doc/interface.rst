@@ -525,7 +525,8 @@ result bit 46 should check bits 15:8 first.
    * - 1
      - ``core_in_reset``
      - RO
-     - the core's reset, as seen in ``pclk``
+     - the core's reset, held until the APB side has answered it, as seen
+       in ``pclk``
    * - 2
      - ``busy``
      - RO
@@ -546,7 +547,8 @@ result bit 46 should check bits 15:8 first.
 
 ``core_in_reset`` and ``busy`` are registered in ``clk`` and then pass a
 two-flop synchronizer, so they lag the core by up to two ``clk`` cycles plus two
-to three ``pclk`` cycles. Writing 1 to a sticky bit clears it, and writing 0
+to three ``pclk`` cycles. ``core_in_reset`` falls only once the reset has ended
+and the APB side's answer has come back (see `Resets`_). Writing 1 to a sticky bit clears it, and writing 0
 leaves it. If a clear and a new event of that bit fall in the same ``pclk``
 cycle, the bit stays set.
 
@@ -702,6 +704,23 @@ stretch, so the tester controls reset. ``ref_ready``, ``src_ready`` and
 ``apb_pready`` is 0 from the 1st ``pclk`` edge after ``presetn`` falls to the
 1st ``pclk`` edge after it rises.
 
+The APB side still sees every core reset of at least 3 ``clk`` cycles and
+sends the configuration again, because the core holds ``core_in_reset`` until
+the reset has ended and the APB side has answered it. The answer lets
+``core_in_reset`` fall at the 3rd ``clk`` edge after the 3rd ``pclk`` edge
+after ``rst_n`` falls, or one ``pclk`` edge later when a synchronizer takes
+one edge more. For a reset that ends before that, such as one of 3 ``clk``
+cycles, the request leaves at the 9th ``pclk`` edge after ``rst_n`` falls, or
+up to the 11th, and ``ref_ready`` and ``src_ready`` rise at the 4th or 5th
+``clk`` edge after that, no later than 12 ``pclk`` cycles after ``rst_n``
+falls. For a longer reset the request leaves at the 6th ``pclk`` edge after
+``rst_n`` rises, or the 7th. ``core_in_reset``
+reads 1 from the 2nd or 3rd ``pclk`` edge after ``rst_n`` falls until 2 or 3
+edges after the core has let it fall, which is 2 to 4 ``pclk`` cycles for a
+reset of 3 ``clk`` cycles. ``commit_pending`` reads 1 from the cycle after
+``core_in_reset`` first reads 1 until the resend has completed. As in
+functional mode, no sticky bit is set by the reset itself.
+
 Requests that meet
 ------------------
 
@@ -720,6 +739,8 @@ Requests that meet
      - Once the APB side sees the reset, ``commit_pending`` is 1 and the
        COMMIT is refused. A COMMIT accepted before the APB side saw the reset
        is delivered after it, and its values become the core's first copy.
+       The resend then sends the same set again, and ``commit_pending``
+       reads 0 once that copy has completed.
    * - COMMIT in the same cycle as an automatic resend
      - cannot be accepted, because a due resend holds ``commit_pending`` at 1.
        The COMMIT is refused and the resend sends the previous set.

@@ -348,8 +348,7 @@ control registers are reset synchronously and datapath registers are not
 reset. The core's reset is held for 128 ``clk`` cycles after the synchronized
 ``rst_n`` rises, which ends it at the 131st ``clk`` edge after the pin rises.
 That is far longer than the ``pclk`` synchronizer needs to see it (three
-``pclk`` cycles are 34 ``clk`` cycles). Its ``reset_late`` output is high only
-in the last 64 of those cycles. The APB reset has no stretch.
+``pclk`` cycles are 34 ``clk`` cycles). The APB reset has no stretch.
 
 The synchronized core reset reaches each edge's port logic and the engine
 through its own distribution flop (``west_reset_q``, ``north_reset_q``,
@@ -402,8 +401,9 @@ take one edge more.
      - 0 in the RTL
 
 With ``test_mode`` at 1 there is no synchronizer or stretch, so the same
-outputs are 0 from the 1st edge after ``rst_n`` falls and the ready outputs
-can rise at the 4th edge after it rises at the earliest. The APB reset is
+outputs are 0 from the 1st edge after ``rst_n`` falls. The ready outputs rise
+once the core holds the configuration sent again after the reset, at the
+times that the Interface gives under Test mode. The APB reset is
 counted in ``pclk`` edges and has no stretch. ``apb_pready`` is 0 from the 4th
 edge after ``presetn`` falls through the 3rd edge after it rises, and 1 again
 from the 4th. ``apb_prdata`` and ``apb_pslverr`` have no reset and follow the
@@ -413,12 +413,21 @@ The testbench holds every reset whose pin changes are clear of a clock edge to
 these edges. Run core_reset also checks both ends on one reset, with a result
 waiting at the port and a COMMIT accepted in the cycles before the APB side
 sees the reset. All three outputs are still open after the 3rd edge, and both
-ready outputs rise exactly at the 135th edge.
+ready outputs rise exactly at the 135th edge. Run short_reset also resets the core 40 times
+in test mode, for 3 to 10 ``clk`` cycles at ``pclk`` phases spread over a
+whole period, on an idle core and with the event toggles left at 1 just after
+a clear of the sticky bits, and checks ready, ``core_in_reset``,
+``commit_pending`` and the sticky bits after each.
 
 A core reset alone clears ``ack`` and ``cfg_valid`` and drops every block in
-flight. While the APB side sees ``core_in_reset`` it sets ``resend``, so the
-last committed configuration is sent again once the reset is over, and the
-core accepts no beat until it has that copy. An APB reset alone clears
+flight. ``core_in_reset`` rises with the reset and stays high until the reset
+has ended and the APB side has answered. The answer, ``reset_ack``, is the
+synchronized ``core_in_reset`` registered once more in ``pclk``, and it crosses
+back through its own synchronizer. The APB side therefore sees every core
+reset, even a pulse of 3 ``clk`` cycles in test mode, which is far shorter than
+a ``pclk`` period. While it sees ``core_in_reset`` it sets ``resend``, so the
+last committed configuration is sent again once ``core_in_reset`` has fallen,
+and the core accepts no beat until it has that copy. An APB reset alone clears
 ``req`` and sets ``resend`` and ``reload``. The holding register is not reset,
 so a copy in flight still reads a stable value, and the resend then loads the
 reset values into it and sends them. After either reset the resend waits 3
@@ -437,9 +446,18 @@ nothing that software can see because the bits are sticky.
 
 A reset of one domain alone must never set a sticky bit. While the APB side
 sees ``core_in_reset``, and for 3 ``pclk`` cycles after, it loads its
-last-seen copy of each toggle instead of comparing. The core resets its
-toggles only while ``reset_late`` is high, so the APB side has already seen
-the reset. After an APB reset the APB side likewise loads its last-seen copies
+last-seen copy of each toggle instead of comparing. The core clears its
+toggles only once the answer is back, so the APB side is already loading its
+copies, and no later than ``core_in_reset`` falls. The cleared toggles
+therefore reach the APB side at least two ``pclk`` cycles before it compares
+again, even when their synchronizer takes one edge more than the one of
+``core_in_reset``. An answer counts for this only after it has been low since
+``core_in_reset`` last fell. A new reset that ends before the answer to the
+previous one has fallen lets ``core_in_reset`` fall on that old answer, with no
+clear. It needs none, because the resend after the previous reset has not left
+yet, so no block has run and no toggle has changed since the previous clear.
+That resend leaves at least 3 ``pclk`` cycles later, so the core takes it after
+both resets. After an APB reset the APB side likewise loads its last-seen copies
 for 3 ``pclk`` cycles before comparing. Events that reach the APB side inside
 these windows are not recorded, so an APB reset loses the events that happen
 during it. A toggle change still held back for spacing when a core reset

@@ -21,7 +21,6 @@ module ifs_apb_regs
 
   input  logic                    clk,
   input  logic                    core_reset,
-  input  logic                    core_reset_late,
   input  logic                    cfg_allow,
   output logic                    cfg_valid,
   output logic [LAMBDA_W-1:0]     cfg_lambda,
@@ -86,9 +85,13 @@ module ifs_apb_regs
   logic              settle_clk;
 
   // sources of crossings; kept so that synthesis does not merge them with the engine's reset and busy flops
+  (* keep *) logic   reset_ack;
   (* keep *) logic   core_in_reset;
   (* keep *) logic   busy;
   logic              request_sync;
+  logic              reset_ack_sync;
+  logic              reset_ack_low;
+  logic              toggle_clear;
   logic              ack;
   logic              copy_config;
   logic [2:0]        event_toggle;
@@ -195,6 +198,15 @@ module ifs_apb_regs
     .q   (core_in_reset_seen)
   );
 
+  // answer to core_in_reset: the core side holds core_in_reset until this is seen
+  always_ff @(posedge pclk) begin
+    if (apb_logic_reset) begin
+      reset_ack <= 1'b0;
+    end else begin
+      reset_ack <= core_in_reset_seen;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!commit_setup) begin
       ack_seen <= ack_sync;
@@ -267,8 +279,9 @@ module ifs_apb_regs
   );
 
   // Edges are not compared while the core is seen in reset, nor for three
-  // cycles after that or after an APB reset, because the core clears its
-  // toggles during its reset and the synchronizers may still be settling.
+  // cycles after that or after an APB reset. The core clears its toggles only
+  // after reset_ack has answered core_in_reset and no later than core_in_reset
+  // falls, so the cleared toggles arrive inside this window.
   assign settle_load = apb_logic_reset || core_in_reset_seen || (settle_count != 2'd0);
 
   ifs_clock_gate u_cg_settle (.clk(pclk), .enable(settle_load), .test_enable(scan_en), .gclk(settle_clk));
@@ -301,9 +314,39 @@ module ifs_apb_regs
 
   // sources of the status crossings
   always_ff @(posedge clk) begin
-    core_in_reset <= core_reset;
     busy <= core_busy;
   end
+
+  // core_in_reset rises with the core reset and stays high until the APB side
+  // has answered it and the reset has ended, so that the APB side sees every
+  // core reset however short, and sends the configuration again.
+  ifs_sync #(.WIDTH(1)) u_sync_reset_ack (
+    .clk (clk),
+    .d   (reset_ack),
+    .q   (reset_ack_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_in_reset <= 1'b1;
+    end else if (reset_ack_sync) begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  // An answer counts for the toggles only once it has been low since
+  // core_in_reset last fell, so a stale answer to an earlier reset never clears
+  // them. A reset that ends on such an answer needs no clear: it follows the
+  // earlier one before the resend, so no block has run and no toggle has moved.
+  always_ff @(posedge clk) begin
+    if (!reset_ack_sync) begin
+      reset_ack_low <= 1'b1;
+    end else if (!core_in_reset) begin
+      reset_ack_low <= 1'b0;
+    end
+  end
+
+  assign toggle_clear = core_in_reset && reset_ack_sync && reset_ack_low;
 
   ifs_sync #(.WIDTH(1)) u_sync_request (
     .clk (clk),
@@ -336,7 +379,7 @@ module ifs_apb_regs
   assign cfg_lambda = core_lambda;
   assign cfg_rate = core_rate;
 
-  // Event toggles, cleared only in the later half of the core reset. A toggle
+  // Event toggles, cleared once the APB side has answered the core reset. A toggle
   // flips at most once every EVENT_SPACING cycles, with events in between merged
   // into the next flip, so that the APB side samples every level and two close
   // events never cancel out. Merging is enough because the status bits are sticky.
@@ -367,12 +410,12 @@ module ifs_apb_regs
     end
   end
 
-  assign toggle_load = core_reset_late || event_flip;
+  assign toggle_load = toggle_clear || event_flip;
 
   ifs_clock_gate u_cg_toggle (.clk(clk), .enable(toggle_load), .test_enable(scan_en), .gclk(toggle_clk));
 
   always_ff @(posedge toggle_clk) begin
-    if (core_reset_late) begin
+    if (toggle_clear) begin
       event_toggle <= 3'b000;
     end else begin
       event_toggle <= event_toggle ^ event_pending;

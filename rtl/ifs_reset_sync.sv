@@ -1,22 +1,19 @@
 // Reset synchronizer with an optional stretch counter.
 // The active-low input is sampled by two plain flops, since the kit's scan flops
 // have no asynchronous reset, and the reset output is a flop that stays high for
-// STRETCH cycles after the synchronized input rises. reset_late is high only in
-// the later half of that window, so state reset on it changes only after the other
-// clock domain has seen the reset. In test mode both outputs follow the input port.
+// STRETCH cycles after the synchronized input rises. In test mode the output
+// follows the input port.
 module ifs_reset_sync #(
   parameter int STRETCH = 0
 ) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic reset,
-  output logic reset_late
+  output logic reset
 );
 
   logic released;
   logic reset_stretched;
-  logic reset_late_stretched;
 
   ifs_sync #(.WIDTH(1)) u_sync (
     .clk (clk),
@@ -26,16 +23,12 @@ module ifs_reset_sync #(
 
   generate
     if (STRETCH == 0) begin : g_plain
-      // no stretch window, so the late reset is the reset itself
       always_ff @(posedge clk) begin
         reset_stretched <= !released;
       end
-
-      assign reset_late_stretched = reset_stretched;
     end else begin : g_stretch
       localparam int COUNT_W = $clog2(STRETCH + 1);
       localparam logic [COUNT_W-1:0] LAST = COUNT_W'(STRETCH);
-      localparam logic [COUNT_W-1:0] HALF = COUNT_W'(STRETCH / 2);
 
       logic [COUNT_W-1:0] count;
 
@@ -50,13 +43,11 @@ module ifs_reset_sync #(
 
       always_ff @(posedge clk) begin
         reset_stretched <= !released || (count != LAST);
-        reset_late_stretched <= released && (count >= HALF) && (count != LAST);
       end
     end
   endgenerate
 
   // tester controls reset in test mode
   assign reset = test_mode ? !rst_n_in : reset_stretched;
-  assign reset_late = test_mode ? !rst_n_in : reset_late_stretched;
 
 endmodule

@@ -53,24 +53,20 @@ module kalyke_ifs
 
   // resets
   logic core_reset;
-  logic core_reset_late;
   logic apb_reset;
-  logic apb_reset_late;
 
   ifs_reset_sync #(.STRETCH(128)) u_core_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .reset(core_reset),
-    .reset_late(core_reset_late)
+    .reset(core_reset)
   );
 
   ifs_reset_sync #(.STRETCH(0)) u_apb_reset_sync (
     .clk(pclk),
     .rst_n_in(presetn),
     .test_mode(test_mode),
-    .reset(apb_reset),
-    .reset_late(apb_reset_late)
+    .reset(apb_reset)
   );
 
   // One distribution flop per edge and one for the engine, all on the same
@@ -115,7 +111,6 @@ module kalyke_ifs
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .core_reset(core_reset),
-    .core_reset_late(core_reset_late),
     .cfg_allow(cfg_allow),
     .cfg_valid(cfg_valid),
     .cfg_lambda(cfg_lambda),

@@ -26,6 +26,15 @@ module kalyke_ifs_tb;
   localparam int CORE_READY_EDGE = CORE_RESET_STRETCH + 7;
   localparam int QUIET_PCLK = 40;
 
+  // Test mode bounds. Ready after a core reset shorter than three pclk
+  // periods (Interface, Test mode), counted from the fall of rst_n.
+  localparam int TEST_READY_PCLK = 12;
+  // commit_pending after a COMMIT whose setup phase saw a short core reset,
+  // counted from its access phase
+  localparam int TEST_RESEND_PCLK = 24;
+  // one copy's round trip to an idle core (Interface, Configuration)
+  localparam int COMMIT_TRIP_PCLK = 10;
+
   // run selection
   stimulus_c gen;
   string test_name;
@@ -580,8 +589,11 @@ module kalyke_ifs_tb;
     end
 
     // In test mode there is no stretch, so the resend leaves by the 8th pclk
-    // edge after rst_n rises and ready follows within 5 clk edges.
-    if (ready_rise_pending && core_reset_direct && rst_n && cycle > core_rise_cycle + test_ready_limit) begin
+    // edge after rst_n rises and ready follows within 5 clk edges. A reset
+    // shorter than the APB side's answer ends later, when the answer is back,
+    // and is bounded from the fall of rst_n instead.
+    if (ready_rise_pending && core_reset_direct && rst_n && cycle > core_rise_cycle + test_ready_limit &&
+        cycle > core_fall_cycle + int'(10.0 * TEST_READY_PCLK / period_ns) + 1) begin
       ready_rise_pending = 1'b0;
       fail($sformatf("ref_ready still low %0d cycles after rst_n rose in test mode", cycle - core_rise_cycle));
     end
@@ -2031,8 +2043,10 @@ module kalyke_ifs_tb;
     check_status_quiet();
 
     // A core reset so short that the APB side sees it only in the setup phase
-    // of a COMMIT. The COMMIT is accepted and its copy is the one that the core
-    // takes after the reset, so commit_pending clears after one round trip.
+    // of a COMMIT. The COMMIT is accepted and its copy reaches the core first,
+    // but the APB side still sends the configuration again after the reset.
+    // commit_pending therefore reads 0 only once that resend is back, later
+    // than one round trip of the COMMIT alone.
     cfg = gen.random_config(200);
     cfg.lambda = gen.range(1, 200);
     write_config(cfg);
@@ -2053,11 +2067,255 @@ module kalyke_ifs_tb;
     end
     $display("test mode: COMMIT in the setup phase that saw a short core reset, commit_pending read 0 %0d pclk edges after the access phase",
              pcycle - 1 - commit_end);
-    if (pcycle - 1 - commit_end > 10) fail("test mode: commit_pending still 1 more than 10 pclk cycles after a COMMIT to an idle core");
+    if (pcycle - 1 - commit_end > TEST_RESEND_PCLK) begin
+      fail($sformatf("test mode: commit_pending still 1 more than %0d pclk cycles after a COMMIT that saw a short core reset",
+                     TEST_RESEND_PCLK));
+    end
+    if (pcycle - 1 - commit_end <= COMMIT_TRIP_PCLK) begin
+      fail($sformatf("test mode: commit_pending read 0 %0d pclk edges after a COMMIT that saw a short core reset, too early for the resend after it",
+                     pcycle - 1 - commit_end));
+    end
     wait_drain();
     start_traffic(2);
     wait_drain();
     check_status_quiet();
+
+    apb_align();
+    test_mode = 1'b0;
+    $display("test mode: off");
+    start_traffic(1);
+    wait_drain();
+  endtask
+
+  // Recovery from a core reset in test mode: when both ready outputs rise,
+  // and every STATUS read in the meantime with the pclk edge that sampled it
+  bit recovery_watch;
+  bit recovery_rose;
+  real recovery_fall_ns;
+  real recovery_rise_ns;
+  int unsigned recovery_rise_cycle;
+  real recovery_pclk_ns;
+  logic [31:0] recovery_status [$];
+  real recovery_sample_ns [$];
+
+  always @(posedge clk) begin
+    #(clk_skew_ns / 2.0);
+    if (recovery_watch && rst_n) begin
+      if (!recovery_rose && ref_ready === 1'b1 && src_ready === 1'b1) begin
+        recovery_rose = 1'b1;
+        recovery_rise_ns = clk_edge_ns;
+        recovery_rise_cycle = cycle;
+      end else if (recovery_rose && (ref_ready !== 1'b1 || src_ready !== 1'b1)) begin
+        fail($sformatf("test reset: ref_ready %b, src_ready %b after both rose, with no traffic", ref_ready, src_ready));
+      end
+    end
+  end
+
+  // a read returns STATUS as sampled at the edge that ends its setup phase
+  always @(posedge pclk) begin
+    if (recovery_watch && apb_psel && apb_penable && apb_pready === 1'b1 && !apb_pwrite && apb_paddr == ADDR_STATUS) begin
+      recovery_status.push_back(apb_prdata);
+      recovery_sample_ns.push_back(recovery_pclk_ns);
+    end
+    recovery_pclk_ns = $realtime;
+  end
+
+  // run totals
+  int test_resets;
+  real test_ready_min_pclk;
+  real test_ready_max_pclk;
+  int test_ready_min_clk;
+  int test_ready_max_clk;
+  real test_pending_max_pclk;
+
+  function automatic bit recovery_pending_cleared();
+    bit seen;
+    seen = 1'b0;
+    foreach (recovery_status[n]) begin
+      if (recovery_status[n][1] === 1'b1) seen = 1'b1;
+      else if (seen && recovery_status[n][0] === 1'b0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // One core reset of a number of clk periods in test mode, falling offset_ns
+  // after a pclk edge and clear of any clk edge. STATUS is read back to back
+  // from the release until the resend is back.
+  task automatic test_reset_pulse(input real offset_ns, input int periods);
+    real since;
+    real ready_pclk;
+    real pending_pclk;
+    int ready_clk;
+    int seen;
+    int cleared;
+    int done;
+    logic [31:0] status;
+    string label;
+    @(posedge pclk);
+    #(offset_ns);
+    since = $realtime - clk_edge_ns;
+    if (since < 0.1 || since > period_ns - 0.1) #(0.25);
+    label = $sformatf("test reset %0d (%0d clk cycles, %0.3f ns after a pclk edge)", test_resets, periods,
+                      $realtime - pclk_edge_ns);
+    recovery_status.delete();
+    recovery_sample_ns.delete();
+    recovery_rose = 1'b0;
+    recovery_fall_ns = $realtime;
+    recovery_watch = 1'b1;
+    core_reset_assert();
+    #(period_ns * periods);
+    core_reset_release();
+    for (int n = 0; n < 16; n++) begin /*verilator unroll_disable*/
+      apb_post(OP_STATUS, ADDR_STATUS, gen.rnd());
+    end
+    apb_wait();
+    while (!recovery_pending_cleared() && recovery_status.size() < 30) read_status(status);
+    recovery_watch = 1'b0;
+    test_resets++;
+
+    // core_in_reset from seen to cleared, commit_pending from seen to done.
+    // The APB side sets its resend flag in the cycle after it first sees the
+    // reset, so the first read that shows core_in_reset may still show
+    // commit_pending at 0. Every later read shows it at 1 until the resend is
+    // back.
+    seen = -1;
+    cleared = -1;
+    done = -1;
+    foreach (recovery_status[n]) begin
+      status = recovery_status[n];
+      if (status[10:8] !== 3'b000) fail($sformatf("%s: STATUS %08h, a sticky bit set by the reset", label, status));
+      if (status[2] !== 1'b0) fail($sformatf("%s: STATUS %08h, busy with no traffic", label, status));
+      if (seen < 0) begin
+        if (status[1] === 1'b1) seen = n;
+      end else if (cleared < 0) begin
+        if (status[1] === 1'b0) cleared = n;
+      end else if (status[1] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %08h, core_in_reset set again", label, status));
+      end
+      if (seen >= 0 && n > seen && done < 0 && status[0] === 1'b0) done = n;
+      else if (done >= 0 && status[0] !== 1'b0) fail($sformatf("%s: STATUS %08h, commit_pending set again", label, status));
+      if (seen >= 0 && done >= 0 && cleared < 0) begin
+        fail($sformatf("%s: STATUS %08h, commit_pending clear while core_in_reset reads 1", label, status));
+      end
+    end
+    if (seen < 0) begin
+      fail($sformatf("%s: core_in_reset never read 1 in %0d reads", label, recovery_status.size()));
+      return;
+    end
+    if (!recovery_rose) begin
+      fail($sformatf("%s: ref_ready %b, src_ready %b still low %0.1f ns after rst_n fell", label, ref_ready, src_ready,
+                     $realtime - recovery_fall_ns));
+      return;
+    end
+
+    ready_pclk = (recovery_rise_ns - recovery_fall_ns) / 10.0;
+    ready_clk = int'(recovery_rise_cycle - core_fall_cycle);
+    if (ready_pclk > real'(TEST_READY_PCLK)) begin
+      fail($sformatf("%s: ready rose %0.2f pclk cycles after rst_n fell, bound %0d", label, ready_pclk, TEST_READY_PCLK));
+    end
+    if (cleared < 0) begin
+      fail($sformatf("%s: core_in_reset still 1 in the last of %0d reads", label, recovery_status.size()));
+    end else if (recovery_sample_ns[cleared] > recovery_rise_ns) begin
+      fail($sformatf("%s: core_in_reset first read 0 at %0.2f pclk cycles after rst_n fell, after ready rose at %0.2f",
+                     label, (recovery_sample_ns[cleared] - recovery_fall_ns) / 10.0, ready_pclk));
+    end
+    if (done < 0) begin
+      fail($sformatf("%s: commit_pending still 1 in the last of %0d reads", label, recovery_status.size()));
+      return;
+    end
+    pending_pclk = (recovery_sample_ns[done] - recovery_fall_ns) / 10.0;
+    if (recovery_sample_ns[done] < recovery_rise_ns) begin
+      fail($sformatf("%s: commit_pending read 0 at %0.2f pclk cycles after rst_n fell, before ready rose at %0.2f",
+                     label, pending_pclk, ready_pclk));
+    end
+    $display("%s: ready rose %0.2f pclk (%0d clk) cycles after rst_n fell, commit_pending read 0 at %0.2f", label,
+             ready_pclk, ready_clk, pending_pclk);
+
+    if (test_resets == 1 || ready_pclk < test_ready_min_pclk) test_ready_min_pclk = ready_pclk;
+    if (test_resets == 1 || ready_pclk > test_ready_max_pclk) test_ready_max_pclk = ready_pclk;
+    if (test_resets == 1 || ready_clk < test_ready_min_clk) test_ready_min_clk = ready_clk;
+    if (test_resets == 1 || ready_clk > test_ready_max_clk) test_ready_max_clk = ready_clk;
+    if (pending_pclk > test_pending_max_pclk) test_pending_max_pclk = pending_pclk;
+  endtask
+
+  // Short core resets in test mode, at pclk phases over a whole period: on an
+  // idle core, then with the event toggles left at 1 and the sticky bits
+  // cleared just before.
+  task automatic run_test_reset();
+    block_c b;
+    logic [31:0] status;
+    int count;
+    int periods;
+    real offset;
+    test_resets = 0;
+    test_pending_max_pclk = 0.0;
+    commit_config(gen.random_config(200));
+    start_traffic(1);
+    wait_drain();
+    apb_align();
+    test_mode = 1'b1;
+    $display("test mode: on");
+
+    // idle resets, each followed by a block. The APB reset halfway makes the
+    // reset values the configuration that is sent again.
+    for (int i = 0; i < 24; i++) begin /*verilator unroll_disable*/
+      if (i == 0 || i == 8 || i == 20) commit_config(gen.random_config(200));
+      if (i == 16) begin
+        apb_align();
+        apb_reset_assert();
+        apb_idle(gen.range(3, 6));
+        apb_reset_release();
+        commit_wait();
+      end
+      periods = (i % 4 == 3) ? gen.range(4, 10) : 3;
+      offset = 10.0 * i / 24.0 + real'(gen.range(0, 416)) / 1000.0;
+      test_reset_pulse(offset, periods);
+      b = next_block(KIND_NATURAL);
+      push_block(b);
+      wait_drain();
+      check_status_quiet();
+    end
+
+    // Each group flips every event toggle an odd number of times, so the
+    // first reset of the group finds them at 1 and the second at 0.
+    for (int group = 0; group < 8; group++) begin /*verilator unroll_disable*/
+      count = (group == 2 || group == 5) ? 3 : 1;
+      for (int n = 0; n < count; n++) begin /*verilator unroll_disable*/
+        b = next_block(KIND_NATURAL);
+        gen.push_window(b, 25);
+        gen.push_source(b);
+        b = next_block(KIND_NATURAL);
+        gen.push_window(b);
+        gen.push_source(b, 70);
+        b = gen.make_block((next_tag - 3) & 16'hFFFF, KIND_NATURAL, 1, 2);
+        gen.push_source(b);
+        b = next_block(KIND_NATURAL);
+        push_block(b);
+      end
+      wait_drain();
+      apb_idle(QUIET_PCLK);
+      if ({sticky_tag, sticky_src, sticky_ref} !== 3'b111) fail("bench: the events of a group do not flag all three sticky bits");
+      read_status(status);
+      if (status[10:8] !== 3'b111) fail($sformatf("test reset group %0d: STATUS %08h after %0d events of each kind", group, status, count));
+      apb_write(ADDR_STATUS, 32'h700);
+      sticky_ref = 1'b0;
+      sticky_src = 1'b0;
+      sticky_tag = 1'b0;
+      read_status(status);
+      if (status[10:8] !== 3'b000) fail($sformatf("test reset group %0d: STATUS %08h after the W1C clear", group, status));
+      for (int r = 0; r < 2; r++) begin /*verilator unroll_disable*/
+        offset = 10.0 * (2 * group + r) / 16.0 + real'(gen.range(0, 624)) / 1000.0;
+        test_reset_pulse(offset, 3);
+        check_status_quiet();
+      end
+    end
+    start_traffic(2);
+    wait_drain();
+    check_status_quiet();
+
+    $display("test reset: %0d core resets, ready rose %0.2f to %0.2f pclk cycles (%0d to %0d clk cycles) after rst_n fell, commit_pending read 0 by %0.2f pclk cycles",
+             test_resets, test_ready_min_pclk, test_ready_max_pclk, test_ready_min_clk, test_ready_max_clk, test_pending_max_pclk);
+    if (test_resets != 40) fail($sformatf("test reset: %0d resets measured, 40 run", test_resets));
 
     apb_align();
     test_mode = 1'b0;
@@ -2237,6 +2495,8 @@ module kalyke_ifs_tb;
     apb_reset_direct = 1'b0;
     test_ready_limit = int'(80.0 / period_ns) + 6;
     vectors_active = 1'b0;
+    recovery_watch = 1'b0;
+    recovery_rose = 1'b0;
 
     power_up();
     check_id();
@@ -2250,7 +2510,10 @@ module kalyke_ifs_tb;
       "stalls": run_stalls();
       "config": run_config();
       "core_reset": run_core_reset();
-      "short_reset": run_short_reset();
+      "short_reset": begin
+        run_short_reset();
+        run_test_reset();
+      end
       "framing": begin
         run_framing();
         run_slip();
