@@ -50,11 +50,11 @@ fails = "bench"
 patch = "tests/faults/source_write_gate_late.patch"
 fails = "bench"
 
-# Goals of the 1.125 GHz grade on the database that also closes 1.25 GHz, at the same workload (release 1.3,
-# without spares: 24.83 mW and 6,166.3 um2 of cells)
+# Goals of the 1.125 GHz grade on the database that also closes 1.25 GHz, at the same workload. Power counts
+# each SRAM at 3 mW on top of its own Liberty power, as the specification's limits do.
 [[goal]]
 figure = "power_mw"
-max = 27.0
+max = 54.0
 
 [[goal]]
 figure = "cell_area_um2"

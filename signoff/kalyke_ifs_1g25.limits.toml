@@ -86,7 +86,12 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power comes from the macros' own Liberty, an estimate
+# SRAM power, an estimate: 3 mW a macro in power and static IR drop. The abstract Liberty's own
+# clock-edge charge, which is no real power, stays on top of it.
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeram7_128x64 = 3.0
+fakeregfile_128x64 = 3.0
 
 # sustained throughput: about 1840 / lanes + 20 cycles a block (480 at four lanes)
 [[goal]]

@@ -15,10 +15,11 @@ sdc = ["constraints/kalyke_ifs_1g25_shift.sdc"]
 [power]
 workload = "+test=workload +seed=1 +period_ns=0.8"
 
-# Goals of the 1.25 GHz grade, power at 800 ps at the same workload
+# Goals of the 1.25 GHz grade, power at 800 ps at the same workload, each SRAM counted at 3 mW on top of its
+# own Liberty power
 [[goal]]
 figure = "power_mw"
-max = 30.0
+max = 57.0
 
 [[goal]]
 figure = "cell_area_um2"

@@ -17,7 +17,7 @@ workload = "test=workload,seed=1"
 # Goals of the 1.125 GHz grade, as on the base
 [[goal]]
 figure = "power_mw"
-max = 27.0
+max = 54.0
 
 [[goal]]
 figure = "cell_area_um2"

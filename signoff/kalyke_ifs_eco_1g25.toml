@@ -17,7 +17,7 @@ workload = "+test=workload +seed=1 +period_ns=0.8"
 # Goals of the 1.25 GHz grade, as on the base
 [[goal]]
 figure = "power_mw"
-max = 30.0
+max = 57.0
 
 [[goal]]
 figure = "cell_area_um2"
