@@ -190,7 +190,10 @@ full height between y = 1.071 and 103.689 um. The block's M8 straps join them,
 and the chip's supply lands on the M9 straps from above by its bumps or its
 top grid.
 
-The block's static drop (0.78% on VDD and 0.77% on VSS, 5.5 mV) assumes one 16 um bump per rail every
+The block's static drop is an estimate at an estimated load. Each SRAM is counted at 3 mW on top of
+its abstract Liberty power, 36.0 mW for the nine at 1.125 GHz and 52.4 mW for the block, and the drop
+then reads 0.69% on VDD and 0.89% on VSS (6.2 mV), and 0.73% and 0.93% at 54.9 mW at 1.25 GHz. It
+assumes one 16 um bump per rail every
 50 um over the block, VDD centred at (25, 25) um plus multiples of 50 um and
 VSS at (0, 50) um plus multiples of 50 um, each feeding every M9 strap of its
 net under the pad. A coarser bump pitch, other offsets, or a chip grid that
@@ -212,7 +215,10 @@ write clock) and 59% (its read clock) of the workload. The SRAM figures come
 from the kit's abstract Liberty, which charges every clock edge the same
 energy whatever the enables, so they are estimates and show the most that
 gating can save. A compiled memory spends most of its energy per access.
-Leakage is 1.2 mW at TT and grows about seven times at SS.
+Leakage is 1.2 mW at TT and grows about seven times at SS. Sign-off's power
+figure adds 3 mW for each SRAM, as the specification asks, which gives 52.4 mW
+at 1.125 GHz and 54.9 mW at 1.25 GHz, the load of the IR-drop analysis
+above.
 
 Clocks and resets
 -----------------

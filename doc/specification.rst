@@ -695,20 +695,20 @@ tracks, a third of M6 and a quarter of M7.
 
 Static IR drop is held to 2% per rail, which is 14 mV on VDD and on VSS at the
 0.7 V typical supply. Each SRAM is counted at 3 mW, an estimate, because the
-abstract models carry no real power. The nine macros then draw about 27 mW, or
-39 mA, and the IR-drop analysis adds the cells' own power from the placed
-design.
+abstract models carry no real power. The 3 mW come on top of what the abstract
+Liberty charges at the workload, so the nine macros are analysed at 36.0 mW at
+1.125 GHz (27 mW plus 9.0 mW) and 36.8 mW at 1.25 GHz, and the analysis adds
+the cells' own power from the routed design, 52.4 mW and 54.9 mW in all. At
+that load build 13 reads 0.69% on VDD and 0.89% on VSS at 1.125 GHz, and 0.73%
+and 0.93% at 1.25 GHz. These figures are estimates.
 
 The analysis feeds the block from bumps, not from all of its M9 pins, because
 a grid fed over every pin shows almost no drop. We assume one 16 um bump per
 rail every 50 um, the VSS bumps offset by half a pitch in both directions, and
 each bump joins every M9 strap of its net under its pad. Each VDD bump then
 feeds about 18 mA, and the 6 um mesh spreads it
-before it reaches the M5 and M6 straps. The whole sign-off run of backend run
-7 read 1.11% on VDD and 1.35% on VSS at 75.1 mW, about 4.3 W/mm2. Note that
-this run counts each SRAM at its Liberty power plus the 3 mW, 6.5 mW each in
-all, so the drop at the estimate above is lower. The chip grid above the M9
-pins adds its own drop.
+before it reaches the M5 and M6 straps. The chip grid above the M9 pins adds
+its own drop.
 
 LVT is the base flavour, and SLVT is used only by timing repair, on at most 28% of cells
 (2.5% in backend run 11).
@@ -1030,8 +1030,11 @@ script places them as at four lanes. Pins keep their edges, layers and bit
 order, and the macro positions are those of the derivative's floorplan
 script.
 
-The power grid follows the rules of `Power grid`_, and the IR-drop analysis
-counts each of the 18 macros at 3 mW, an estimate.
+The power grid follows the rules of `Power grid`_, and the power and IR-drop
+analysis counts each of the 18 macros at 3 mW on top of its Liberty power, 54
+mW for the macros before their Liberty share, an estimate. The derivative has
+not been analysed at that load yet. Its first pass read 0.50% at 45.0 mW with
+the macros at their Liberty power alone.
 
 Clocks, scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -84,9 +84,16 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	  --edits $(ECO_DIR)/patch/edits.tsv --used $(ECO_DIR)/patch/spares_used.tsv \
 	  --endpoints $(ECO_DIR)/patch/endpoints.txt 2>&1 | tee $(ECO_DIR)/patch/assign.log
 	@! grep -q "ERROR ECO" $(ECO_DIR)/patch/assign.log
-	STAGE_DIR=$(ECO_DIR) STAGE_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_DIR)/patch/edits.tsv ECO_ENDPOINTS=$(ECO_DIR)/patch/endpoints.txt \
-	  ECO_START_DEF=$(dir $(ECO_INPUT))$(DESIGN).def $(OPENROAD) -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; }
+	@rm -f $(ECO_DIR)/access_pins.txt $(ECO_DIR)/eco_attempt*.log
+	@for attempt in 1 2 3; do \
+	  STAGE_DIR=$(ECO_DIR) STAGE_INPUT=$(ECO_INPUT) ECO_EDITS=$(ECO_DIR)/patch/edits.tsv ECO_ENDPOINTS=$(ECO_DIR)/patch/endpoints.txt \
+	    ECO_ACCESS_PINS=$(ECO_DIR)/access_pins.txt ECO_START_DEF=$(dir $(ECO_INPUT))$(DESIGN).def \
+	    $(OPENROAD) -exit flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 && exit 0; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_DIR)/eco.log); \
+	  if [ -z "$$pins" ]; then tail -20 $(ECO_DIR)/eco.log; rm -f $@; exit 1; fi; \
+	  echo "ECO attempt $$attempt: no access point at $$pins, whose net is rerouted in the next attempt"; \
+	  echo "$$pins" >> $(ECO_DIR)/access_pins.txt; mv $(ECO_DIR)/eco.log $(ECO_DIR)/eco_attempt$$attempt.log; \
+	done; rm -f $@; exit 1
 	@echo "stage_seconds $$(( $$(date +%s) - $$(cat $(ECO_DIR)/start_seconds) ))" >> $(ECO_DIR)/eco_summary.txt
 	@cat $(ECO_DIR)/eco_summary.txt
 

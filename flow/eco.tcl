@@ -149,6 +149,19 @@ dict for {name net} $ties {
   $net setDoNotTouch 1
 }
 
+# A pin that the router found without an access point in an earlier attempt: its net loses its wires too
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)]} {
+  set handle [open $::env(ECO_ACCESS_PINS)]
+  foreach pin [split [read -nonewline $handle] "\n"] {
+    set slash [string last / $pin]
+    set inst [find_object inst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    dict set touched [$net getName] $net
+    puts "ECO: [$net getName] loses its wires, since $pin had no access point"
+  }
+  close $handle
+}
+
 # The ECO never reroutes a clock net.
 set clocks_touched {}
 dict for {name net} $touched {

@@ -402,6 +402,16 @@ abstract SRAM Liberty are estimates.
      - 0 router, 0 DRC
      - 6,267.8 (43,929 cells)
      - base-spares, eco-revision-b, release-1.4
+   * - 13
+     - 2b93bd7
+     - 8449acd in the main checkout with an empty build folder, the ECO's access retry uncommitted: the test-mode
+       reset mend, synthesis to GDS, the ECO (one retry), views, four recording sign-offs with 3 mW a macro
+     - +65.2 / 0 at 889 ps, +33.6 / 0 at 800 ps (base sign-off); +64.4 and +33.4 on the ECO
+     - +8.7 (base), +8.3 (ECO)
+     - 0
+     - 0 router, 0 DRC
+     - 6,323.2 (44,466 cells)
+     - test-mode-reset, release-1.5
 
 Eight-lane derivative
 ---------------------

@@ -10,36 +10,39 @@ die, and is signed off at two speed grades of the core clock on one database: 1.
 
 ![Routed layout](runs/img/routed.png)
 
-The routed base of release 1.4 (build 12c), drawn by flow/finish.tcl without the supply mesh. Data
-flows from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in two
-columns, the vertical array and the distortion lanes to the result port at the east; the source register file
-sits at the north-east corner. Release 1.4 keeps release 1.3's floorplan and adds 349 spare cells among the
-logic; the ECO's 47 rerouted nets are too short to show at this scale.
+The routed base of release 1.5 (build 13), drawn by flow/finish.tcl without the supply mesh. Data flows
+from the reference SRAMs at the west through the horizontal array, the six intermediate SRAMs in two columns,
+the vertical array and the distortion lanes to the result port at the east; the source register file sits at
+the north-east corner. Release 1.5 keeps the floorplan and the spare cells of release 1.4; the ECO's 47
+rerouted nets are too short to show at this scale.
 
-**Status: release 1.4 (commit 2ea8f53), revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
-Release 1.4 builds a base with spare cells and makes revision B of the function (result bit 46
-``tag_mismatch``, ID 0x4B49_0204) as a metal-only ECO on it. The ECO's database is the one handed off. It
-changed no base layer: no cell was added or moved, 47 nets changed their wires on M1 to M6, and the M8 and
-M9 supply layers are untouched. The release runs on a fresh clone of 2ea8f53, after its `make signoff`
-(runs/release-1.4.rst):
+**Status: release 1.5, revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
+Release 1.5 mends the core reset in test mode: the core holds `core_in_reset` until the APB side has
+answered it, so a core reset of 3 `clk` cycles is always followed by a resend of the configuration, and the
+event toggles clear only once the APB side ignores them, so a reset never sets a sticky bit
+(runs/test-mode-reset.rst). The mend is in rtl/, so the base was laid out again from synthesis with the same
+floorplan and flow, and revision B is made again as the metal-only ECO on it. Release 1.5 also signs off with
+the specification's limits that count each SRAM at 3 mW on top of its Liberty power, in power and in static
+IR drop, and with the project's power goals raised by exactly those 27 mW (54.0 mW at 889 ps, 57.0 mW at
+800 ps). The ECO's database is the one handed off; the ECO added no cell and rerouted 47 nets. The sign-off
+runs of build 13 (runs/release-1.5.rst):
 
-    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS kalyke_ifs_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
-    SIGNOFF PASS kalyke_ifs_eco_1g25: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kalyke_ifs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS kalyke_ifs_1g25: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kalyke_ifs_eco: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS kalyke_ifs_eco_1g25: 31 passed; not applicable: antenna, levels, record
 
-Release 1.4 was first cut at 68a3a3c, which is signed off at 889 ps only: there, setup at 800 ps missed by
-11.2 ps on ref_ inputs that hold repair had given two HB4xp67 cells. The flow now sizes hold cells down on
-setup-critical paths after hold repair (flow/hold_trim.tcl, runs/base-spares.rst), and both grades close.
-Releases 1.0 to 1.3 and the first cut of 1.4 stay buildable from their commits; the commits after 2ea8f53
-add records only.
+These were the recording runs, which write runs/signoff.csv; the release runs, which compare against it, are
+in the release record. Releases 1.0 to 1.4 stay buildable from their commits.
 
 **Eight-lane derivative kalyke_ifs8: not signed off.** The derivative (eight lanes, revision B, ID 0x4B49_0208,
 18 SRAM macros, its own outline) has its RTL frozen at 04fdc3b (runs/ifs8-rtl-freeze.rst) and one routed
 first pass with GDS (runs/ifs8-first-pass.rst, flow of b54741f). Its sign-off run reads
 `SIGNOFF FAIL kalyke_ifs8: 27 passed; failed: routing, slack, record`, each miss listed in signoff/pending:
 setup at SS -7.8 ps on 15 `ref_` inputs, 11 M4 spacing violations where stacked macros abut, and no recorded
-figures yet. Release 1.4 stays the shipped design.
+figures yet. The test-mode reset mend is in its source too, and its bench passes on it (lanes 8, interval 241,
+latency 264); its next layout run is built from that source with the limits that count 3 mW a macro. Release
+1.5 is the shipped design.
 
 | figure (kalyke_ifs8, first pass) | goal | result | from |
 |---|---|---|---|
@@ -51,7 +54,7 @@ figures yet. Release 1.4 stays the shipped design.
 | hold at FF | positive | +8.4 ps (func), +10.8 ps (shift) | p2 sign-off |
 | routing | no overflow, no violation | 0 overflow; 11 router violations (M4, abutted macros) | p2 |
 | IR drop, power | 2% | 0.50%; 45.0 mW at the workload | p2 sign-off |
-| four-lane netlists | unchanged | base and ECO synthesis byte-identical to release 1.4 | runs/ifs8-rtl-freeze.rst |
+| four-lane netlists | unchanged by the derivative's RTL | at 04fdc3b, base and ECO synthesis byte-identical to release 1.4 | runs/ifs8-rtl-freeze.rst |
 
 | release | commit | record |
 |---|---|---|
@@ -60,40 +63,41 @@ figures yet. Release 1.4 stays the shipped design.
 | 1.2 | 7078733 | runs/release-1.2.rst |
 | 1.3 | 2e5fda2 | runs/release-1.3.rst |
 | 1.4 | 2ea8f53 | runs/release-1.4.rst (first cut 68a3a3c, signed off at 889 ps only) |
+| 1.5 | see runs/release-1.5.rst | runs/release-1.5.rst |
 
 ## Targets against results
 
-The figures come from the recording sign-off runs of build 12c (fde4db6; runs/signoff.csv, runs/index.rst),
-and the release runs of 2ea8f53 measured the same within each figure's tolerance: the ECO's database, which is
-handed off, with the base beside it in brackets. SRAM timing and power rest on the kit's abstract views and
-are estimates. The before and after table of every figure is in runs/eco-revision-b.rst.
+The figures come from the recording sign-off runs of build 13 (runs/signoff.csv, runs/index.rst,
+runs/release-1.5.rst): the ECO's database, which is handed off, with the base beside it in brackets. SRAM
+timing and power rest on the kit's abstract views and the 3 mW a macro of the specification, and are
+estimates.
 
 | target | specification | 1.125 GHz (889 ps) | 1.25 GHz (800 ps) | from |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +72.8 ps (base +74.3), +4.75 ns (shift) | +36.4 ps (base +36.4); +4.75 ns (shift) | sign-off runs |
-| hold at SS, TT and FF | 8 ps uncertainty | +22.2 / +12.8 / +6.2 ps (func), +6.2 ps at FF (shift) (base the same to 0.1 ps) | the same edges, the same slack | sign-off runs |
+| setup at SS 0.63 V 100 C | the grade's period, 5% OCV, 27 ps uncertainty | +64.4 ps (base +65.2), +4.75 ns (shift) | +33.4 ps (base +33.6); +4.75 ns (shift) | sign-off runs |
+| hold at SS, TT and FF | 8 ps uncertainty | +29.5 / +17.9 / +8.3 ps (func), +9.8 ps at FF (shift) (base +29.2 / +17.7 / +8.7) | the same edges, the same slack | sign-off runs |
 | modes | func and shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | sign-off runs |
 | sustained throughput | at most 1840/4 + 20 = 480 cycles a block | 471 cycles | 471 cycles | bench run workload |
 | result latency | at most 1840/4 + 60 = 520 cycles | 496 cycles | 496 cycles | bench runs workload, latency |
-| power (goal) | at most 27.0 mW (889 ps) and 30.0 mW (800 ps) at the workload | 25.37 mW (base 25.37), 8.95 mW of it in the SRAMs | 27.83 mW (base 27.83) | sign-off runs (goals) |
-| cell area (goal) | at most 6,400 um2 | 6,267.8 um2, spares included (base the same; 6,166.3 in release 1.3) | the same database | sign-off runs (goals) |
-| ECO (goals) | no cell added, at most 60 nets rerouted (plan: 48) | 0 cells added, 0 moved or resized, 47 nets rerouted (46 by the stage, 1 moved by the router) | the same database | sign-off runs (frozen, goals) |
+| power (goal) | at most 54.0 mW (889 ps) and 57.0 mW (800 ps) at the workload, each SRAM at 3 mW on top of its Liberty power | 52.45 mW (base 52.45), 35.96 mW of it in the SRAMs (27.0 mW the 3 mW a macro) | 54.93 mW (base 54.93) | sign-off runs (goals) |
+| cell area (goal) | at most 6,400 um2 | 6,323.2 um2, spares included (base the same) | the same database | sign-off runs (goals) |
+| ECO (goals) | no cell added, at most 60 nets rerouted (plan: 48) | 0 cells added, 0 moved or resized, 47 nets rerouted (46 by the stage's edits, 1 after the router found a pin without access) | the same database | sign-off runs (frozen, goals) |
 | spares | about 1% of logic cells in gates, at least 40 scan flops, five a chain | 285 gates (1.00% of 28,463), 64 flops, 5 to 23 a chain; the ECO used 18 gates and 4 flops | the same database | flow/spares.py, views/spare_cells.rst |
-| clock spread at SS | at most 52 ps (release 1.3 target) | 42.6 ps (base 42.5) | the same tree | sign-off runs |
-| port-register skew | at most 20 ps (release 1.3 target; the limit is 5%, 44.5 ps and 40.0 ps) | **23.2 ps (base 23.2), over the release 1.3 target** | the same tree | sign-off runs |
-| SLVT share | at most 28% of cells | 2.4%; leakage 1.226 mW at TT | the same database | checks/slvt_share.py, sign-off runs |
-| hold cells | at most 1,900, at most 300 on scan hops | 1,358 on the base (1,289 HB4xp67, 69 HB1xp67); 264 delay only scan-in pins (233 in release 1.3), the scan-hop count stays over its target | the same database | flow/hold_scan_cells.py |
-| cells | planned 41,000, at most 1.5 times | 39,865 synthesized (base 39,852), 38,619 logic cells, 43,929 placed cells | the same database | sign-off runs |
+| clock spread at SS | at most 52 ps (release 1.3 target) | 48.3 ps on the base (flow report of the final stage) | the same tree | flow/report.tcl |
+| port-register skew | at most 20 ps (release 1.3 target; the limit is 5%, 44.5 ps and 40.0 ps) | **31.8 ps (base 31.9), over the release 1.3 target** | the same tree | sign-off runs |
+| SLVT share | at most 28% of cells | 2.7%; leakage 1.228 mW at TT | the same database | checks/slvt_share.py, sign-off runs |
+| hold cells | at most 1,900, at most 300 on scan hops | 1,257 on the base; 353 delay only scan-in pins, over the scan-hop target | the same database | flow/hold_scan_cells.py |
+| cells | planned 41,000, at most 1.5 times | 40,003 synthesized (base 40,423), 38,743 logic cells, 44,466 placed cells | the same database | sign-off runs |
 | outline | die at most 17,559.5 um2, 1.6:1 | die 167.616 x 104.760 um, core 165.456 x 102.600 um | the same outline | sign-off runs |
 | port budgets | ref_ 65%, src_ 45%, res_ and scan_ 40% of the period, apb_ 4 ns | met | met | sign-off runs |
 | port drivers | a driver of its own at every output | 109 of 109 outputs, on both databases | the same database | checks/port_isolation.py |
 | ready flops, slices | beside their pins; slice registers within 2 um of their sites | 0.00 um on both databases | the same database | checks/slice_check.py |
-| clock | 60 ps clock-pin slew at TT (ASAP7) | 38.5 ps; insertion 267.7 ps at SS | the same tree | sign-off runs |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 225 mm of wire | the same database | sign-off runs |
+| clock | 60 ps clock-pin slew at TT (ASAP7) | 37.4 ps; insertion 264.8 ps at SS | the same tree | sign-off runs |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 226 mm of wire | the same database | sign-off runs |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS 7 of 7 | the same database | sign-off runs |
-| static IR drop | 2% per rail | 0.45% | 0.50% | sign-off runs |
+| static IR drop | 2% per rail, each SRAM at 3 mW on top of its Liberty power (estimate) | 0.69% VDD, 0.89% VSS at 52.4 mW | 0.73% VDD, 0.93% VSS at 54.9 mW | sign-off runs |
 | bench coverage | 90% of lines and branches | 100% lines, 100% branches (revision B and A) | the same RTL | sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 (revision B and A) | the same | sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 (revision B and A) | the same | sign-off runs |
 
 ## What is closed and what is open
 
@@ -104,15 +108,19 @@ Closed:
   with how a top reads the revision).
 - The bit-exact Python model (model/) for either revision, with 76 tests, and the cross-check vectors of both
   revisions in tests/cases/.
-- The RTL at four lanes, frozen at commit 603ead2 (runs/rtl-freeze.rst), and revision B's RTL and bench
-  changes as patches in eco/, which make applies to a copy in build/eco/src. The bench in tb/ is unchanged.
+- The RTL at four lanes, frozen at commit 603ead2 (runs/rtl-freeze.rst) and mended for the core reset in
+  test mode in release 1.5 (runs/test-mode-reset.rst), and revision B's RTL and bench changes as patches in
+  eco/, which make applies to a copy in build/eco/src. The bench's run short_reset covers 40 test-mode core
+  resets of 3 to 10 `clk` cycles, idle and with the event toggles at 1.
 - The base with spare cells (flow/spares.py): 19 groups of 15 gates and 64 scan flops on free clocks, five
   or more on every chain, signed off at 889 ps and 800 ps with every own check.
 - Hold cells sized down after hold repair on paths with less than 30 ps of setup slack
   (flow/hold_trim.tcl), which closed the 1.25 GHz grade on the base with spare cells.
 - The metal-only ECO stage (`make eco`, runs/eco-revision-b.rst): changed logic found against the routed
   base by register name and function, mapped onto spare kinds, placed on the nearest free spares and
-  routed; 0 cells added, 47 nets rerouted, 544 s on build 12c. Its configurations (signoff/kalyke_ifs_eco.toml,
+  routed; 0 cells added, 47 nets rerouted, 1,042 s on build 13. Where the router finds a pin without an
+  access point (DRT-1231), the stage reroutes that pin's net too and routes again; build 13 needed one
+  such retry. Its configurations (signoff/kalyke_ifs_eco.toml,
   signoff/kalyke_ifs_eco_1g25.toml) carry a [frozen] table (base layers, pins, pin order, outline, clock
   tree, M8, M9 and V8 unchanged) and the fault that inverts bit 46 in the RTL patch.
 - Revision B at 889 ps and 800 ps: the patched bench passes on the patched RTL, the ECO's synthesized netlist and its
@@ -120,21 +128,24 @@ Closed:
   chains of both databases.
 - The hand-off views in build/views, from the ECO's database, with the mode SDCs, the scan chain table and
   the spare cell table also in views/.
+- Power and static IR drop with each SRAM at 3 mW on top of its Liberty power, the specification's load:
+  0.69% on VDD and 0.89% on VSS at 52.4 mW (889 ps), 0.73% and 0.93% at 54.9 mW (800 ps), estimates.
 
 Open:
 - kalyke_ifs8 (first pass, commit b54741f's flow): setup at SS -7.8 ps on `ref_` inputs behind two hold
   cells, 11 M4 spacing violations between abutted macros, no recorded figures; its hand-off views are not
   written. One case of the review (a long source block while the other half is under search, DR-16) is not run.
-- Port-register skew 23.2 ps against release 1.3's own target of 20 ps (the limit is 44.5 ps at 889 ps and
-  40.0 ps at 800 ps). The input leaves still end 3 ps before to 13 ps after the clock's mean; the tree
-  stage was not changed.
-- Hold cells on scan hops: 264 cells delay only scan-in pins (233 in release 1.3); the hold-class count
+- Port-register skew 31.8 ps against release 1.3's own target of 20 ps (23.2 ps in release 1.4; the limit is
+  44.5 ps at 889 ps and 40.0 ps at 800 ps). The latest port register is `u_cost.port_beat_q[60]`, 31.8 ps
+  after the mean at SS; the tree stage was not changed.
+- Hold cells on scan hops: 353 cells delay only scan-in pins (264 in release 1.4); the hold-class count
   was not rerun on this build and stays over its target of 300 as listed since release 1.3.
 
-Known weaknesses, also listed in runs/: hold at FF is +6.2 ps; the bench checks bit 46 in every result, but
+Known weaknesses, also listed in runs/: hold at FF is +8.3 ps; the bench checks bit 46 in every result, but
 only the framing and vectors runs produce results with it set (about 7); the gate check runs only on the
-RTL, since the netlists are flat; one mutant (survivor 28, a bit of the holding rate's reset constant)
-survives because no port can see it; the bench measures the block interval but does not bound it; the
+RTL, since the netlists are flat; four mutants survive, each shown by reasoning, not by proof, to change no
+port (runs/test-mode-reset.rst: a bit of the holding rate's reset constant, the hold-off of the resend in a
+COMMIT's setup phase, the toggle clear, and the store enable of window beats past the 92nd); the bench measures the block interval but does not bound it; the
 shift SDC disables the scan flops' D-pin checks (its reason stands beside it); the Liberty models leave out
 each output's own wire and the early clock-to-output (doc/integration.rst, Timing model); the IR figure
 assumes the bump grid of the configuration; only R0 was analysed; no ATPG pattern set exists.
