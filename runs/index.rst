@@ -485,3 +485,6 @@ and judged.
    * - 1.4
      - 2ea8f53 (first cut 68a3a3c, signed off at 889 ps only)
      - release-1.4
+   * - 1.5
+     - 5ee15ad
+     - release-1.5

@@ -101,4 +101,24 @@ at 800 ps is now ``u_ctrl.seq_slot_q`` to the vertical array's start gate on the
 the ECO. Port-register skew grew to 31.8 ps, over release 1.3's own 20 ps target but inside the limit, and
 the cells that delay only scan hops grew to 353; neither was worked on.
 
-Not run: the release runs of this commit on a fresh clone; they follow in this record once run.
+Release runs
+------------
+
+Release 1.5 is commit 5ee15ad. Its release runs used build 13 in the main checkout, with the tree clean at
+5ee15ad and the locked limits beside it. No stage input differs between build 13 and 5ee15ad: the commit adds
+the ECO's retry with the content that built it, the records, the views, the recorded figures and the
+documents. No fresh clone was rebuilt for this release.
+
+::
+
+    signoff run signoff/NAME.toml --release -j 3 --out build/release_NAME   for the four side by side
+
+    SIGNOFF PASS kalyke_ifs: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS kalyke_ifs_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kalyke_ifs_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS kalyke_ifs_eco_1g25: 32 passed; not applicable: antenna, levels
+
+In all four the lock check passed and every recorded figure was measured again within its tolerance; in the
+ECO's the committed views equal the built ones (rebuilt) and the frozen check found no change. CI (.ci/run
+with an empty HOME) passed on a fresh clone of 5ee15ad in 1,655 s (27.6 minutes, over the 20-minute aim),
+without the lock beside it.
