@@ -308,7 +308,7 @@ timing and macro area).
 
 The review recomputed, and found correct, the 46 words of every pass, the beat
 to word mapping and the addresses of all three memories, the latency table
-(266 cycles against 290, and 284 with nine added cycles), the steady state of
+(264 cycles against 290, and 282 with nine added cycles), the steady state of
 241 cycles against 250, the 184 cycles of horizontal passes, the absence of
 single-port conflicts between slots, pairs and kernels, the macro area of
 6,247 um2, the stacks of 86.4, 129.6, 64.8 and 56.0 um, the outline of about
@@ -382,11 +382,11 @@ record in runs/.
        paired beats by arrival order fails it (ifs8-bench)
    * - DR-14
      - minor
-     - Added pipeline registers were bounded by the latency margin of 24
+     - Added pipeline registers were bounded by the latency margin of 26
        cycles. A register between the intermediate read and the stage-1
        decision also lengthens the stage-1 drain, which lies inside the
        interval, and that leaves only 9 cycles (241 against 250).
-     - At most nine cycles can be added on that path, which gives 284 cycles
+     - At most nine cycles can be added on that path, which gives 282 cycles
        of latency.
      - runs workload and latency at eight lanes: interval 241 cycles, latency
        264 cycles (ifs8-bench). The eight-square sum was split over the sum

@@ -334,7 +334,8 @@ Upstream obligations
 
 - Tags go in serial-number order modulo 2^16 on both streams, each within
   32767 of the previous one, and a window and its source block carry the same
-  tag.
+  tag. The oldest waiting window and the oldest waiting source block are never
+  more than 32767 apart in tag order.
 - After a core reset both streams restart at a block boundary. The block
   frames and then answers or discards any partial block, but it realigns
   fastest when none is sent.
@@ -368,7 +369,7 @@ record eco-revision-b).
 Scan and test mode
 ------------------
 
-The block has 8 scan chains of 633 to 634 flops on ``scan_in[i]`` and
+The block has 8 scan chains of 644 to 645 flops on ``scan_in[i]`` and
 ``scan_out[i]``, listed with their clocks, lockup latch and polarity in
 ``scan_chains.rst``. Shift runs at 100 MHz with ``clk`` and ``pclk`` driven in
 phase. Every flop is a QN-only scan flop, so data inverts along a chain, and

@@ -301,7 +301,8 @@ Pairing by tag
 
 Windows and source blocks are queued separately and may arrive in any order
 relative to each other. The block holds at most two windows and at most two
-complete or partial source blocks. The oldest unanswered window is paired with
+complete or partial source blocks, and up to two beats in each port's skid
+buffer. The oldest unanswered window is paired with
 the oldest complete source block. With ``d = (window tag - source tag) mod
 2^16`` the outcome is as follows.
 
@@ -330,7 +331,10 @@ the oldest complete source block. With ``d = (window tag - source tag) mod
      - ``tag_mismatch``
 
 The upstream sends tags in serial-number order modulo 2^16 (each tag within
-32767 of the last), and gives a window and its source block the same tag. After
+32767 of the last), and gives a window and its source block the same tag. The
+oldest waiting window and the oldest waiting source block are never more than
+32767 apart in tag order. After a core reset both streams may start at any
+tag. After
 a slip both streams realign at the next tag they share. For example, if
 ``src_last`` of block 7 is lost, source blocks 7 and 8 merge into one malformed
 block tagged 7. Window 7 is answered as malformed, window 8 meets source block
@@ -437,8 +441,10 @@ At four lanes the block must meet these figures. In general they are
    * - result latency
      - 520 cycles
      - from the later of a block's ``ref_last`` and ``src_last`` beats to its
-       ``res_valid``, when the engine was idle at the block's first beat and
-       ``res_ready`` is high
+       ``res_valid``, counted in ``clk`` edges from the one that takes the
+       later last beat to the first one that samples ``res_valid`` high, when
+       the engine was idle at the block's first beat and ``res_ready`` is
+       high
 
 The latency limit also holds for the first of two windows sent back to back
 on an idle engine, with the source blocks at full or half rate.
@@ -468,7 +474,8 @@ example) is unmapped.
    * - 0x004
      - STATUS
      - RO, W1C
-     - see below
+     - ``commit_pending`` 1, sticky bits 0, ``core_in_reset`` and ``busy``
+       as seen
      - state and sticky bits
    * - 0x008
      - COMMIT
@@ -573,7 +580,8 @@ Configuration
 LAMBDA and RATE0 to RATE8 always take writes, but the core never sees them
 directly. An accepted COMMIT copies all ten registers, as they stand, into a
 holding register and sends the set to the core, which adopts it between two
-blocks. Every block therefore uses one lambda and one rate table for all five
+blocks. A block uses the configuration that the core holds when its
+first vertical pass starts. Every block therefore uses one lambda and one rate table for all five
 costs. A copy that lands while a block is being costed waits for the end of
 that block's costs and is used from the next block on. Once a block has used a
 new configuration, every later block uses it or a newer one.
@@ -581,7 +589,7 @@ new configuration, every later block uses it or a newer one.
 Software writes the registers, writes COMMIT, and polls ``commit_pending``
 until it reads 0 before the next COMMIT. With the core between blocks, the copy
 reaches the core within 5 ``clk`` cycles of the COMMIT's access phase, and
-``commit_pending`` reads 0 again about 7 to 10 ``pclk`` cycles after it.
+``commit_pending`` reads 0 again 7 to 10 ``pclk`` cycles after it.
 
 Outputs in every cycle
 ----------------------
@@ -651,9 +659,10 @@ delivered.
 
 When the APB side no longer sees the reset, it waits 3 ``pclk`` cycles and then
 sends the last accepted configuration again (the reset values if there was no
-COMMIT since the last APB reset). The request leaves at the 6th to 8th ``pclk``
-edge after the core's reset ends. ``ref_ready`` and ``src_ready`` rise at the
-4th or 5th ``clk`` edge after that, once the core holds the copy. With the APB
+COMMIT since the last APB reset). The request leaves at the 6th ``pclk`` edge
+after the 132nd ``clk`` edge, or the 7th when a synchronizer takes one edge
+more. ``ref_ready`` and ``src_ready`` rise at the 4th or 5th ``clk`` edge after
+that, once the core holds the copy. With the APB
 logic out of reset and no COMMIT in flight, this is no later than 138 ``clk``
 cycles plus 7 ``pclk`` cycles after ``rst_n`` rises (about 193 ns). A COMMIT
 accepted before the APB side saw the reset is delivered first, so ready can then
@@ -664,21 +673,26 @@ The upstream is expected to restart both streams at a block boundary. A
 partial window or source block that still arrives is framed by its last beat
 and then answered or discarded by the pairing rules. No sticky bit is set by
 the reset itself. An event in the last 32 ``clk`` cycles before the reset
-starts can be lost, because a toggle change still held back for spacing is
-cleared by the reset, and a change can reach the APB side together with the
-reset.
+starts can be lost, and so can an event of a block that the reset drops before
+its result. A toggle change still held back for spacing is cleared by the
+reset, a change can reach the APB side together with the reset, and a block
+that waits at a port or is not yet paired has not raised its event.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 ``apb_pready`` falls at the 4th ``pclk`` edge after ``presetn`` falls and rises
 at the 4th ``pclk`` edge after ``presetn`` rises. The APB logic is in reset in
-exactly the cycles in which ``apb_pready`` is 0. The reset returns LAMBDA, the
-rates and the sticky bits to 0. A transfer whose access phase falls in the
-reset is held, and completes in the first cycle with ``apb_pready`` at 1. A
-held read returns the registers' reset values, a held write is applied to
-them, and a held COMMIT is refused with ``apb_pslverr``, because the resend
-after the reset holds ``commit_pending`` at 1. A transfer whose setup phase is
+exactly the cycles in which ``apb_pready`` is 0. The reset takes effect at
+the end of the first cycle with ``apb_pready`` at 0. LAMBDA, the rates and the
+sticky bits return to 0 then, and ``commit_pending`` reads 1 from then until
+the resend completes. A transfer whose access phase falls in the reset is
+held, and completes in the first cycle with ``apb_pready`` at 1. A held read
+returns the registers' reset values, and a held STATUS read returns
+``commit_pending`` 1 and the sticky bits 0, with ``core_in_reset`` and
+``busy`` as seen. A held write is applied to the reset values, and a held
+COMMIT is refused with ``apb_pslverr``, because the resend after the reset
+holds ``commit_pending`` at 1. A transfer whose setup phase is
 in the first cycle after the reset ends completes with zero wait states. The
 core's ports are not affected.
 
@@ -769,6 +783,9 @@ Requests that meet
      - The window waits until the older window in its slot has its result in
        the FIFO and its horizontal passes done, which frees the slot. The skid
        buffer may take up to two beats before ``ref_ready`` falls.
+   * - source beat 0 while both source halves are taken
+     - The block waits until a half is freed. The skid buffer may take up to
+       two beats before ``src_ready`` falls.
    * - COMMIT held by an APB reset
      - refused with ``apb_pslverr`` when it completes, with no effect.
    * - access to an unaligned address (bits 1:0 not 0)

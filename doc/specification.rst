@@ -329,7 +329,7 @@ without an edge to detect. The holding register never changes while ``req`` or
 ``ack_seen`` is 1, so a copy always sees a stable value. The core copies only
 between the last cost of one block and the first cost of the next, never
 inside one block's five costs. The copy window closes one cycle before a
-block's first pass starts and opens again three cycles after its last pass
+block's first vertical pass starts and opens again three cycles after its last pass
 starts, when the cost unit has read the last rate.
 
 A COMMIT is decided in its setup phase, where ``apb_pslverr`` is registered
@@ -966,7 +966,7 @@ ahead of the vertical one.
    * - step at eight lanes
      - cycles
    * - ``H(0)`` tail, from the last beat to the last intermediate write
-     - 9
+     - 7
    * - start of ``V(0,0)``
      - 1
    * - ``V(0,0)``, ``V(1,0)``, ``V(2,0)``, 3 x 46, with their hand-offs
@@ -980,9 +980,9 @@ ahead of the vertical one.
    * - result FIFO and output register
      - 2
    * - total
-     - 266
+     - 264
 
-The latency limit is 290 cycles, which leaves 24 cycles. In steady state the
+The latency limit is 290 cycles, which leaves 26 cycles. In steady state the
 vertical array is busy for five passes (230 cycles) plus the stage-1 drain,
 241 cycles a block against the 250-cycle limit. Runs workload and latency
 measure both at eight lanes.
@@ -991,7 +991,7 @@ The interval leaves only 9 cycles. Any register added to the four-lane
 pipeline between the intermediate read and the stage-1 decision lengthens the
 stage-1 drain, which counts in the interval as well as in the latency, so at
 most nine cycles can be added on that path (Design review, DR-14). Such a register
-lengthens the final drain too, so nine of them give 266 + 18 = 284 cycles of
+lengthens the final drain too, so nine of them give 264 + 18 = 282 cycles of
 latency.
 
 Eight lanes need sixteen coefficient copies, a registered read select of 768
