@@ -488,3 +488,6 @@ and judged.
    * - 1.5
      - 5ee15ad
      - release-1.5
+   * - 1.6
+     - a06ee35
+     - release-1.6
