@@ -190,10 +190,10 @@ full height between y = 1.071 and 103.689 um. The block's M8 straps join them,
 and the chip's supply lands on the M9 straps from above by its bumps or its
 top grid.
 
-The block's static drop is an estimate at an estimated load. Each SRAM is counted at 3 mW on top of
-its abstract Liberty power, 36.0 mW for the nine at 1.125 GHz and 52.4 mW for the block, and the drop
-then reads 0.69% on VDD and 0.89% on VSS (6.2 mV), and 0.73% and 0.93% at 54.9 mW at 1.25 GHz. It
-assumes one 16 um bump per rail every
+The block's static drop is an estimate at an estimated load, the sign-off power figure that `Power`_
+gives, with each SRAM at 3 mW on top of its abstract Liberty power. The drop then reads 0.69% on VDD
+and 0.89% on VSS (6.2 mV) at 1.125 GHz, and 0.73% and 0.93% at 1.25 GHz, in the sign-off runs of
+release 1.6 on build 13. It assumes one 16 um bump per rail every
 50 um over the block, VDD centred at (25, 25) um plus multiples of 50 um and
 VSS at (0, 50) um plus multiples of 50 um, each feeding every M9 strap of its
 net under the pad. A coarser bump pitch, other offsets, or a chip grid that
@@ -206,19 +206,55 @@ keep the eight copies inside the die's leakage budget, and the block uses
 Power
 -----
 
-At the sustained workload (bench run workload, one block every 471 cycles)
-the block draws 24.8 mW at TT at 1.125 GHz, of which 8.95 mW in the nine
-SRAMs and 15.9 mW in the cells, and 27.2 mW at 1.25 GHz, of which 9.79 mW in
-the SRAMs and 17.4 mW in the cells. Each SRAM clock pin has a clock gate of its
-own, open only in cycles with an access, between 12% (the source memory's
-write clock) and 59% (its read clock) of the workload. The SRAM figures come
-from the kit's abstract Liberty, which charges every clock edge the same
-energy whatever the enables, so they are estimates and show the most that
-gating can save. A compiled memory spends most of its energy per access.
-Leakage is 1.2 mW at TT and grows about seven times at SS. Sign-off's power
-figure adds 3 mW for each SRAM, as the specification asks, which gives 52.4 mW
-at 1.125 GHz and 54.9 mW at 1.25 GHz, the load of the IR-drop analysis
-above.
+The figures below are estimates, from the sign-off runs of release 1.6 on
+build 13, the shipped database (revision B; the base gives the same figures).
+Sign-off computes the power at TT with the switching activity of the bench's
+sustained workload (bench run workload, one block every 471 cycles), and
+counts each SRAM at 3 mW on top of what the kit's abstract Liberty charges, as
+the specification asks. This is the load of the IR-drop analysis above.
+
+.. list-table:: Power at TT at the sustained workload (mW, estimates)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - 1.125 GHz
+     - 1.25 GHz
+   * - block, sign-off figure
+     - 52.45
+     - 54.93
+   * - nine SRAMs
+     - 35.96
+     - 36.79
+   * - of which the 3 mW a macro
+     - 27.00
+     - 27.00
+   * - of which the abstract Liberty
+     - 8.96
+     - 9.79
+   * - cells outside the SRAMs
+     - 16.49
+     - 18.14
+   * - of which the clock network
+     - 5.18
+     - 5.73
+   * - of which registers
+     - 4.97
+     - 5.43
+   * - of which combinational cells
+     - 6.34
+     - 6.98
+   * - block at Liberty power alone
+     - 25.45
+     - 27.93
+
+Leakage is 1.23 mW of each total, at TT. The sign-off runs give no power at
+another corner. Each SRAM clock pin has a clock gate of its own, open only in
+cycles with an access, between 12% (the source memory's write clock) and 59%
+(its read clock) of the workload. The kit's abstract Liberty charges every
+clock edge of an SRAM the same energy whatever the enables, so its SRAM share
+shows the most that gating can save. A compiled memory spends most of its
+energy per access.
 
 Clocks and resets
 -----------------

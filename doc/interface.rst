@@ -651,8 +651,10 @@ The core's configuration copy is dropped too. The APB registers, the sticky
 bits and the holding register keep their values.
 
 During the core reset ``ref_ready``, ``src_ready`` and ``res_valid`` are 0 and
-``res_data`` is all zeros. The APB port carries on as usual, with
-``core_in_reset`` and ``commit_pending`` reading 1 once the reset is seen. A beat
+``res_data`` is all zeros. The APB port carries on as usual. ``core_in_reset``
+reads 1 once the APB side sees the reset, and ``commit_pending`` reads 1 from
+the cycle after ``core_in_reset`` first reads 1 until the resend has completed,
+in functional and in test mode. A beat
 accepted on or before the 4th ``clk`` edge after ``rst_n`` falls is dropped
 with its block. A result that transferred on or before that edge counts as
 delivered.
@@ -665,8 +667,8 @@ more. ``ref_ready`` and ``src_ready`` rise at the 4th or 5th ``clk`` edge after
 that, once the core holds the copy. With the APB
 logic out of reset and no COMMIT in flight, this is no later than 138 ``clk``
 cycles plus 7 ``pclk`` cycles after ``rst_n`` rises (about 193 ns). A COMMIT
-accepted before the APB side saw the reset is delivered first, so ready can then
-rise earlier. A beat presented in the first cycle after the reset ends waits
+accepted before ``commit_pending`` rose for the reset is delivered first, so
+ready can then rise earlier. A beat presented in the first cycle after the reset ends waits
 until ready rises.
 
 The upstream is expected to restart both streams at a block boundary. A
@@ -731,9 +733,9 @@ falls. For a longer reset the request leaves at the 6th ``pclk`` edge after
 ``rst_n`` rises, or the 7th. ``core_in_reset``
 reads 1 from the 2nd or 3rd ``pclk`` edge after ``rst_n`` falls until 2 or 3
 edges after the core has let it fall, which is 2 to 4 ``pclk`` cycles for a
-reset of 3 ``clk`` cycles. ``commit_pending`` reads 1 from the cycle after
-``core_in_reset`` first reads 1 until the resend has completed. As in
-functional mode, no sticky bit is set by the reset itself.
+reset of 3 ``clk`` cycles. ``commit_pending`` follows ``core_in_reset`` as
+`Core reset alone`_ gives. As in functional mode, no sticky bit is set by the
+reset itself.
 
 Requests that meet
 ------------------
@@ -750,9 +752,9 @@ Requests that meet
    * - LAMBDA or RATE write while the core is in reset
      - taken, with no effect on the core until a later COMMIT.
    * - COMMIT while the core is in reset
-     - Once the APB side sees the reset, ``commit_pending`` is 1 and the
-       COMMIT is refused. A COMMIT accepted before the APB side saw the reset
-       is delivered after it, and its values become the core's first copy.
+     - From the cycle after ``core_in_reset`` first reads 1,
+       ``commit_pending`` is 1 and the COMMIT is refused. A COMMIT accepted
+       before then is delivered after the reset, and its values become the core's first copy.
        The resend then sends the same set again, and ``commit_pending``
        reads 0 once that copy has completed.
    * - COMMIT in the same cycle as an automatic resend

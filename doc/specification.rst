@@ -385,7 +385,7 @@ take one edge more.
    * - ``ref_ready``, ``src_ready``
      - 0 from the 4th edge
      - 0 through the 134th edge. Both rise at the 135th edge when a COMMIT
-       accepted before the APB side saw the reset is waiting, and otherwise
+       accepted before ``commit_pending`` rose for the reset is waiting, and otherwise
        once the resend has been copied (Interface, Resets).
    * - ``res_valid``
      - 0 from the 4th edge
@@ -670,16 +670,16 @@ or ``ifs_reset_sync`` with its delay bounded by one core period.
 Power
 -----
 
-At the sustained workload (one block every 471 cycles) the block draws 24.8 mW
-at TT at 1.125 GHz and 27.2 mW at 1.25 GHz in backend run 11, 8.95 and 9.79 mW
-of it in the nine SRAMs. A macro clock pin
+The block's power at the sustained workload (one block every 471 cycles), as
+the sign-off of the shipped database gives it, is in the integration notes,
+Power, with its parts; the figures are estimates. A macro clock pin
 sees an edge only in a cycle with an access of that pin, so the share of
 cycles in which a gate is open follows the Schedule. In steady state a
 reference macro is accessed in about 29 to 39% of the cycles, an intermediate
 macro in about 20% (39% for the winning kernel), the source memory's write
 port in 14% and its read port in 68%.
 
-The SRAM figures are estimates. The kit's abstract Liberty charges 1.345 pJ
+The SRAMs' Liberty share is an estimate. The kit's abstract Liberty charges 1.345 pJ
 on every rising and falling clock edge whatever the enables are, so a closed
 gate saves all of it. A compiled memory spends most of its energy per access,
 and gating it would save much less.
@@ -696,10 +696,9 @@ tracks, a third of M6 and a quarter of M7.
 Static IR drop is held to 2% per rail, which is 14 mV on VDD and on VSS at the
 0.7 V typical supply. Each SRAM is counted at 3 mW, an estimate, because the
 abstract models carry no real power. The 3 mW come on top of what the abstract
-Liberty charges at the workload, so the nine macros are analysed at 36.0 mW at
-1.125 GHz (27 mW plus 9.0 mW) and 36.8 mW at 1.25 GHz, and the analysis adds
-the cells' own power from the routed design, 52.4 mW and 54.9 mW in all. At
-that load build 13 reads 0.69% on VDD and 0.89% on VSS at 1.125 GHz, and 0.73%
+Liberty charges at the workload, and the analysis adds the cells' own power
+from the routed design; the totals are those of the integration notes, Power.
+At that load build 13 reads 0.69% on VDD and 0.89% on VSS at 1.125 GHz, and 0.73%
 and 0.93% at 1.25 GHz. These figures are estimates.
 
 The analysis feeds the block from bumps, not from all of its M9 pins, because
