@@ -491,3 +491,6 @@ and judged.
    * - 1.6
      - a06ee35
      - release-1.6
+   * - 1.7
+     - fd2ba76
+     - release-1.7

@@ -16,7 +16,7 @@ the vertical array and the distortion lanes to the result port at the east; the 
 the north-east corner. Release 1.5 keeps the floorplan and the spare cells of release 1.4; the ECO's 47
 rerouted nets are too short to show at this scale.
 
-**Status: release 1.6 (commit a06ee35, the database of release 1.5, commit 5ee15ad), revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
+**Status: release 1.7 (commit fd2ba76, the database of release 1.5, commit 5ee15ad), revision B, signed off at 1.125 GHz and 1.25 GHz on the base and on the ECO.**
 Release 1.5 mends the core reset in test mode: the core holds `core_in_reset` until the APB side has
 answered it, so a core reset of 3 `clk` cycles is always followed by a resend of the configuration, and the
 event toggles clear only once the APB side ignores them, so a reset never sets a sticky bit
@@ -35,7 +35,10 @@ runs of build 13 (runs/release-1.5.rst):
 These were the recording runs, which write runs/signoff.csv. The release runs of 5ee15ad on build 13 gave
 SIGNOFF PASS for all four with signoff/pending holding no four-lane row, every recorded figure measured again
 and the committed views equal to the built ones. Release 1.6 corrects eleven places in the documents and
-changes no stage input; its release runs gave the same four SIGNOFF PASS lines (runs/release-1.6.rst).
+release 1.7 two more (when `commit_pending` rises at the start of a core reset, and the block's power
+figures, now those of the shipped database's sign-off in the integration notes, Power); neither changes a
+stage input, and the release runs of each gave the same four SIGNOFF PASS lines (runs/release-1.6.rst,
+runs/release-1.7.rst).
 Releases 1.0 to 1.5 stay buildable from their commits.
 
 **Eight-lane derivative kalyke_ifs8: not signed off.** The derivative (eight lanes, revision B, ID 0x4B49_0208,
@@ -68,6 +71,7 @@ latency 264); its next layout run is built from that source with the limits that
 | 1.4 | 2ea8f53 | runs/release-1.4.rst (first cut 68a3a3c, signed off at 889 ps only) |
 | 1.5 | 5ee15ad | runs/release-1.5.rst |
 | 1.6 | a06ee35 | runs/release-1.6.rst (documents only, the database of 1.5) |
+| 1.7 | fd2ba76 | runs/release-1.7.rst (documents only, the database of 1.5) |
 
 ## Targets against results
 
@@ -193,8 +197,8 @@ unconnected supplies), the scan stitch, `signoff run --early` on the stitched da
 eight-lane derivative: `make ifs8-src`, the lock, design, bench, coverage and mutant checks of
 signoff/kalyke_ifs8.toml, its flow through global placement with the CI checks, its stitch, `signoff run
 --early` on its stitched database, and its floorplan, scan and shift-clock checks. On fresh clones with an empty HOME, .ci/run passed in
-1,655 s on 5ee15ad and in 1,381 s on a06ee35 (27.6 and 23.0 minutes, over the 20-minute aim); one earlier
-run on a06ee35 failed when the sign-off command could not start one of its bench scripts (runs/release-1.6.rst).
+1,655 s on 5ee15ad, in 1,381 s on a06ee35 and in 1,389 s on fd2ba76 (27.6, 23.0 and 23.2 minutes, over the
+20-minute aim); one earlier run on a06ee35 failed when the sign-off command could not start one of its bench scripts (runs/release-1.6.rst).
 
 `make signoff` builds every stage from a clean checkout to GDS: the base with spare cells in build/final,
 then `make eco`, revision B on the base's routed database, in build/eco. It writes the hand-off views from
